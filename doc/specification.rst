@@ -1,0 +1,1174 @@
+=========================
+Lunette-DSK specification
+=========================
+
+1 Design overview
+=================
+
+Lunette-DSK is the lane deskew and alignment-lock engine of one 400G half of a
+coherent DSP. It sits between the soft-FEC output of the demapper and the FlexO
+deframer, and the chip carries two instances. Eight 64-bit lanes arrive on
+``line_clk``. The block finds the alignment marker in each lane, aligns every
+lane to its marker, absorbs the skew between lanes in one two-clock SRAM FIFO
+per lane, and delivers the eight lanes in logical order as one 512-bit word per
+``host_clk`` cycle. It is implemented as one flat block in ASAP7, named
+``lunette_dsk`` at every level of the flow, with about 50,000 placed instances
+and eight ``fakeregfile_128x64`` SRAMs.
+
+The ports, the line format, the registers and everything else seen at the
+ports are specified in "Lunette-DSK interface".
+
+1.1 Data path
+-------------
+
+The data path of one lane is shown below. The marker correlator and the lock
+tracker sit beside the data path and only set the shift offset and the first
+word that is written, so the data path carries no correlator latency.
+
+::
+
+   line_clk                                                          host_clk
+   line_data -> input register -> shifter 1 -> shifter 2 -> SRAM ==> SRAM read
+                     |                 ^                     ^           |
+                     +-> correlator -> lock tracker -> arm --+    deskew controller
+                                                                         |
+   host_data <- output register <- crossbar register <- 8x8 crossbar <---+
+
+1.2 Parameters
+--------------
+
+The parameters below are shared by the RTL, the reference model and the
+testbench through the package ``lunette_dsk_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``SEARCH_OFFSETS``
+     - 16, set by the sizing rule of section 4.4 within 8 to 32
+     - Bit offsets compared per word
+   * - ``SEARCH_GROUPS``
+     - ceil(64 / ``SEARCH_OFFSETS``)
+     - Offset groups of a full search
+   * - ``LANES``, ``WORD_BITS``
+     - 8, 64
+     - Lanes and bits per lane word
+   * - ``FIFO_DEPTH``
+     - 128 words
+     - Depth of each lane FIFO, with 8-bit pointers
+   * - ``CLUSTER_GAP``
+     - 128 valid line cycles
+     - Gap that separates marker clusters (section 3.4)
+   * - ``MAX_SKEW_WORDS``
+     - 96 words
+     - Largest skew between lanes that the demapper may present
+   * - ``SKEW_CHECK_WORDS``
+     - 100 words
+     - Write pointer spread that restarts the read (section 3.7)
+   * - ``MIN_MARKER_PERIOD``
+     - 256 words
+     - Smallest effective marker period
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has four clocks, all asynchronous to each other. Their names are used
+unchanged in the RTL, the constraints, the sign-off limits and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 30 14 14
+
+   * - Clock
+     - Frequency
+     - Period
+     - Source and entry
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``line_clk``
+     - 1.125 GHz
+     - 0.8889 ns
+     - DSP core PLL, southwest corner
+     - 27 ps
+     - 8 ps
+   * - ``host_clk``
+     - 1.0 GHz
+     - 1.000 ns
+     - client-side PLL, southwest corner
+     - 30 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 250 MHz
+     - 4.000 ns
+     - register ring, south edge
+     - 120 ps
+     - 8 ps
+   * - ``scan_clk``
+     - 100 MHz
+     - 10.00 ns
+     - tester, south edge
+     - 120 ps
+     - 8 ps
+
+The setup uncertainty of ``scan_clk`` is not set by the block's requirements
+and is taken equal to that of ``ring_clk``. Every path is timed at SS (0.63 V,
+100 C) with 5% OCV, and hold is timed at FF as well.
+
+2.2 Clock domain crossings
+--------------------------
+
+Every signal that crosses between clock domains passes a two-flop synchronizer
+(``lunette_dsk_sync``), either as Gray code or as a level of a four-phase
+handshake whose data stay stable in held registers while the level crosses.
+The crossings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Signal
+     - From, to
+     - Form
+   * - FIFO write pointer, per lane
+     - line to host
+     - 8-bit Gray code
+   * - FIFO read pointer, per lane
+     - host to line
+     - 8-bit Gray code
+   * - FIFO clear request and acknowledge
+     - line and host
+     - four-phase levels (section 3.6)
+   * - Lock flags, per lane
+     - line to host and ring
+     - one level per lane
+   * - Reading
+     - host to ring
+     - level
+   * - Captured lane numbers
+     - line to host
+     - held from the arm, taken by the host at the read start
+   * - Configuration request and acknowledge
+     - ring and each fast domain
+     - four-phase levels with held registers (section 3.10)
+   * - Configuration reload request
+     - each fast domain to ring
+     - level
+   * - Snapshot request and acknowledge
+     - ring and each fast domain
+     - four-phase levels with held copies (section 3.11)
+
+The captured lane numbers are stable from the arm until the next arm, and the
+host takes them only after the first write pointer change that followed the
+arm has crossed, so they need no synchronizer of their own. Every crossing path
+is bounded to one ``line_clk`` period (0.8889 ns) of data path delay, without
+clock latency and with hold unchecked, in ``func`` and ``capture``. The bound
+keeps successive Gray codes, and the held data of a handshake, ahead of the
+level that announces them.
+
+2.3 Resets
+----------
+
+Each domain has its own synchronous, active-low reset (``line_rst_n``,
+``host_rst_n``, ``ring_rst_n``), timed as an input of its clock. Scan flops have
+no reset pin, so every reset in the block is synchronous. ``line_rst_n`` and
+``host_rst_n`` are registered in their own domain and distributed by a
+pipeline of registered copies, replicated per lane and unit, so that the
+fan-out closes at the clock rate. Each unit uses the copy whose depth equals its
+own depth from the port, so the word presented in the first cycle after
+``line_rst_n`` rises is accepted like any other word. ``ring_rst_n`` is used
+directly at 250 MHz.
+
+A reset of one domain alone has the effects below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Effect
+   * - ``line_rst_n``
+     - Every lane returns to SEARCH. The captured lane numbers, the line
+       counters and the overflow flags are cleared. Every FIFO is cleared
+       through the clear handshake and the arm drops, so ``host_valid`` falls
+       and stays low until the common read starts again. The line
+       configuration returns to its reset values and is reloaded from the ring
+       registers, and the lanes do not search until that reload has arrived.
+   * - ``host_rst_n``
+     - Every FIFO is cleared through the clear handshake. The lanes stay
+       locked, the arm drops and is raised again at the next marker cluster,
+       and ``host_valid`` stays low until the common read starts again. The
+       host counters are cleared. The host configuration returns to its reset
+       values and is reloaded from the ring, and the common read does not start
+       until that reload has arrived.
+   * - ``ring_rst_n``
+     - Every ring register returns to its reset value and the snapshot
+       registers read 0. The pending flags are set, so the fast domains receive
+       the reset configuration by a normal transfer, and traffic continues
+       unless the configuration has changed. The counters of the fast domains
+       are not cleared.
+
+Resets may be applied together and in any order, and each then has its own
+effect. Clears requested by several resets complete as one clear. The lanes
+start to search only after the ring has delivered the line configuration, so
+``ring_rst_n`` must have been released for the block to start. What
+the ports show during and after each reset is given in "Lunette-DSK interface",
+section 4.
+
+2.4 Minimum reset lengths
+-------------------------
+
+A reset must last until the FIFO clear that it starts has been acknowledged by
+the other side and the other side's zero pointer has settled in the near
+synchronizer. Both pointers of every lane are then zero on both sides when the
+reset ends, and neither side can use a stale pointer. The rest of the handshake
+(the withdrawal of the request and the far side's wait) runs after the release,
+and the clear stays busy until it ends, so no lane writes and the arm stays low
+meanwhile. The configuration reload is not covered, because each domain waits
+for it after the release. Each step is taken at its worst phase and converted
+to cycles of the reset's own clock. The steps of a ``line_rst_n`` clear, in
+which the host is the far side, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 16 24
+
+   * - Step
+     - Cycles
+     - ``line_clk`` cycles
+   * - Port register and two distribution stages to the clear logic
+     - 3 line
+     - 3.0
+   * - Request through the host synchronizer, phase included
+     - 3 host
+     - 3.4
+   * - Host read pointers cleared and acknowledge registered
+     - 1 host
+     - 1.1
+   * - Acknowledge through the line synchronizer, phase included
+     - 3 line
+     - 3.0
+   * - Zero read pointer settled in the line synchronizer
+     - 3 line
+     - 3.0
+   * - Round trip
+     -
+     - 13.5
+
+The steps of a ``host_rst_n`` clear, in which the line is the far side, are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 16 24
+
+   * - Step
+     - Cycles
+     - ``host_clk`` cycles
+   * - Port register and two distribution stages to the clear logic
+     - 3 host
+     - 3.0
+   * - Request through the line synchronizer, phase included
+     - 3 line
+     - 2.7
+   * - Line write pointers cleared and acknowledge registered
+     - 1 line
+     - 0.9
+   * - Acknowledge through the host synchronizer, phase included
+     - 3 host
+     - 3.0
+   * - Zero write pointer settled in the host synchronizer
+     - 3 host
+     - 3.0
+   * - Round trip
+     -
+     - 12.6
+
+``ring_rst_n`` clears no FIFO. It must last until both four-phase handshakes of
+the ring (configuration transfer and snapshot) are idle again. Its request
+registers fall at the first reset edge (1 ring cycle), each fast domain sees the
+fall and drops its acknowledge within 4 of its own cycles (at most 4 ns, one
+ring cycle), and the falling acknowledge crosses the ring synchronizer in 3 ring
+cycles, for a round trip of 5 ring cycles.
+
+Each minimum below is the round trip rounded up with a margin of two or more
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Reset
+     - Round trip
+     - The specification's minimum
+   * - ``line_rst_n``
+     - 13.5 line cycles
+     - 16 ``line_clk`` cycles (14.2 ns)
+   * - ``host_rst_n``
+     - 12.6 host cycles
+     - 16 ``host_clk`` cycles (16.0 ns)
+   * - ``ring_rst_n``
+     - 5 ring cycles
+     - 8 ``ring_clk`` cycles (32.0 ns)
+
+The block behaves as specified for every reset of at least this length, applied
+at any time, alone or together with the others, from any start state. The
+testbench applies exactly these lengths.
+
+2.5 Modes
+---------
+
+The block has three modes, named as below in the constraints and the sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks at the registers
+   * - ``func``
+     - 0
+     - 0
+     - ``line_clk``, ``host_clk``, ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at every register
+   * - ``capture``
+     - 1
+     - 0
+     - two ``line_clk`` pulses and two ``host_clk`` pulses from the clock
+       controllers, ``scan_clk`` at the ring domain and at the controllers'
+       trigger logic
+
+Paths between domains are not captured in ``capture``, because the pulses of
+the two controllers have no defined phase to each other or to ``scan_clk``.
+Pattern generation masks those captures, and the crossing bound of section 2.2
+is kept in ``capture`` so that no crossing is left unconstrained. In ``shift``
+the functional ports keep their budgets, referred to ``scan_clk``. Outside
+``shift``, ``scan_in`` is held by case analysis and each ``scan_out`` is gated
+by ``scan_en``. No generated clocks are defined at the controllers. Each port
+clock reaches its registers through the selected input of its mux, and the
+controllers' own registers run on the raw PLL clocks in every mode. The tester
+protocol is given in "Lunette-DSK interface", section 9.
+
+3 Units
+=======
+
+3.1 Lane front end
+------------------
+
+Each lane has one front end (``u_lane[i].u_front``). An input register takes the
+lane word and its valid, and the valid is loaded as ``line_valid[i]`` AND
+``line_rst_n`` so that a word presented during reset is ignored. The front end
+keeps the previous valid word beside it, and the two form the 128-bit window W
+(current word in bits 127 to 64, previous word in bits 63 to 0). A stream word
+at bit offset k is W[k+63:k] (see "Lunette-DSK interface", section 2.1).
+
+A two-stage barrel shifter aligns the stream. Stage 1 selects by offset bits
+[5:3] in steps of 8 bits and is registered, and stage 2 selects by offset bits
+[2:0]. The aligned word and its valid leave stage 2 two cycles after the window.
+The offset is set by the lock tracker and changes only in SEARCH and CANDIDATE,
+while the lane writes nothing. The correlator is fed from the registered window
+beside the data path.
+
+3.2 Marker correlator
+---------------------
+
+Each lane has one correlator (``u_lane[i].u_correlator``). For every valid word
+it compares the window at the ``SEARCH_OFFSETS`` offsets of one group with the
+pattern register. For each offset o of the group, errors(o) is the population
+count of W[o+63:o] XOR pattern, and match(o) is errors(o) <= ``THRESHOLD``. The
+correlator has three pipeline stages (XOR with 16-bit partial counts, sum,
+compare). It returns a match vector of ``SEARCH_OFFSETS`` bits with its valid and
+with the group index that travelled down the pipeline beside its window, so a
+verdict is always credited to the group that produced it.
+
+Group g covers the offsets from base(g) = min(g x ``SEARCH_OFFSETS``,
+64 - ``SEARCH_OFFSETS``) upwards. The last group therefore ends at offset 63
+for every value from 8 to 32, and the search never leaves the window. The
+lock tracker names the group to search in every word. In SEARCH it steps
+through the groups, and in CANDIDATE and LOCK it names the group that holds the
+candidate offset. The group bases for the values expected from the sizing rule
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - ``SEARCH_OFFSETS``
+     - Groups
+     - Group bases
+   * - 8
+     - 8
+     - 0, 8, 16, 24, 32, 40, 48, 56
+   * - 12
+     - 6
+     - 0, 12, 24, 36, 48, 52
+   * - 16
+     - 4
+     - 0, 16, 32, 48
+   * - 24
+     - 3
+     - 0, 24, 40
+   * - 32
+     - 2
+     - 0, 32
+
+The pattern must not match at any other offset of a window that holds the
+common word and the following lane word. With the reset pattern, every other
+offset of such a window differs from the pattern in at least 24 bits, against
+the reset threshold of 4.
+
+3.3 Lock tracker
+----------------
+
+Each lane has one lock tracker (``u_lane[i].u_lock``) with the states SEARCH,
+CANDIDATE and LOCK. It counts the lane's valid words and uses the effective
+configuration values below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Value
+     - Effective value
+   * - P
+     - ``MARKER_PERIOD``, or 256 when the register holds less
+   * - ``THRESHOLD``
+     - ``ERROR_THRESHOLD``, 0 to 127, where 64 and above match every window
+   * - ``LOCK_COUNT``
+     - register field, or 1 when the field is 0
+   * - ``UNLOCK_COUNT``
+     - register field, or 1 when the field is 0
+
+A marker at the predicted position is good when errors(k) <= ``THRESHOLD`` for
+its common word and the word that follows, taken at the same offset k, passes
+the tag check (bits [5:3] equal the inverse of bits [2:0]) and carries the lane
+number L of the candidate's first marker. Any other marker at the predicted
+position is bad. The transitions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - State
+     - Event
+     - Next state and action
+   * - SEARCH
+     - A dwell of P+1 valid words ends without a candidate
+     - The next group, or group 0 after the last one
+   * - SEARCH
+     - A word matches at one or more offsets of the group, and the next word at
+       the lowest matching offset passes the tag check
+     - CANDIDATE with that offset k and that lane number L, good count 1, and
+       the next common word predicted P valid words later. With a
+       ``LOCK_COUNT`` of 1 the tracker enters LOCK at once.
+   * - SEARCH
+     - A match whose next word fails the tag check
+     - No change, the dwell continues
+   * - CANDIDATE
+     - Good marker
+     - Good count plus 1, and LOCK when the count reaches ``LOCK_COUNT``
+   * - CANDIDATE
+     - Bad marker
+     - SEARCH, with a new dwell at the same group
+   * - LOCK
+     - Good marker
+     - Bad count cleared
+   * - LOCK
+     - Bad marker
+     - Bad count plus 1, and SEARCH when ``UNLOCK_COUNT`` consecutive markers
+       have been bad (a lock loss), with a new dwell at the group in which k
+       was found
+
+Each dwell lasts P+1 valid words, so it holds one whole marker wherever the
+dwell begins. The tracker exports the lock flag (state LOCK), the lane number L,
+the offset k and a flag on the aligned stream that marks each predicted common
+word. The lock flag leaves a register on its way to the other domains.
+
+A new pattern, threshold or count is used from the line edge at which the line
+domain loads it, and the counts are compared as at least the effective value,
+so a lowered count takes effect at the next marker. A new ``MARKER_PERIOD`` is
+used from the next predicted common word, and in SEARCH from the next dwell. A
+load does not change the state, so a change that makes the markers bad leads to
+a lock loss after ``UNLOCK_COUNT`` markers.
+
+A lane whose markers arrive without error and whose lane words pass the tag
+check enters LOCK within SEARCH_GROUPS x (P+1) + (``LOCK_COUNT`` - 1) x P + 2
+of its valid words after the first configuration load, plus 16 line cycles of
+pipeline. A lane whose lane words fail the tag check never leaves SEARCH.
+
+3.4 Common arm
+--------------
+
+Lanes lock in different marker periods, so no lane starts writing its FIFO on
+its own lock. One arm in the line domain (``u_arm``) starts all lanes on the same
+marker instance. A gap counter counts the line cycles with a valid word since
+the most recent predicted common word of any lane, and saturates at
+``CLUSTER_GAP`` (128). The arm rises at a predicted common word that arrives
+with the gap counter at 128, provided that every lane is in LOCK, that the lane
+numbers form a permutation of 0 to 7 or ``MAP_OVERRIDE`` is set, and that no
+FIFO clear is in progress.
+
+The marker period is at least 256 words and the skew at most 96 words, so the
+common words of one marker instance form a cluster in which every gap is at most
+96 words, and clusters are at least 160 words apart. The arm therefore rises at
+the first common word of a cluster. From then each lane writes from its own next
+predicted common word at or after the arm, and every aligned valid word after
+it. The lane whose word raised the arm writes that word, and so does every lane
+whose predicted common word arrives in the same cycle. The lane numbers are
+captured at the arm and held until the next arm.
+
+The arm drops on a line reset, on a host reset (through the clear handshake),
+on an overflow of any lane, on a lock loss of any lane and on a restart by the
+skew check. Every drop comes with a FIFO clear, and the arm rises again under
+the same rule once the clear has finished. With ``MAP_OVERRIDE`` clear, lanes
+whose numbers do not form a permutation are never armed. This is seen as every
+lock bit set in ``STATUS`` with ``STATUS[8]`` (reading) low.
+
+3.5 Lane FIFO
+-------------
+
+Each lane has one FIFO (``u_fifo[i]``) built on one ``fakeregfile_128x64``
+behind the wrapper ``lunette_dsk_sram``. The write side runs on the line clock
+and the read side on the host clock. The FIFO follows "Fifofum: FIFO generator",
+section Asynchronous flip-flop based FIFOs, with binary and Gray pointers of 8
+bits, Gray pointers crossing through two-flop synchronizers, and a reset from
+either side that clears both pointers. Here that reset runs as the clear
+handshake of section 3.6, because a pointer that jumps to zero changes several
+Gray bits at once and must not be sampled by the other side.
+
+The writer sees an occupancy of write pointer minus synchronized read pointer.
+A write to a FIFO whose writer occupancy is 128 is an overflow. The word is
+dropped, the lane's overflow flag is set, and a clear with re-arm follows.
+The reader sees an occupancy of synchronized write pointer minus read pointer
+and derives the registered flags "at least one word" and "at least two words"
+from it. Each SRAM has its own read address register and read enable register
+beside it, and the read pointer and the count behind the flags advance on the
+edge that loads the read enable.
+
+3.6 FIFO clear
+--------------
+
+Every FIFO clear clears both pointers of all eight lanes and drops the arm. It
+is started by the causes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cause
+     - Side that starts it
+   * - ``line_rst_n``
+     - line
+   * - ``host_rst_n``
+     - host
+   * - Overflow of any lane
+     - line
+   * - Lock loss of any lane while armed
+     - line
+   * - Skew check at the read start (section 3.7)
+     - host
+
+A clear is a request and acknowledge between the two sides (``u_fifo_clear``).
+Whatever starts it, both pointers of every lane end at zero. Each side ignores
+its synchronized copy of the far pointer from the moment it sees the request
+until the far side's zero pointer has settled through the synchronizer. The
+requester keeps its request high until the acknowledge has returned and its
+own cleared pointer has been stable for at least 3 far-clock cycles. The
+acknowledger keeps ignoring the far pointer until it sees the request fall, and
+then for 3 more of its own cycles. The near side resumes only after 3 of its own
+cycles with the acknowledge seen, so the far zero pointer has settled. The
+request and acknowledge registers reset to their asserted value, so a reset of
+either side starts or joins a clear. No lane writes while a clear is in
+progress, and the arm rises only after it has finished. A cause that arrives
+during a clear joins it.
+
+3.7 Deskew controller and read decision
+---------------------------------------
+
+The deskew controller (``u_deskew``) ANDs the flags of the eight FIFOs at the
+centre of the block. A read is enabled in a host cycle only when every lane
+holds a word that has not been read. When a read was enabled in the previous
+cycle every lane must show at least two words, and otherwise at least one. No
+read takes an unwritten address, and no slot is lost while every lane holds two
+words or more.
+
+The common read starts when every lane holds at least one word, which is the
+common word of its first marker. At that start the controller compares the eight
+synchronized write pointers, which count from zero after the clear and do not
+wrap before the start. If the largest minus the smallest exceeds
+``SKEW_CHECK_WORDS`` (100), it requests a clear instead of reading. The limit is
+the skew limit of 96 words plus the words that the synchronizers and the start
+decision let one lane write before another is seen. Once started, the read runs
+in every host cycle in which every lane has a word, and the level ``reading``
+stays high until the next clear. The check catches a spread of 101 to 127
+words, and a larger one overflows the earliest lane first. A skew of
+``CLUSTER_GAP`` or more can split a cluster and start the lanes on different
+marker instances, and the check does not detect that in every case, so the
+skew limit of the demapper rules must be kept.
+
+3.8 Crossbar
+------------
+
+The crossbar (``u_crossbar``) places the physical lanes at their logical
+positions. Logical output lane j takes the physical lane p whose captured lane
+number is j when ``MAP_OVERRIDE`` is clear, or whose ``LANE_MAP`` entry is j when
+it is set. When ``XY_SWAP`` is set, logical lanes j and j XOR 4 are then
+exchanged. The crossbar is built as an AND-OR of one-hot selects, so a logical
+lane to which no physical lane maps carries zero, and a logical lane to which
+several map carries the OR of their words. The crossbar output is registered in
+the crossbar register and again in the output register, which drives
+``host_data`` and ``host_valid``.
+
+The map status is derived from the captured lane numbers when the common read
+starts. A lane swap is reported when the captured map is not the identity, an
+X/Y swap when physical lanes 0 to 3 all carry lane numbers 4 to 7 and lanes 4
+to 7 carry 0 to 3, and a map error when the numbers are not a permutation. An
+X/Y swap on the line is corrected by the captured map like any other lane swap,
+and ``XY_SWAP`` is an additional exchange on top of the map.
+
+3.9 Ring node
+-------------
+
+The ring node (``u_ring``) forwards every flit one ``ring_clk`` cycle later and
+performs the flits addressed to it. It holds the live registers, one pending
+flag per fast domain, the configuration transfer and the snapshot master, and it
+synchronizes the lock flags and the reading level for ``STATUS``. A line port
+and a host port in the fast domains load the configuration, keep the counters
+and take the snapshot copies. The flit, the registers and the behaviour seen at
+them are specified in "Lunette-DSK interface", sections 5 to 8.
+
+3.10 Configuration transfer
+---------------------------
+
+The ring registers are the live copy of the configuration. Each fast domain
+holds its own copy of the fields it uses, loaded from held registers in the ring
+by a four-phase level handshake. The ring keeps one pending flag per fast domain.
+It is set by every write to a register with a field of that domain and by a
+reload request from that domain. The reload request is raised by the domain's
+reset (reset value 1) and held until the domain has loaded a configuration. A
+transfer runs as follows:
+
+#. When a pending flag is set, no transfer to that domain is in flight and
+   its acknowledge is low, the ring copies the domain's fields into its held
+   registers and clears the flag.
+#. The ring raises the request in the next cycle.
+#. The fast domain sees the request, loads its configuration from the held
+   registers and raises its acknowledge.
+#. The ring drops the request when it sees the acknowledge.
+#. The fast domain drops the acknowledge when it sees the request fall, and the
+   ring may start the next transfer once it sees the acknowledge low.
+
+A write only changes the live copy and sets the pending flag, so the held
+registers never change during a transfer and the last write always reaches
+the fast domain. A write in the cycle in which a transfer starts leaves the flag
+set, because the held copy takes the value from before that write.
+
+3.11 Snapshot
+-------------
+
+A write to ``SNAPSHOT`` sets busy and raises one snapshot request, a four-phase
+level handshake, to both fast domains. Each domain, on one of its edges, copies
+its counters and status into held copies, clears its flags that count since the
+previous snapshot, and raises its acknowledge. The ring drops the request once
+both domains have acknowledged, and clears busy once both acknowledges are low
+again. The held copies change only while a snapshot is in flight, so the ring
+reads them directly while busy is clear. The held copies take no reset. What
+the snapshot registers return and when is specified in "Lunette-DSK interface",
+section 7.
+
+3.12 Clock controllers
+----------------------
+
+Each fast domain has one clock controller at its root (``u_line_occ``,
+``u_host_occ``), built as ``lunette_dsk_occ``. It clocks every register of its
+domain, and the line controller also clocks the SRAM write ports while the host
+controller clocks the SRAM read ports. The clock path is a clock gate
+(``lunette_dsk_clock_gate`` on ``ICGx1_ASAP7_75t_R``) on the PLL clock, followed
+by a clock mux (``lunette_dsk_clock_mux``) that selects ``scan_clk`` when
+``test_mode`` AND ``scan_en`` is 1. The mux select is a combinational function
+of these two ports only, so case analysis fixes it in every mode.
+
+The gate is open in ``func``. In ``capture``, the rising ``scan_clk`` edge
+after ``scan_en`` falls is the trigger. A trigger register on ``scan_clk`` passes
+it through a two-flop synchronizer on the raw PLL clock to a 2-bit pulse counter
+and a capture-enable register, both on the raw PLL clock. The gate then passes
+exactly two PLL pulses (launch and capture) and stays closed until ``scan_en``
+rises. The controller's own registers are not scanned and have no functional
+reset. They clear while ``test_mode`` is 0 or ``scan_en`` is 1.
+
+The test enable of the controller's own gate is tied to 0 rather than to
+``scan_en``. With ``scan_en`` on it the gate would pass the PLL clock throughout
+``shift``, and the mux would switch away from a running clock when ``scan_en``
+falls, cutting a pulse. Tied to 0, the gated clock is low whenever the mux
+select changes. Every other clock gate in the block sits behind the same
+wrapper with its test enable on ``scan_en``, and no gate is used except where
+it serves the function.
+
+The ring domain has a plain mux (``u_ring_clock_mux``) that selects ``scan_clk``
+whenever ``test_mode`` is 1. A gate-level simulation of each controller must
+show exactly two functional-rate pulses per capture, none during ``shift``, and
+no glitch at either mode change (testbench run ``occ``).
+
+4 Budgets
+=========
+
+4.1 Latency
+-----------
+
+The latency is measured from the start of the ``line_clk`` cycle in which the
+first line word of the most-delayed lane's marker common word is presented at
+the west port, to the ``host_clk`` edge at which that word is loaded into the
+output register. It is measured with the FIFOs empty and ``line_valid`` high, at
+the first read after a clear, and it is given in host cycles rounded up. The
+stages are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 12 14 18
+
+   * - Stage
+     - Clock
+     - Cycles
+     - ns
+   * - Word at the west port, sampled by the input register
+     - line
+     - 1
+     - 0.89
+   * - Next line word completes the window
+     - line
+     - 1
+     - 0.89
+   * - Shifter stages 1 and 2
+     - line
+     - 2
+     - 1.78
+   * - SRAM write, write pointer and its Gray copy
+     - line
+     - 1
+     - 0.89
+   * - Phase to the next host edge and two-flop synchronizer
+     - host
+     - up to 3
+     - 3.00
+   * - Availability flags
+     - host
+     - 1
+     - 1.00
+   * - Read enable, read pointer and skew check
+     - host
+     - 1
+     - 1.00
+   * - SRAM read
+     - host
+     - 1
+     - 1.00
+   * - Crossbar register
+     - host
+     - 1
+     - 1.00
+   * - Output register
+     - host
+     - 1
+     - 1.00
+   * - Total
+     -
+     -
+     - 12.44
+
+The total is 12.44 ns, or at most 13 host cycles against the specification's
+limit of 14. With a more favourable phase it is 12 host cycles. The margin is
+one host cycle, so no host stage may be added. If the latency run measures more
+than 13, the crossbar register is merged into the output register. The figure
+is to be measured by the testbench run ``latency``.
+
+4.2 FIFO depth and the burst limit
+----------------------------------
+
+The host reads at most one word per host cycle, which is 8/9 of a word per line
+cycle. All eight ``line_valid`` bits are equal, so the lanes keep a constant
+skew and the earliest lane holds the skew plus what the latest lane holds. The
+latest lane's writer occupancy is the words in flight around the pointer loop
+plus what the input delivers above the read rate. The demapper must keep that
+excess within 16 words. In every window of N line cycles the host reads about
+8N/9 words, so a lane may carry at most floor(8N/9) + 16 valid words in any
+such window. This burst limit is a requirement on the demapper ("Lunette-DSK
+interface", section 2.3). The worst writer occupancy of the earliest lane is
+built up as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Contribution
+     - Words
+   * - Skew between the earliest and the latest lane
+     - 96
+   * - Words written while the latest lane's pointer crosses and the read is
+       decided (3 + 1 + 1 host cycles, 5.6 line cycles)
+     - 6
+   * - Reads not yet seen by the writer (read pointer synchronizer, 3 line
+       cycles)
+     - 3
+   * - Burst allowance above the read rate
+     - 16
+   * - Host edges short by one in a window, from the phase
+     - 1
+   * - Total, against a depth of 128
+     - 122
+
+The margin is 6 words. A run of R consecutive valid cycles is allowed while
+R <= floor(8R/9) + 16, that is while ceil(R/9) <= 16, so the longest run is
+144 cycles (144 valid words against floor(1152/9) + 16 = 144). The overflow
+and the line-rate cases are to be measured by the testbench runs ``overflow``
+and ``line_rate``.
+
+4.3 Throughput
+--------------
+
+The throughput is fixed by the clocks, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Quantity
+     - Value
+   * - Line capacity, 8 x 64 bits at 1.125 GHz
+     - 576 Gb/s
+   * - Host capacity, 512 bits at 1.0 GHz
+     - 512 Gb/s
+   * - Coded line rate
+     - 478.7 Gb/s
+   * - ``line_valid`` duty at the coded line rate
+     - 83.1%
+   * - ``host_valid`` duty at the coded line rate
+     - 93.5%
+   * - Sustained workload, ``line_valid`` on 7 cycles in 8
+     - 504 Gb/s, 98.4% host duty
+
+The read decision must therefore be taken in every host cycle. The output can
+never exceed the offered load, so the throughput is measured on the sustained
+workload offered above the line rate, from the first read over whole periods
+of the valid pattern, with every word checked. A second run at exactly the
+coded line rate, with valid runs up to the burst limit, checks that no word is
+lost and gives the activity for power. The throughput figure is to be measured
+by the testbench run ``workload``, against the specification's goal of
+478.7 Gb/s.
+
+4.4 Sizing rule
+---------------
+
+``SEARCH_OFFSETS`` moves the size most, because the correlators grow with it and
+the rest of the block does not. Cells are counted at the first synthesis with
+the parameter at 16, with scan flops. The correlators' share is taken as
+proportional to ``SEARCH_OFFSETS`` and the rest as fixed, and the parameter is
+then set within 8 to 32 to the value whose placed instance count comes nearest
+50,000. The count is confirmed by synthesis at that value and recorded with the
+runs. Placed instances are the standard cells after placement and repair,
+without tap and fill cells. No logic is added or removed to reach a size. The
+planning estimate before synthesis (57,220 cells at 16 offsets, of which 34,400
+in the correlators) points to a value of 12 or 13. The value is to be set from the
+trial synthesis.
+
+5 Floorplan
+===========
+
+5.1 Core size
+-------------
+
+The core is sized so that the synthesized cell area, with scan flops, plus the
+SRAMs fills 54% of it, with a width-to-height ratio of 1.6. The planning
+estimate, to be replaced by the trial synthesis figures, gives the sizes below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Planning estimate
+   * - Standard cells at 16 offsets, with scan flops
+     - 8,200 um2
+   * - Eight SRAMs of 8.36 x 33.6 um
+     - 2,250 um2
+   * - Core area at 54%
+     - 19,350 um2
+   * - Core at 1.6:1
+     - 176 x 110 um
+
+The core will be smaller at the offset count that the sizing rule picks. The
+outline is fixed at RTL freeze and then joins the sign-off limits.
+
+5.2 Regions
+-----------
+
+The floorplan follows the data from west to east. The regions are sized from
+the unit areas at even density. The lanes hold about 78% of the logic and take
+about 60% of the width, the SRAM field with the logic between its rows about
+30%, and the crossbar strip the rest. The widths are derived again from the
+trial synthesis areas. The regions are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Region
+     - Contents
+   * - West, about 60%
+     - Eight lane bands, lane 0 at the south and lane 7 at the north, each
+       beside its own ``line_data`` and ``line_valid`` pins
+   * - Middle, about 30%
+     - SRAMs of lanes 4 to 7 in a row flush with the north core edge and of
+       lanes 0 to 3 flush with the south edge, pins facing west, with a pin
+       channel on that side for the hold buffers of the SRAM inputs. Between
+       the rows are the FIFO pointers, the synchronizers and the deskew
+       controller at the centre of the block, with the ring node south of them.
+   * - East, the rest
+     - Crossbar, crossbar register and output register, with the ``host_data``,
+       ``host_valid`` and ``host_lock`` pins on the east edge in logical lane
+       order
+   * - Southwest corner
+     - ``line_clk`` and ``host_clk`` pins, with both clock controllers beside
+       them
+   * - South
+     - Ring, reset and test pins, near the ring node
+
+5.3 Routing layers
+------------------
+
+Signals are routed on M1 to M7 only, because M8 and M9 carry the power grid of
+the top. SRAM read data crosses the SRAM rows on M5 to M7, which the macros
+leave free.
+
+6 Clock trees
+=============
+
+Each fast tree starts at its controller's mux at the southwest corner. It must
+reach its farthest sink within 350 ps of the port, through the controller, with
+at most 80 ps of skew over its registers and SRAM clock pins, in ``func`` and
+``capture``. The host tree is the longer one, about 150 um east and 100 um north
+to the east strip. Each tree is built as a trunk on M6 and M7 with a
+double-width rule to the centre of its sinks, and then as a tree with its wires
+estimated on M5. The SRAM clock pins join the register tree after it has been
+built, so the macros are not clocked early. The ring tree is short and has no
+insertion target.
+
+The planning estimate of the insertion delay at the farthest line sink is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Element
+     - RVT below the trunk
+     - SLVT throughout
+   * - Clock controller (gate and mux)
+     - 97 ps
+     - 97 ps
+   * - Trunk, SLVT
+     - 60 ps
+     - 60 ps
+   * - Tree below the trunk, four levels
+     - 235 ps
+     - 113 ps
+   * - Total, against 350 ps
+     - 392 ps
+     - 270 ps
+
+Both fast trees and the controllers' clock-path cells are therefore built in
+SLVT. They take about 700 instances, near 1.3% of the block, against the
+specification's SLVT limit of 25% of instances. A trial tree at the floorplan
+confirms the estimate before RTL freeze. The insertion delay and skew per fast
+domain in ``func`` and ``capture`` are to be measured by the trial tree and then
+by the project's insertion and skew script on the routed design.
+
+7 SRAM timing
+=============
+
+Each ``fakeregfile_128x64`` has 128 words of 64 bits, a write port on ``wclk``
+and a read port on ``rclk``, with all pins on its west edge on M4. Its Liberty
+is a single typical view, so sign-off scales the macro's late arcs and its
+setup and hold checks by 1.10 and its early arcs by 0.90, at both corners. Its
+Verilog model does not match its ports, so the project uses its own model of
+the macro, and the macro has no GDS, so it is a black box in DRC and LVS. The
+arcs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Arc
+     - Typical view
+     - With derate
+   * - Clock to read data
+     - 218 ps
+     - 240 ps
+   * - Setup of address, data and enables
+     - 50 ps
+     - 55 ps
+   * - Hold of address, data and enables
+     - 50 ps
+     - 55 ps
+
+The read path leaves about 700 ps of the 1,000 ps period, after the 30 ps
+uncertainty and the OCV derate, for one 8:1 mux level and the wire to the
+crossbar strip. The write path carries the data from the shifter's stage-2
+register and the address and enable from registers beside the macro, and meets
+the 55 ps setup within the ``line_clk`` period. The 55 ps hold is met by
+buffers in the pin channel west of each macro. Every timing figure that
+involves the SRAMs rests on the typical-only view and is an estimate.
+
+8 Power grid and IR drop
+========================
+
+The grid has M1 and M2 rails, M5 straps (at a fine pitch over each SRAM, to
+reach its M4 supply pins), M6 straps and M7 straps. The M7 straps are the
+block's supply pins, and the mesh of the top on M8 and M9 feeds them. Static IR
+drop is analysed at the typical corner with 6 mW counted for each SRAM
+(8.6 mA at 0.7 V), with the supply fed at points under the top's M8 straps
+rather than along the whole of every M7 strap.
+
+The requirement of 2.5% per rail covers the block and the top together,
+because their drops add. It is shared as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - Share per rail
+     - At 0.7 V
+   * - Block, from its M7 pins to the cells
+     - 1.0%
+     - 7.0 mV
+   * - Top, from its bumps to the block's M7 pins
+     - 1.5%
+     - 10.5 mV
+   * - Total
+     - 2.5%
+     - 17.5 mV
+
+The block is held to its share, and the top keeps the rest. The drop is to be
+measured by the sign-off's power grid analysis on the routed block.
+
+9 Scan
+======
+
+Every functional flop becomes an ``SDFHx1`` scan flop after the floorplan, and
+the chains are stitched by location after the first global placement. There are
+16 chains, split between the line, host and ring domains in proportion to their
+flops, and no chain mixes domains or ends on the first stage of a synchronizer.
+ASAP7 scan flops have only a QN output, so the chains invert. The clock
+controllers' own registers are not scanned. After stitching, each chain end
+reaches ``scan_out`` through an AND with ``scan_en``. The shift through every
+chain is to be checked by the project's scan shift simulation.
+
+10 Sign-off targets
+===================
+
+The block is done when the sign-off passes at both corners in all three modes
+and the project's own checks pass. A figure whose run has not been made is
+marked "to be measured". Every target is listed below with its limit and the
+run that measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 22 18
+
+   * - Target
+     - Limit
+     - Checked by
+     - Measured
+   * - Sign-off at SS and FF in ``func``, ``shift`` and ``capture``
+     - pass
+     - full sign-off run
+     - to be measured
+   * - Setup and hold of ``line_clk``
+     - 0.8889 ns, 27 ps setup and 8 ps hold uncertainty
+     - sign-off timing
+     - to be measured
+   * - Setup and hold of ``host_clk``
+     - 1.000 ns, 30 ps and 8 ps
+     - sign-off timing
+     - to be measured
+   * - Setup and hold of ``ring_clk``
+     - 4.000 ns, 120 ps and 8 ps
+     - sign-off timing
+     - to be measured
+   * - Corners
+     - SS 0.63 V 100 C with 5% OCV, hold also at FF
+     - sign-off timing
+     - to be measured
+   * - West inputs, east outputs
+     - 400 ps input and output delay
+     - sign-off port budgets
+     - to be measured
+   * - Ring ports
+     - 2.0 ns each way
+     - sign-off port budgets
+     - to be measured
+   * - Skew within ``line_clk`` and within ``host_clk``
+     - 80 ps in ``func`` and ``capture``
+     - insertion and skew script
+     - to be measured
+   * - Insertion delay, through the controller
+     - 350 ps
+     - insertion and skew script
+     - to be measured
+   * - SLVT share
+     - 25% of instances
+     - SLVT count script
+     - to be measured
+   * - Latency, most-delayed lane's word to the east output, FIFOs empty
+     - 14 host cycles
+     - testbench run ``latency``
+     - to be measured
+   * - Throughput
+     - 478.7 Gb/s
+     - testbench run ``workload``
+     - to be measured
+   * - Static IR drop per rail, 6 mW per SRAM
+     - 2.5%, of which the block 1.0%
+     - sign-off power grid
+     - to be measured
+   * - Signal routing layers
+     - M1 to M7
+     - sign-off routing
+     - to be measured
+   * - Starting utilization and aspect
+     - 54%, 1.6:1
+     - floorplan check in CI
+     - to be measured
+   * - Size
+     - about 50,000 placed instances, 100,000 cells at most
+     - sizing record, sign-off size check
+     - to be measured
+   * - Clock controllers, gate level
+     - two pulses per capture, none in ``shift``, no glitch at a mode change
+     - testbench run ``occ``
+     - to be measured
+   * - Scan chains
+     - shift through every chain
+     - scan shift simulation
+     - to be measured
+   * - Control outputs after reset
+     - no unknown value
+     - four-state simulation
+     - to be measured
+
+11 RTL freeze
+=============
+
+The RTL is not frozen yet. At freeze, ``SEARCH_OFFSETS`` is fixed by the sizing
+rule, the core outline is derived from the trial synthesis area and joins the
+sign-off limits, and the trial clock tree has confirmed the insertion estimate.
