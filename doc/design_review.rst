@@ -182,3 +182,44 @@ are listed below with the test or run that covers each.
 
 The remaining testbench runs (``errors``, ``swaps``, ``latency`` and ``occ``)
 cover the specification beyond these findings and are not run yet either.
+
+2 Open weaknesses
+=================
+
+Two weaknesses are known in the design as written and remain open. The first
+lies outside the demapper rules and has no fix in the block. The second is a
+gap in the verification of the clear handshake. Both are listed below in the
+form of the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - W1
+     - With 170 words of skew and a marker period of 256, the common words of
+       two lanes alternate with gaps of 170 and 86 words. The arm rises after
+       a 170-word gap at the late lane's common word, the early lane starts
+       one marker instance later, and the write pointers differ by 86 words at
+       the first read, under the check's 100. The lanes are read misaligned
+       with every lock flag set. Any skew of 128 words or more can split a
+       cluster in this way.
+     - medium
+     - None in the block. The case breaks the demapper's skew rule of 96
+       words, on which the block relies, and the limitation is stated in the
+       specification (section 11) and the integration notes.
+     - Not covered. The testbench keeps the skew within 96 words.
+   * - W2
+     - The ordering rules of the FIFO clear handshake (each pointer zeroed only
+       after the far side is seen ignoring it, the hold of 4 line cycles and
+       the settle of 3 host cycles) are argued, not shown by a failing test.
+       Five deliberate faults in these rules were not caught by simulation
+       with a synchronizer jitter model.
+     - high
+     - Open. The rules stand as specified in the specification, section 3.6,
+       covered by argument.
+     - To be covered by a formal check of the handshake.

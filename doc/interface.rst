@@ -281,9 +281,9 @@ The demapper must meet the rules below, under which no FIFO overflows
 A demapper that breaks the burst limit can cause an overflow, which is
 reported in ``SNAP_OVERFLOW`` and followed by a restart. A skew beyond the
 limit leads to an overflow or to a restart by the skew check, but a skew of
-``CLUSTER_GAP`` (128 words) or more can split a marker cluster and start the
-lanes on different marker instances, which neither check detects in every
-case.
+``CLUSTER_GAP`` (128 words) or more can start the lanes on different marker
+instances without either being detected ("Lunette-DSK specification",
+section 11).
 
 3 Host interface
 ================
@@ -300,10 +300,17 @@ equals the pattern in all eight lanes. The second word carries the lane words,
 and with ``MAP_OVERRIDE`` and ``XY_SWAP`` clear logical lane j then carries lane
 number j. The following words are the consecutive stream words of every lane.
 
-When a clear starts, the words already read when the host side sees it (at most
-three) are still delivered, and ``host_valid`` then stays 0 until the common
-read starts again. The latency from the line to the host is given in
-"Lunette-DSK specification", section 4.1.
+A clear started on the line side (line reset, overflow or lock loss) reaches
+the host side through a synchronizer. The words already read from the SRAMs
+when the host side stops reading (at most three) are still delivered. They are
+correct words, older than the cause. ``host_valid`` is therefore 0 from at most
+10 ns after the line edge at which the cause occurs (up to 2 line cycles to the
+request, up to 2 host cycles to sample it, one through the synchronizer, one to
+stop reading, three words and the output register), and it stays 0 until the
+common read starts again. A host reset sets ``host_valid`` to 0 at once
+(section 4). A clear requested by the skew check delivers no word of the failed
+start. The latency from the line to the host is given in "Lunette-DSK
+specification", section 4.1.
 
 ``host_lock[p]`` is 1 while physical lane p is in LOCK. It passes a two-flop
 synchronizer and so lags the lock tracker by up to three host cycles. It is
@@ -325,15 +332,14 @@ document. What each port shows during and after each reset is listed below.
      - After the release
    * - ``line_rst_n``
      - A line word in a cycle with ``line_rst_n`` low is ignored. ``host_valid``
-       falls once the clear reaches the host side.
+       falls as for any clear from the line side (section 3).
      - The word in the first cycle with ``line_rst_n`` high is accepted like any
        other word. The lanes start to search once the line configuration has
        been loaded (section 6), so a marker that arrives before then is found
        in a later period.
    * - ``host_rst_n``
-     - ``host_valid`` and ``host_lock`` fall within three host cycles after the
-       first rising edge that samples ``host_rst_n`` low, and stay 0 for the
-       rest of the reset.
+     - ``host_valid`` and ``host_lock`` are 0 from the first rising edge that
+       samples ``host_rst_n`` low, and stay 0 for the rest of the reset.
      - ``host_valid`` stays 0 until the common read starts again.
        ``host_lock`` shows the synchronized lock flags within four host cycles.
    * - ``ring_rst_n``
@@ -529,27 +535,34 @@ In the line domain a new pattern, threshold or count takes effect at the edge
 at which it is loaded, and a new marker period at the next predicted common
 word ("Lunette-DSK specification", section 3.3). ``MAP_OVERRIDE`` is used in
 the line domain only when the arm rises. In the host domain a new
-``MAP_OVERRIDE``, ``XY_SWAP`` or ``LANE_MAP`` takes effect from the first word
-that enters the crossbar register after the host domain has loaded it. Every
-output word is crossed wholly with either the old or the new map, no restart
-follows, and ``host_valid`` is not interrupted.
+``MAP_OVERRIDE``, ``XY_SWAP`` or ``LANE_MAP`` acts on the words in flight. It
+is used for the word that enters the crossbar register at the second host edge
+after the host domain has loaded it, and for every later word. Every output
+word is crossed wholly with either the old or the new map, no restart follows,
+and ``host_valid`` is not interrupted. A map that is not a permutation ORs the
+lanes that share a logical number ("Lunette-DSK specification", section 3.8).
 
 7 Snapshot and counters
 =======================
 
 A write to ``SNAPSHOT`` while busy is 0 sets busy and starts a snapshot. The
 line and host domains each copy their counters and status at one of their own
-edges, so the two copies are taken at unrelated instants. A copy holds the
-value that a counter had before the capture edge, and an event in the cycle
-that ends at that edge is counted in the next snapshot. The overflow flags are
-cleared at the capture edge, and an overflow in that cycle sets its flag again
-for the next snapshot. Counters keep counting during a snapshot. Busy clears
-within 16 ring cycles when both fast domains are out of reset. A domain in
-reset answers after its reset ends, and busy stays 1 meanwhile.
+edges, so the two copies are taken at unrelated instants. An event is counted
+at the edge 2 cycles of its own clock after the edge at which it occurs (bad
+markers, overflows, restarts and words), or 3 cycles after it (lock losses). A
+copy holds the value that a counter had before the capture edge, so an event
+counted at or after the capture edge goes into the next snapshot. The pipeline
+only moves the snapshot boundary by these cycles, and no event is lost or
+counted twice. The overflow flags are cleared at the capture edge, and an
+overflow that reaches its flag at that edge sets it again for the next
+snapshot. Counters keep counting during a snapshot. Busy clears within 16 ring
+cycles when both fast domains are out of reset. A domain in reset answers after
+its reset ends, and busy stays 1 meanwhile.
 
 The snapshot registers read 0 while busy is 1, and after a ring reset until a
-snapshot has completed. Otherwise they hold the last snapshot, which a reset of
-a fast domain does not change. The fields are counted as below.
+snapshot has completed, because the held copies in the fast domains take no
+reset. Otherwise they hold the last snapshot, which a reset of a fast domain
+does not change. The fields are counted as below.
 
 .. list-table::
    :header-rows: 1
@@ -571,14 +584,14 @@ a fast domain does not change. The fields are counted as below.
      - line
      - Bad markers of lane p in CANDIDATE or LOCK
      - 16 bits
-     - saturates
+     - saturates at 0xFFFF
      - line reset
    * - ``SNAP_EVENTS[31:16]``
      - line
      - Lock losses of all lanes, each lane counted when several lose lock in
        one cycle
      - 16 bits
-     - saturates
+     - saturates at 0xFFFF
      - line reset
    * - ``SNAP_EVENTS[15:0]``
      - host
@@ -586,7 +599,7 @@ a fast domain does not change. The fields are counted as below.
        reset, whatever their cause. A cause that joins a clear in progress is
        not counted again.
      - 16 bits
-     - saturates
+     - saturates at 0xFFFF
      - host reset
    * - ``SNAP_WORDS``
      - host
@@ -632,8 +645,8 @@ is listed below.
    * - Write to ``SNAPSHOT`` while busy
      - Ignored, and acknowledged on the ring. No second snapshot follows.
    * - Snapshot while a counter counts
-     - The copy holds the count before the capture edge. The event in the
-       capture cycle is counted in the next snapshot.
+     - The copy holds the count before the capture edge. An event counted at
+       or after that edge (section 7) goes into the next snapshot.
    * - Snapshot while a fast domain is in reset
      - That domain answers after its reset ends, and busy stays 1 meanwhile.
    * - Read of a snapshot register while busy
@@ -644,9 +657,8 @@ is listed below.
    * - Read of a register in the ring cycle after a write to it
      - Returns the new value.
    * - ``MAP_OVERRIDE``, ``LANE_MAP`` or ``XY_SWAP`` changed while reading
-     - Takes effect from the first word that enters the crossbar register after
-       the host domain has loaded it. Each word uses one map wholly, and no
-       restart follows.
+     - Acts on the words in flight within 2 host cycles of the host load
+       (section 6). Each word uses one map wholly, and no restart follows.
    * - ``MAP_OVERRIDE`` changed while armed
      - The line domain uses it at the next arm only.
    * - Pattern, threshold or counts changed while lanes are locked
@@ -699,20 +711,32 @@ must keep to the protocol below.
 #. ``line_clk`` and ``host_clk`` run in every mode.
 #. ``scan_en`` is 0 whenever ``test_mode`` is 0.
 #. ``test_mode`` changes only while ``scan_en`` is 0.
+#. ``scan_en`` rises no earlier than one ``scan_clk`` period (10 ns) after
+   ``test_mode`` rises. Each clock controller closes its gate on a
+   synchronized copy of ``test_mode``, which takes up to 3 periods of its PLL
+   clock, and the switch to ``scan_clk`` must find the gate closed.
 #. ``scan_en`` changes only while ``scan_clk`` is low.
 #. In ``shift``, ``scan_clk`` clocks every register, the ring domain included.
    Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and the chains invert.
 #. The first rising ``scan_clk`` edge after ``scan_en`` falls triggers a
    capture. Each fast clock controller then passes exactly two pulses of its
    PLL clock, within 8 of its cycles, and no further pulse until ``scan_en`` has
-   risen and fallen again. ``scan_en`` must stay low for at least one
+   risen and fallen again. The two pulses end about 7 PLL periods after the
+   trigger edge, so ``scan_en`` must stay low for at least one full
    ``scan_clk`` period (10 ns) after the trigger edge. Raising ``test_mode``
    while ``scan_en`` is 0 triggers no capture.
 #. In ``capture`` the ring domain takes every rising ``scan_clk`` edge. Paths
    between domains are not captured, and pattern generation masks them.
 #. ``scan_out`` is 0 while ``scan_en`` is 0, and ``scan_in`` is ignored outside
    ``shift``.
-#. After ``test_mode`` falls, all three resets must be applied for at least
-   their minimum lengths before functional use. The test leaves every
-   register in an arbitrary state, and the ring clock mux switches between
-   unrelated clocks when ``test_mode`` changes.
+#. The ring clock mux (``u_ring_clock_mux``) switches on ``test_mode`` at any
+   phase of ``ring_clk``, so a ``ring_clk`` pulse can be cut when
+   ``test_mode`` changes. On entry this does no harm, because the ring domain
+   is then loaded by shift.
+#. Leaving ``capture`` for ``func`` (``test_mode`` falling) is not glitch-free.
+   Each clock controller opens its gate at any phase of its PLL clock and the
+   ring clock mux can cut a pulse, so the transition is supported only with
+   the resets that follow it. After ``test_mode`` falls, all three resets,
+   ``ring_rst_n`` included, must be applied for at least their minimum lengths
+   before functional use. The test also leaves every register in an arbitrary
+   state.

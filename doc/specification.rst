@@ -162,6 +162,12 @@ The crossings are listed below.
    * - Snapshot request and acknowledge
      - ring and each fast domain
      - four-phase levels with held copies (section 3.11)
+   * - Capture trigger
+     - ``scan_clk`` to each raw PLL clock
+     - level (section 3.12)
+   * - ``test_mode`` at each clock controller
+     - port to each raw PLL clock
+     - level (section 3.12)
 
 The captured lane numbers are stable from the arm until the next arm, and the
 host takes them only after the first write pointer change that followed the
@@ -177,12 +183,14 @@ level that announces them.
 Each domain has its own synchronous, active-low reset (``line_rst_n``,
 ``host_rst_n``, ``ring_rst_n``), timed as an input of its clock. Scan flops have
 no reset pin, so every reset in the block is synchronous. ``line_rst_n`` and
-``host_rst_n`` are registered in their own domain and distributed by a
-pipeline of registered copies, replicated per lane and unit, so that the
-fan-out closes at the clock rate. Each unit uses the copy whose depth equals its
-own depth from the port, so the word presented in the first cycle after
-``line_rst_n`` rises is accepted like any other word. ``ring_rst_n`` is used
-directly at 250 MHz.
+``host_rst_n`` are registered once in every unit that uses them (each lane
+front end, each FIFO side, the arm, the clear handshake, the deskew
+controller, the crossbar and the ring ports), so each unit has its own reset
+register beside it and the fan-out closes at the clock rate. The input
+register's valid takes ``line_rst_n`` directly, so the word presented in the
+first cycle after ``line_rst_n`` rises is accepted like any other word.
+``host_valid`` and ``host_lock`` also take ``host_rst_n`` directly.
+``ring_rst_n`` is used directly at 250 MHz.
 
 A reset of one domain alone has the effects below.
 
@@ -223,44 +231,15 @@ section 4.
 2.4 Minimum reset lengths
 -------------------------
 
-A reset must last until the FIFO clear that it starts has been acknowledged by
-the other side and the other side's zero pointer has settled in the near
-synchronizer. Both pointers of every lane are then zero on both sides when the
-reset ends, and neither side can use a stale pointer. The rest of the handshake
-(the withdrawal of the request and the far side's wait) runs after the release,
-and the clear stays busy until it ends, so no lane writes and the arm stays low
-meanwhile. The configuration reload is not covered, because each domain waits
-for it after the release. Each step is taken at its worst phase and converted
-to cycles of the reset's own clock. The steps of a ``line_rst_n`` clear, in
-which the host is the far side, are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 16 24
-
-   * - Step
-     - Cycles
-     - ``line_clk`` cycles
-   * - Port register and two distribution stages to the clear logic
-     - 3 line
-     - 3.0
-   * - Request through the host synchronizer, phase included
-     - 3 host
-     - 3.4
-   * - Host read pointers cleared and acknowledge registered
-     - 1 host
-     - 1.1
-   * - Acknowledge through the line synchronizer, phase included
-     - 3 line
-     - 3.0
-   * - Zero read pointer settled in the line synchronizer
-     - 3 line
-     - 3.0
-   * - Round trip
-     -
-     - 13.5
-
-The steps of a ``host_rst_n`` clear, in which the line is the far side, are
+The FIFO pointers take no reset. They are zeroed by the clear handshake of
+section 3.6, whose request, acknowledge and busy registers take their asserted
+values in reset, so the clear runs to its end after the release, and no lane
+writes until it has. The minimum length is set so that, when a reset ends, every
+register of its domain has taken its reset value and the far side of the clear
+has seen the request and zeroed its own pointers. The near side zeroes its
+pointers after the release, once it sees the far side ignoring them. Each step
+is taken at its worst phase and converted to cycles of the reset's own clock.
+The steps of a ``line_rst_n`` clear, in which the host is the far side, are
 listed below.
 
 .. list-table::
@@ -269,25 +248,52 @@ listed below.
 
    * - Step
      - Cycles
-     - ``host_clk`` cycles
-   * - Port register and two distribution stages to the clear logic
+     - ``line_clk`` cycles
+   * - Reset register of the clear logic, then the request register
+     - 2 line
+     - 2.0
+   * - Request through the host synchronizer, phase included
      - 3 host
-     - 3.0
-   * - Request through the line synchronizer, phase included
+     - 3.4
+   * - Host enters the acknowledge, pointer clear registered
+     - 1 host
+     - 1.1
+   * - Host read pointers zero
+     - 1 host
+     - 1.1
+   * - Far side cleared
+     -
+     - 7.6
+
+The steps of a ``host_rst_n`` clear, in which the line is the far side, are
+listed below. The host request and acknowledge both reset high and cross
+together, and either can resolve one line cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 16 24
+
+   * - Step
+     - Cycles
+     - ``host_clk`` cycles
+   * - Reset register of the clear logic, then the request register
+     - 2 host
+     - 2.0
+   * - Host request through the line synchronizer, phase included
      - 3 line
      - 2.7
-   * - Line write pointers cleared and acknowledge registered
+   * - Line raises its request
      - 1 line
      - 0.9
-   * - Acknowledge through the host synchronizer, phase included
-     - 3 host
-     - 3.0
-   * - Zero write pointer settled in the host synchronizer
-     - 3 host
-     - 3.0
-   * - Round trip
+   * - Acknowledge seen, pointer clear registered
+     - up to 2 line
+     - 1.8
+   * - Line write pointers zero
+     - 1 line
+     - 0.9
+   * - Far side cleared
      -
-     - 12.6
+     - 8.3
 
 ``ring_rst_n`` clears no FIFO. It must last until both four-phase handshakes of
 the ring (configuration transfer and snapshot) are idle again. Its request
@@ -296,21 +302,20 @@ fall and drops its acknowledge within 4 of its own cycles (at most 4 ns, one
 ring cycle), and the falling acknowledge crosses the ring synchronizer in 3 ring
 cycles, for a round trip of 5 ring cycles.
 
-Each minimum below is the round trip rounded up with a margin of two or more
-cycles.
+Each minimum below leaves a margin of at least three cycles of its clock.
 
 .. list-table::
    :header-rows: 1
    :widths: 25 25 50
 
    * - Reset
-     - Round trip
+     - Steps
      - The specification's minimum
    * - ``line_rst_n``
-     - 13.5 line cycles
+     - 7.6 line cycles
      - 16 ``line_clk`` cycles (14.2 ns)
    * - ``host_rst_n``
-     - 12.6 host cycles
+     - 8.3 host cycles
      - 16 ``host_clk`` cycles (16.0 ns)
    * - ``ring_rst_n``
      - 5 ring cycles
@@ -510,13 +515,16 @@ pipeline. A lane whose lane words fail the tag check never leaves SEARCH.
 --------------
 
 Lanes lock in different marker periods, so no lane starts writing its FIFO on
-its own lock. One arm in the line domain (``u_arm``) starts all lanes on the same
-marker instance. A gap counter counts the line cycles with a valid word since
-the most recent predicted common word of any lane, and saturates at
-``CLUSTER_GAP`` (128). The arm rises at a predicted common word that arrives
-with the gap counter at 128, provided that every lane is in LOCK, that the lane
-numbers form a permutation of 0 to 7 or ``MAP_OVERRIDE`` is set, and that no
-FIFO clear is in progress.
+its own lock. One arm in the line domain (``u_arm``) starts all lanes on the
+same marker instance. A gap counter counts the line cycles with a valid word
+since the most recent predicted common word of any lane, and saturates at
+``CLUSTER_GAP`` (128). It also restarts in every cycle in which any lane is not
+in LOCK. A lane that locks on the marker that found it (a ``LOCK_COUNT`` of 0 or
+1) gives no predicted common word for that marker, so without the restart the
+arm could rise in the middle of that cluster. The arm rises at a predicted
+common word that arrives with the gap counter at 128, provided that every lane
+is in LOCK, that the lane numbers form a permutation of 0 to 7 or
+``MAP_OVERRIDE`` is set, and that no FIFO clear is in progress.
 
 The marker period is at least 256 words and the skew at most 96 words, so the
 common words of one marker instance form a cluster in which every gap is at most
@@ -525,7 +533,8 @@ the first common word of a cluster. From then each lane writes from its own next
 predicted common word at or after the arm, and every aligned valid word after
 it. The lane whose word raised the arm writes that word, and so does every lane
 whose predicted common word arrives in the same cycle. The lane numbers are
-captured at the arm and held until the next arm.
+captured at the arm and held until the next arm, and they are 0 after a line
+reset until then.
 
 The arm drops on a line reset, on a host reset (through the clear handshake),
 on an overflow of any lane, on a lock loss of any lane and on a restart by the
@@ -578,19 +587,36 @@ is started by the causes below.
    * - Skew check at the read start (section 3.7)
      - host
 
-A clear is a request and acknowledge between the two sides (``u_fifo_clear``).
-Whatever starts it, both pointers of every lane end at zero. Each side ignores
-its synchronized copy of the far pointer from the moment it sees the request
-until the far side's zero pointer has settled through the synchronizer. The
-requester keeps its request high until the acknowledge has returned and its
-own cleared pointer has been stable for at least 3 far-clock cycles. The
-acknowledger keeps ignoring the far pointer until it sees the request fall, and
-then for 3 more of its own cycles. The near side resumes only after 3 of its own
-cycles with the acknowledge seen, so the far zero pointer has settled. The
-request and acknowledge registers reset to their asserted value, so a reset of
-either side starts or joins a clear. No lane writes while a clear is in
-progress, and the arm rises only after it has finished. A cause that arrives
-during a clear joins it.
+A clear is a request and acknowledge between the two sides (``u_fifo_clear``),
+in which the line side is always the requester. A line cause raises the line
+request at once. A host cause raises a host request together with the host
+acknowledge, and the line side answers it with its own request. Each pointer is
+zeroed only after its side has seen that the far side ignores it. A clear runs
+as follows:
+
+#. The line side raises its request and from then on ignores its synchronized
+   read pointers and writes nothing.
+#. The host side sees the request, stops reading, ignores its synchronized
+   write pointers, zeroes its read pointers and raises its acknowledge (or
+   keeps it high).
+#. The line side sees the acknowledge and zeroes its write pointers.
+#. The line side keeps its request high for 4 consecutive line cycles with the
+   acknowledge seen and no host request (3.56 ns, which covers the 3 host
+   cycles that take the zero write pointer through the host synchronizer). A
+   lapse of the acknowledge returns it to step 3, because a stale acknowledge
+   of the previous clear lasts at most 3 line cycles.
+#. The host side sees the request fall, drops its acknowledge, and uses the
+   write pointers again after 3 more host cycles.
+#. The line side resumes once it sees the acknowledge low. By then the zero
+   read pointer has passed its synchronizer long ago.
+
+The request, acknowledge and busy registers reset to their asserted values and
+the pointers take no reset, so a reset of either side starts or joins a clear
+and no pointer jumps while the far side uses it. No lane writes while a clear
+is in progress, and the arm rises only after it has finished. A cause that
+arrives during a clear joins it. The ordering of these steps and the hold and
+settle counts are covered by argument only, and a formal check of them is
+still open ("Lunette-DSK design review", section 2).
 
 3.7 Deskew controller and read decision
 ---------------------------------------
@@ -603,18 +629,21 @@ read takes an unwritten address, and no slot is lost while every lane holds two
 words or more.
 
 The common read starts when every lane holds at least one word, which is the
-common word of its first marker. At that start the controller compares the eight
+common word of its first marker, and not before the host configuration has
+been loaded after a host reset. At that start the controller compares the eight
 synchronized write pointers, which count from zero after the clear and do not
 wrap before the start. If the largest minus the smallest exceeds
-``SKEW_CHECK_WORDS`` (100), it requests a clear instead of reading. The limit is
-the skew limit of 96 words plus the words that the synchronizers and the start
-decision let one lane write before another is seen. Once started, the read runs
-in every host cycle in which every lane has a word, and the level ``reading``
-stays high until the next clear. The check catches a spread of 101 to 127
-words, and a larger one overflows the earliest lane first. A skew of
-``CLUSTER_GAP`` or more can split a cluster and start the lanes on different
-marker instances, and the check does not detect that in every case, so the
-skew limit of the demapper rules must be kept.
+``SKEW_CHECK_WORDS`` (100), it requests a clear. The limit is the skew limit of
+96 words plus the words that the synchronizers and the start decision let one
+lane write before another is seen. The comparison is pipelined (a register,
+two stages of maximum and minimum, and the compare), so its verdict lines up
+with the first read two edges after that read is loaded. When it fails, the
+three reads issued before it are dropped on their way to the output register,
+so no word is delivered, and reading stops until the clear has started. Once
+started, the read runs in every host cycle in which every lane has a word, and
+the level ``reading`` stays high until the next clear. The check catches a
+spread of 101 to 127 words within one cluster. Its blind spot for a skew of
+``CLUSTER_GAP`` or more is given in section 11.
 
 3.8 Crossbar
 ------------
@@ -625,16 +654,20 @@ number is j when ``MAP_OVERRIDE`` is clear, or whose ``LANE_MAP`` entry is j whe
 it is set. When ``XY_SWAP`` is set, logical lanes j and j XOR 4 are then
 exchanged. The crossbar is built as an AND-OR of one-hot selects, so a logical
 lane to which no physical lane maps carries zero, and a logical lane to which
-several map carries the OR of their words. The crossbar output is registered in
-the crossbar register and again in the output register, which drives
-``host_data`` and ``host_valid``.
+several map carries the OR of their words. The one-hot selects are registered
+beside the crossbar from the map in use, so a new map acts on the words in
+flight within 2 host cycles of its load and never restarts the read. The
+crossbar output is registered in the crossbar register and again in the output
+register, which drives ``host_data`` and ``host_valid``.
 
 The map status is derived from the captured lane numbers when the common read
 starts. A lane swap is reported when the captured map is not the identity, an
-X/Y swap when physical lanes 0 to 3 all carry lane numbers 4 to 7 and lanes 4
-to 7 carry 0 to 3, and a map error when the numbers are not a permutation. An
-X/Y swap on the line is corrected by the captured map like any other lane swap,
-and ``XY_SWAP`` is an additional exchange on top of the map.
+X/Y swap when physical lanes 0 to 3 all carry lane numbers 4 to 7 and lanes 4 to
+7 carry 0 to 3, and a map error when the numbers are not a permutation. The
+status covers the captured map only, so a ``LANE_MAP`` that is not a permutation
+is used as written and is not reported. An X/Y swap on the line is corrected by
+the captured map like any other lane swap, and ``XY_SWAP`` is an additional
+exchange on top of the map.
 
 3.9 Ring node
 -------------
@@ -655,8 +688,10 @@ holds its own copy of the fields it uses, loaded from held registers in the ring
 by a four-phase level handshake. The ring keeps one pending flag per fast domain.
 It is set by every write to a register with a field of that domain and by a
 reload request from that domain. The reload request is raised by the domain's
-reset (reset value 1) and held until the domain has loaded a configuration. A
-transfer runs as follows:
+reset (reset value 1) and held until the domain has loaded a configuration.
+The line domain takes only ``MAP_OVERRIDE`` from ``CONTROL`` and nothing from
+``LANE_MAP``, so a write to ``LANE_MAP`` sets only the host flag and a write to
+``CONTROL`` sets both. A transfer runs as follows:
 
 #. When a pending flag is set, no transfer to that domain is in flight and
    its acknowledge is low, the ring copies the domain's fields into its held
@@ -681,10 +716,13 @@ level handshake, to both fast domains. Each domain, on one of its edges, copies
 its counters and status into held copies, clears its flags that count since the
 previous snapshot, and raises its acknowledge. The ring drops the request once
 both domains have acknowledged, and clears busy once both acknowledges are low
-again. The held copies change only while a snapshot is in flight, so the ring
-reads them directly while busy is clear. The held copies take no reset. What
-the snapshot registers return and when is specified in "Lunette-DSK interface",
-section 7.
+again. The held copies change only while a snapshot is in flight, and they take
+no reset, so the ring passes them to a read only while no snapshot is in flight
+and once a snapshot has completed since the ring reset. Each event passes a
+register on its way to its counter, and the lock losses of the eight lanes are
+summed in one more stage, so the snapshot boundary lies a few cycles before the
+capture edge. What the snapshot registers return and when is specified in
+"Lunette-DSK interface", section 7.
 
 3.12 Clock controllers
 ----------------------
@@ -693,31 +731,46 @@ Each fast domain has one clock controller at its root (``u_line_occ``,
 ``u_host_occ``), built as ``lunette_dsk_occ``. It clocks every register of its
 domain, and the line controller also clocks the SRAM write ports while the host
 controller clocks the SRAM read ports. The clock path is a clock gate
-(``lunette_dsk_clock_gate`` on ``ICGx1_ASAP7_75t_R``) on the PLL clock, followed
-by a clock mux (``lunette_dsk_clock_mux``) that selects ``scan_clk`` when
-``test_mode`` AND ``scan_en`` is 1. The mux select is a combinational function
-of these two ports only, so case analysis fixes it in every mode.
+(``lunette_dsk_clock_gate`` on ``ICGx1_ASAP7_75t_SL``) on the PLL clock, followed
+by a clock mux (``lunette_dsk_clock_mux``, an ``AO22x2_ASAP7_75t_SL`` with its
+select inverter) that selects ``scan_clk`` when ``test_mode`` AND ``scan_en``
+is 1. Both are SLVT cells (section 6) and are kept as instantiated through
+synthesis. The mux select is a combinational function of these two ports only,
+so case analysis fixes it in every mode.
 
-The gate is open in ``func``. In ``capture``, the rising ``scan_clk`` edge
-after ``scan_en`` falls is the trigger. A trigger register on ``scan_clk`` passes
-it through a two-flop synchronizer on the raw PLL clock to a 2-bit pulse counter
-and a capture-enable register, both on the raw PLL clock. The gate then passes
-exactly two PLL pulses (launch and capture) and stays closed until ``scan_en``
-rises. The controller's own registers are not scanned and have no functional
-reset. They clear while ``test_mode`` is 0 or ``scan_en`` is 1.
+The gate is open in ``func``. When ``test_mode`` rises, the gate closes on a
+copy of ``test_mode`` taken through a two-flop synchronizer on the raw PLL
+clock, 2 to 3 PLL periods later, so its latch never samples an enable edge
+that is asynchronous to its clock. The raw ``test_mode`` term keeps the gate
+open, and its output known, in ``func``. When ``test_mode`` falls, that term
+opens the gate at once, at any phase of the PLL clock, so leaving test mode is
+not glitch-free and is supported only with the resets that follow it
+("Lunette-DSK interface", section 9).
+
+In ``capture``, the rising ``scan_clk`` edge after ``scan_en`` falls is the
+trigger. A trigger register on ``scan_clk`` passes it through a two-flop
+synchronizer on the raw PLL clock to a 2-bit pulse counter and a capture-enable
+register, both on the raw PLL clock. The gate then passes exactly two PLL pulses
+(launch and capture) and stays closed until ``scan_en`` rises. The controller's
+own registers are not scanned and have no functional reset. They clear while
+``test_mode`` is 0 or ``scan_en`` is 1.
 
 The test enable of the controller's own gate is tied to 0 rather than to
 ``scan_en``. With ``scan_en`` on it the gate would pass the PLL clock throughout
 ``shift``, and the mux would switch away from a running clock when ``scan_en``
 falls, cutting a pulse. Tied to 0, the gated clock is low whenever the mux
-select changes. Every other clock gate in the block sits behind the same
-wrapper with its test enable on ``scan_en``, and no gate is used except where
-it serves the function.
+select changes. No other clock gate is used in the block.
 
-The ring domain has a plain mux (``u_ring_clock_mux``) that selects ``scan_clk``
-whenever ``test_mode`` is 1. A gate-level simulation of each controller must
-show exactly two functional-rate pulses per capture, none during ``shift``, and
-no glitch at either mode change (testbench run ``occ``).
+The ring domain has a plain mux (``u_ring_clock_mux``, the same wrapper) that
+selects ``scan_clk`` whenever ``test_mode`` is 1. It switches at any phase of
+``ring_clk``, so a ``ring_clk`` pulse can be cut when ``test_mode`` changes.
+The ring domain is loaded by shift after the entry to test mode, and it needs
+``ring_rst_n`` after test mode is left.
+
+A gate-level simulation of each controller must show exactly two
+functional-rate pulses per capture, none during ``shift``, and no glitch at the
+entry to test mode or at either change between ``shift`` and ``capture``
+(testbench run ``occ``).
 
 4 Budgets
 =========
@@ -1034,9 +1087,12 @@ involves the SRAMs rests on the typical-only view and is an estimate.
 The grid has M1 and M2 rails, M5 straps (at a fine pitch over each SRAM, to
 reach its M4 supply pins), M6 straps and M7 straps. The M7 straps are the
 block's supply pins, and the mesh of the top on M8 and M9 feeds them. Static IR
-drop is analysed at the typical corner with 6 mW counted for each SRAM
-(8.6 mA at 0.7 V), with the supply fed at points under the top's M8 straps
-rather than along the whole of every M7 strap.
+drop is analysed at the typical corner with 6 mW counted for each SRAM (8.6 mA
+at 0.7 V), with the supply fed at discrete points under the top's M8 straps
+rather than along the whole of every M7 strap. The M7 straps are placed in VDD
+and VSS pairs every 10.8 um, and the feed points lie every 20 um along each of
+them, at the M8 pitch that "Lunette-DSK integration notes", section 6, asks of
+the top.
 
 The requirement of 2.5% per rail covers the block and the top together,
 because their drops add. It is shared as below.
@@ -1058,8 +1114,10 @@ because their drops add. It is shared as below.
      - 2.5%
      - 17.5 mV
 
-The block is held to its share, and the top keeps the rest. The drop is to be
-measured by the sign-off's power grid analysis on the routed block.
+The block is held to its share, and the top keeps the rest. The sign-off
+configuration still checks the whole 2.5% and is to be tightened to the
+block's 1.0%. The drop is to be measured by the sign-off's power grid analysis
+on the routed block, with the activity of the testbench run ``line_rate``.
 
 9 Scan
 ======
@@ -1154,7 +1212,8 @@ run that measures it.
      - sizing record, sign-off size check
      - to be measured
    * - Clock controllers, gate level
-     - two pulses per capture, none in ``shift``, no glitch at a mode change
+     - two pulses per capture, none in ``shift``, no glitch at the entry to
+       test mode or between ``shift`` and ``capture``
      - testbench run ``occ``
      - to be measured
    * - Scan chains
@@ -1166,7 +1225,39 @@ run that measures it.
      - four-state simulation
      - to be measured
 
-11 RTL freeze
+11 Limitations
+==============
+
+The block has the known limitations below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Limitation
+     - Description
+   * - Skew of ``CLUSTER_GAP`` or more
+     - A skew of 128 words or more can split a marker cluster and start the
+       lanes on different marker instances, and the skew check at the first
+       read does not catch every such case. With a skew of 170 words and a
+       marker period of 256, the common words of the two lanes alternate with
+       gaps of 170 and 86 words. The arm rises after a 170-word gap at the
+       late lane's common word, the early lane starts one marker instance
+       later, and the write pointers then differ by 86 words, under the limit
+       of 100. The lanes are read misaligned with every lock flag set. The
+       block relies on the demapper's skew rule of 96 words ("Lunette-DSK
+       interface", section 2.3).
+   * - Leaving test mode
+     - The fall of ``test_mode`` is not glitch-free in either clock controller
+       or in the ring clock mux, so all three resets must follow it.
+   * - ``LANE_MAP`` contents
+     - A ``LANE_MAP`` that is not a permutation is used as written (lanes that
+       share a logical number are ORed) and is not reported.
+   * - FIFO clear ordering
+     - The ordering rules of the clear handshake (section 3.6) are covered by
+       argument and not yet by a failing test or a formal check.
+
+12 RTL freeze
 =============
 
 The RTL is not frozen yet. At freeze, ``SEARCH_OFFSETS`` is fixed by the sizing

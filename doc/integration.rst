@@ -1,0 +1,321 @@
+=============================
+Lunette-DSK integration notes
+=============================
+
+1 Design
+========
+
+Lunette-DSK is the lane deskew and alignment-lock engine of one 400G half of
+the coherent DSP, and the chip carries two instances. Each instance takes eight
+64-bit lanes from the demapper on ``line_clk`` (1.125 GHz) at its west edge,
+aligns them to their markers, absorbs the skew between them in eight two-clock
+SRAM FIFOs, and delivers one 512-bit word per ``host_clk`` (1.0 GHz) cycle to
+the FlexO deframer at its east edge. It is configured through the register ring
+(``ring_clk``, 250 MHz) at its south edge and tested on ``scan_clk`` (100 MHz).
+The block is one flat ASAP7 partition named ``lunette_dsk`` with about 50,000
+placed instances and eight ``fakeregfile_128x64`` SRAMs.
+
+The ports, the line format and the registers are specified in "Lunette-DSK
+interface", and the design in "Lunette-DSK specification".
+
+2 Placement at the top
+======================
+
+The block is a rectangle of about 1.6:1, wide to tall. Its outline is fixed at
+RTL freeze from the trial synthesis area. The planning estimate is a core of
+176 x 110 um, with a margin of 1.08 um on every side to the die edge, and the
+final outline is to be measured by the trial synthesis.
+
+The block is placed with its west edge facing the demapper, its east edge
+facing the deframer and its southwest corner towards the clock generator. Both
+fast clocks enter at the southwest corner, beside the two clock controllers.
+The east outputs and the north lanes are therefore most of the block away from
+the clock entry, and the longest clock tree runs about 150 um east and 100 um
+north. The pins are placed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - Edge
+     - Layer
+     - Pins
+   * - West
+     - M4
+     - ``line_valid[i]`` and lane i of ``line_data`` in eight bands of equal
+       height, lane 0 at the south
+   * - East
+     - M4
+     - Logical lane j of ``host_data`` and ``host_lock[j]`` in eight bands,
+       lane 0 at the south, with ``host_valid`` between bands 3 and 4
+   * - South, southwest corner
+     - M5
+     - ``line_clk`` and ``host_clk``
+   * - South, under the centre
+     - M5
+     - ``ring_clk``, ``scan_clk``, the three resets, the ring ports,
+       ``ring_node_id``, ``test_mode``, ``scan_en``, ``scan_in`` and
+       ``scan_out``
+
+The block routes its signals on M1 to M7 inside its outline. M8 and M9 above
+it belong to the top, which carries its power mesh there (section 6).
+
+3 Clocks
+========
+
+The four clocks are asynchronous to each other, and the top needs no phase
+relation between them. The fast clocks reach their registers through the
+block's own clock controllers, and the block holds its own insertion delay
+within a budget, so the top can balance the demapper and the deframer against
+it. The clock figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 13 33 20 20
+
+   * - Clock
+     - Frequency
+     - Insertion delay in the block
+     - Skew in the block
+     - Measured
+   * - ``line_clk``
+     - 1.125 GHz
+     - at most 350 ps from the pin to the farthest sink, through
+       ``u_line_occ``
+     - 80 ps
+     - to be measured
+   * - ``host_clk``
+     - 1.0 GHz
+     - at most 350 ps, through ``u_host_occ``
+     - 80 ps
+     - to be measured
+   * - ``ring_clk``
+     - 250 MHz
+     - no target
+     - no target
+     -
+   * - ``scan_clk``
+     - 100 MHz
+     - no target
+     - no target
+     -
+
+The limits of 350 ps and 80 ps are the specification's and hold in ``func``
+and ``capture``. The figures are to be measured by the insertion and skew
+script on the routed block. The port budgets of 400 ps on the west and east
+edges are counted from the mean clock arrival at the block's registers, so the
+top times the demapper's launch and the deframer's capture against the
+block's pin arrival plus its insertion delay. Until the routed figure exists,
+the top plans with 350 ps.
+
+4 Resets and node number
+========================
+
+Each domain has its own synchronous, active-low reset, which the top must
+deliver synchronized to its clock and timed as an input of that clock. The
+resets may be applied in any order, alone or together, at any time. The
+minimum lengths, derived in "Lunette-DSK specification", section 2.4, are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Reset
+     - Input budget
+     - Minimum length
+   * - ``line_rst_n``
+     - 400 ps
+     - 16 ``line_clk`` cycles
+   * - ``host_rst_n``
+     - 400 ps
+     - 16 ``host_clk`` cycles
+   * - ``ring_rst_n``
+     - 2.0 ns
+     - 8 ``ring_clk`` cycles
+
+The lanes start to search only after the ring has delivered the line
+configuration, so ``ring_rst_n`` must have been released for the block to
+start. After test mode all three resets must be applied (section 7).
+
+``ring_node_id`` is a static strap. The top ties it to a constant that differs
+from every other node on the same ring, and the two instances on the chip get
+different numbers when they share a ring. It must not change while
+``ring_rst_n`` is high. It is timed as a ``ring_clk`` input (2.0 ns) only so
+that no path is left unconstrained.
+
+5 Line and host sides
+=====================
+
+5.1 Demapper
+------------
+
+The input has no backpressure, and the block relies on the demapper to keep the
+rules of "Lunette-DSK interface", section 2.3. They are requirements on the
+top:
+
+* All eight ``line_valid`` bits are equal in every cycle.
+* In every window of N consecutive ``line_clk`` cycles, each lane carries at
+  most floor(8N/9) + 16 valid words (the burst limit), which allows runs of up
+  to 144 consecutive valid cycles.
+* The skew between lanes is at most 96 words.
+* The marker period on the line is at least 256 words and equals the
+  ``MARKER_PERIOD`` register.
+
+A break of the burst limit can overflow a FIFO, which is reported and followed
+by a restart. A skew of 128 words or more can start the lanes on different
+marker instances, and the block cannot detect that in every case
+("Lunette-DSK specification", section 11), so the skew rule must hold at the
+block's pins, the top's own routing and retiming included.
+
+5.2 Deframer
+------------
+
+The deframer must accept a word in every host cycle in which ``host_valid`` is
+1, because there is no backpressure. In normal operation ``host_valid`` is also
+low in every cycle in which some lane has no word yet, and its duty is about
+94% at the coded line rate. Such a gap is not a restart. ``host_data`` is
+undefined while ``host_valid`` is 0. After every start of the common read, the
+first word carries the marker's common word (the pattern) on all eight logical
+lanes and the second word the lane words.
+
+``host_valid`` stops as follows:
+
+* After a clear from the line side (line reset, overflow or lock loss), up to
+  three words already read, which are correct and older than the cause, are
+  still delivered, and ``host_valid`` is 0 from at most 10 ns after the cause
+  ("Lunette-DSK interface", section 3).
+* A host reset sets ``host_valid`` to 0 from the first edge that samples it.
+* A restart by the skew check delivers no word of the failed start.
+
+A change of ``MAP_OVERRIDE``, ``LANE_MAP`` or ``XY_SWAP`` acts on the words in
+flight within 2 host cycles of its load into the host domain, with no restart
+and no gap in ``host_valid``.
+
+``host_lock[p]`` is the lock flag of physical lane p, not reordered by the
+crossbar. It passes a two-flop synchronizer, so it lags the lane by up to three
+host cycles, and it is 0 during a host reset.
+
+6 Supply and IR drop
+====================
+
+The block's supply pins are its M7 straps (VDD and VSS), placed in pairs every
+10.8 um across the block. M8 and M9 belong to the top. The top must cross the
+block with M8 straps every 20 um or closer and connect each of them to every
+M7 strap that it crosses. The block's IR drop analysis feeds the supply at
+discrete points every 20 um along each M7 strap, under M8 straps every 20 um,
+and its figure holds only for a grid at least that dense.
+
+The static IR drop limit of 2.5% per rail covers the block and the top
+together. The block holds 1.0% (7.0 mV at 0.7 V) from its M7 pins to its
+cells, and the top holds the remaining 1.5% (10.5 mV) from its bumps to the
+block's M7 pins ("Lunette-DSK specification", section 8). The block's sign-off
+still checks the whole 2.5% and is to be tightened to 1.0%. The analysis counts
+6 mW for each SRAM and takes its activity from the testbench run
+``line_rate`` at the coded line rate. The drop is to be measured by the
+sign-off power grid analysis on the routed block.
+
+7 Test
+======
+
+The block has three modes, set by ``test_mode`` and ``scan_en`` and each timed
+with its own constraints, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``line_clk``, ``host_clk`` and ``ring_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at every register, on 16 chains from ``scan_in`` to
+       ``scan_out``
+   * - ``capture``
+     - 1
+     - 0
+     - two pulses of ``line_clk`` and of ``host_clk`` from the clock
+       controllers, and ``scan_clk`` in the ring domain
+
+The tester protocol is given in "Lunette-DSK interface", section 9. The
+points below concern the top's test controller most:
+
+* ``line_clk`` and ``host_clk`` run in every mode, and ``scan_en`` is 0
+  whenever ``test_mode`` is 0.
+* ``scan_en`` rises at least one ``scan_clk`` cycle after ``test_mode`` rises,
+  because each controller needs up to 3 PLL periods to close its gate.
+* ``scan_en`` stays low for at least one full ``scan_clk`` cycle after the
+  capture trigger edge, because the two pulses end about 7 PLL periods after
+  it.
+* Leaving ``capture`` for ``func`` (``test_mode`` falling) is not glitch-free.
+  The ring clock mux (``u_ring_clock_mux``) switches at any phase of
+  ``ring_clk`` and can cut a pulse whenever ``test_mode`` changes. The ring
+  domain is loaded by shift on entry, and after test mode all three resets,
+  ``ring_rst_n`` included, must be applied before functional use.
+
+Paths between clock domains are not captured, because the pulses of the two
+controllers have no defined phase to each other, and pattern generation must
+mask them. The chains invert, because ASAP7 scan flops have only an inverted
+output, and each ``scan_out`` is 0 while ``scan_en`` is 0. The gate-level
+simulation of each clock controller is delivered with the block, and its
+result is to be measured by the testbench run ``occ``.
+
+8 Hand-off views
+================
+
+The views listed below are delivered to the top. None has been built yet,
+because the block has not been routed. They will be built by ``make handoff``
+from the routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - View
+     - Contents
+     - Status
+   * - GDS
+     - Layout of the block, with the SRAMs as black boxes (section 9)
+     - to be built
+   * - LEF
+     - Abstract with the pins of section 2, the M7 supply straps, and
+       obstructions on M1 to M7
+     - to be built
+   * - Liberty
+     - Timing model of the ports, one per corner (SS at 0.63 V and 100 C,
+       FF)
+     - to be built
+   * - Netlist
+     - Verilog netlist of the routed block, scan chains included
+     - to be built
+   * - SPEF
+     - Extracted parasitics, one per corner
+     - to be built
+   * - SDC
+     - Constraints, one per mode (``func``, ``shift``, ``capture``)
+     - to be built
+   * - Clock controller simulation
+     - Gate-level result of the testbench run ``occ``
+     - to be measured
+
+The block is signed off when the sign-off passes at both corners in all three
+modes. Until then every view is delivered from the best routed database with
+its open misses stated.
+
+9 SRAM macros
+=============
+
+Each ``fakeregfile_128x64`` is 8.36 x 33.6 um with its pins on its west edge
+on M4. Its Liberty is a single typical view, which the block's timing derates
+by 10% (late arcs and checks by 1.10, early arcs by 0.90) at both corners, so
+every timing figure that involves the SRAMs is an estimate. The macro has no
+GDS. It is a black box in the block's DRC and LVS and will be one in the top's
+unless a layout of the macro is supplied. The kit's Verilog model of the macro
+has other ports, so simulation uses the project's own model of it.
