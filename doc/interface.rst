@@ -718,8 +718,10 @@ must keep to the protocol below.
 #. ``scan_en`` changes only while ``scan_clk`` is low.
 #. In ``shift``, ``scan_clk`` clocks every register, the ring domain included.
    Chain c runs from ``scan_in[c]`` to ``scan_out[c]``, and the chains invert.
-#. The first rising ``scan_clk`` edge after ``scan_en`` falls triggers a
-   capture. Each fast clock controller then passes exactly two pulses of its
+#. Every capture follows at least one shift cycle, a rising ``scan_clk`` edge
+   with ``scan_en`` high. The first rising ``scan_clk`` edge after ``scan_en``
+   falls then triggers a capture. Raising and lowering ``scan_en`` with no
+   ``scan_clk`` edge between them triggers none. Each fast clock controller then passes exactly two pulses of its
    PLL clock, within 8 of its cycles, and no further pulse until ``scan_en`` has
    risen and fallen again. The two pulses end about 7 PLL periods after the
    trigger edge, so ``scan_en`` must stay low for at least one full
