@@ -9,7 +9,7 @@ package lunette_dsk_pkg;
   // ---------------------------------------------------------------------------
 
   // Offsets compared per word, set from the trial synthesis count (8 to 32)
-  localparam int SEARCH_OFFSETS = 16;
+  localparam int SEARCH_OFFSETS = 12;
   localparam int SEARCH_GROUPS  = (64 + SEARCH_OFFSETS - 1) / SEARCH_OFFSETS;
   localparam int GROUP_BITS     = (SEARCH_GROUPS > 1) ? $clog2(SEARCH_GROUPS) : 1;
 
