@@ -1,0 +1,71 @@
+# =============================================================================
+# synth.tcl : gatesyn synthesis of the block at the slow corner
+# =============================================================================
+
+set top      $env(DESIGN)
+set out      $env(SYNTH_DIR)
+set library  $env(PLATFORM_DIR)/lib/NLDM
+
+set_thread_count $env(THREADS)
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+
+# RVT comes first, so it sets the units and gives the registers
+foreach vt {RVT LVT SLVT} {
+    read_liberty [list \
+        $library/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $library/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $library/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $library/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $library/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+read_liberty $library/fakeregfile_128x64.lib
+
+# Fractional drives crowd the pins, as in the platform's own list
+set barred {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Every register must be a rising DFFHQN in RVT, the one flop that the scan swap
+# turns into SDFHx1 without changing its polarity. Clock gates come only from
+# the wrappers, since none are inferred, and scan flops only from the swap.
+lappend barred DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+lappend barred DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
+set_dont_use $barred
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+read_rtl -top $top -unit_per_file {*}$env(RTL_FILES)
+
+# Registers as written, for the RTL checks of sign-off
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Logic is optimised across module borders and then returned to its module, so
+# that the flat netlist names every cell by its unit for the floorplan regions
+set_keep_hierarchy -all -across
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+read_sdc -read_dir $env(SDC_HELPERS) $env(SDC_FILE)
+
+# Before synthesis the only kit cells are those that the wrappers instantiate:
+# the clock gates and clock multiplexers, which stay as written and in SLVT
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ *_ASAP7_75t_*}]
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+synthesize
+
+report_results                     > $out/results.rpt
+report_cell_usage -flat            > $out/cells.rpt
+report_checks -path_count 20       > $out/paths.rpt
+write_register_record -flat        $out/registers.tsv
+write_netlist -flat -paths         $out/$top.v
