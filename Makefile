@@ -1,0 +1,138 @@
+# =============================================================================
+# Makefile : synthesis, floorplan and placement of the block
+# =============================================================================
+
+DESIGN        := lunette_dsk
+THREADS       ?= 8
+BUILD         ?= build/flow
+PACKAGE       ?= rtl/$(DESIGN)_pkg.sv
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+SDC           := constraints/$(DESIGN)_flow.sdc
+RTL           := $(patsubst rtl/$(DESIGN)_pkg.sv,$(PACKAGE),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+include tools/tools.mk
+
+export DESIGN THREADS PLATFORM_DIR
+export RTL_FILES   := $(RTL)
+export SDC_FILE    := $(SDC)
+
+STAMPS        := $(BUILD)/stamps
+NETLIST       := $(BUILD)/synth/$(DESIGN).v
+FLOORPLAN     := $(BUILD)/floorplan/$(DESIGN).odb
+SCAN          := $(BUILD)/scan/$(DESIGN).odb
+PLACE         := $(BUILD)/place/$(DESIGN).odb
+GATE          := $(BUILD)/place/gate.rpt
+CHECK         := $(BUILD)/place/check_floorplan.rpt
+CLOCK_TRIAL   := $(BUILD)/clock_trial/$(DESIGN).odb
+PICTURE       := $(BUILD)/place/$(DESIGN).png
+
+SDC_FILES     := $(sort $(SDC) $(wildcard constraints/*.sdc))
+LAYOUT_INPUTS := tools/tools.mk flow/setup.tcl $(SDC_FILES)
+LAYOUT_STAMP   = $(LAYOUT_VERSION) threads=$(THREADS)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan scan place gate check clock_trial picture ci-flow FORCE
+
+all: place gate check clock_trial picture
+
+ci-flow: gate check
+
+synth:       $(NETLIST)
+floorplan:   $(FLOORPLAN)
+scan:        $(SCAN)
+place:       $(PLACE)
+gate:        $(GATE)
+check:       $(CHECK)
+clock_trial: $(CLOCK_TRIAL)
+picture:     $(PICTURE)
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+
+# Each stage reruns only when the hash of its inputs changes
+$(STAMPS)/synth.hash: FORCE
+	@flow/stamp.sh $@ "$(SYNTHESIS_VERSION)" tools/tools.mk $(SYNTHESIS_SCRIPT) $(RTL) $(SDC_FILES)
+
+$(NETLIST): $(STAMPS)/synth.hash
+	mkdir -p $(@D)
+	SYNTH_DIR=$(@D) $(call synthesize,$(@D)/synth.log)
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/floorplan.hash: $(NETLIST) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(NETLIST) flow/units.tcl flow/floorplan.tcl flow/power.tcl
+
+$(FLOORPLAN): $(STAMPS)/floorplan.hash
+	mkdir -p $(@D)
+	NETLIST=$(NETLIST) STAGE_DIR=$(@D) $(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+
+# -----------------------------------------------------------------------------
+# Scan flops
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/scan.hash: $(FLOORPLAN) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(FLOORPLAN:.odb=.def) flow/units.tcl flow/scan.tcl
+
+$(SCAN): $(STAMPS)/scan.hash
+	mkdir -p $(@D)
+	FLOORPLAN_DB=$(FLOORPLAN) STAGE_DIR=$(@D) $(call layout,flow/scan.tcl,$(@D)/scan.log)
+
+# -----------------------------------------------------------------------------
+# Global placement
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/place.hash: $(SCAN) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(SCAN:.odb=.def) flow/place.tcl
+
+$(PLACE): $(STAMPS)/place.hash
+	mkdir -p $(@D)
+	SCAN_DB=$(SCAN) STAGE_DIR=$(@D) $(call layout,flow/place.tcl,$(@D)/place.log)
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/gate.hash: $(PLACE) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(PLACE:.odb=.def) flow/gate.tcl
+
+$(GATE): $(STAMPS)/gate.hash
+	PLACE_DB=$(PLACE) STAGE_DIR=$(@D) $(call layout,flow/gate.tcl,$(@D)/gate.log)
+
+$(STAMPS)/check.hash: $(PLACE) FORCE
+	@flow/stamp.sh $@ "" $(SCAN:.odb=.def) $(PLACE:.odb=.def) $(PLACE:.odb=.settings) flow/check_floorplan.py
+
+$(CHECK): $(STAMPS)/check.hash
+	python3 flow/check_floorplan.py --platform $(PLATFORM_DIR) \
+	    --floorplan $(SCAN:.odb=.def) --placed $(PLACE:.odb=.def) --settings $(PLACE:.odb=.settings) > $@.tmp \
+	    || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# Trial clock tree
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/clock_trial.hash: $(PLACE) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(PLACE:.odb=.def) flow/clock_trial.tcl
+
+$(CLOCK_TRIAL): $(STAMPS)/clock_trial.hash
+	mkdir -p $(@D)
+	PLACE_DB=$(PLACE) STAGE_DIR=$(@D) $(call layout,flow/clock_trial.tcl,$(@D)/clock_trial.log)
+
+# -----------------------------------------------------------------------------
+# Picture
+# -----------------------------------------------------------------------------
+
+# The layout tool draws no pictures, so OpenROAD reads the placed DEF
+$(STAMPS)/picture.hash: $(PLACE) FORCE
+	@flow/stamp.sh $@ "" $(PLACE:.odb=.def) flow/picture.tcl
+
+$(PICTURE): $(STAMPS)/picture.hash
+	DEF_FILE=$(PLACE:.odb=.def) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	    || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+FORCE:

@@ -1,0 +1,162 @@
+# =============================================================================
+# gate.tcl : constraint, placement and supply checks of the placed block
+# =============================================================================
+
+source flow/setup.tcl
+
+read_db $::env(PLACE_DB)
+
+# Every message of the constraints' reader is a failure: a name that matches
+# nothing only warns there
+utl::redirectStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_messages [utl::redirectStringEnd]
+
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set block    [ord::get_db_block]
+set stage    $::env(STAGE_DIR)
+set failures {}
+
+proc fail {check text} {
+    global failures
+    lappend failures [format "%-12s %s" $check $text]
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+foreach line [split $sdc_messages \n] {
+    if {[regexp {WARNING|ERROR} $line]} {
+        fail sdc $line
+    }
+}
+
+# Unconstrained endpoints, unclocked registers, loops and lost generated
+# clocks. Registers that see both a functional clock and scan_clk are left to
+# the constraints, which leave the test inputs free by design.
+with_output_to_variable setup_messages {
+    check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+}
+
+# Scan inputs stay open until the chains are stitched after placement, so an
+# open SI pin is counted apart, as the sign-off's early run does
+set open_pins 0
+set findings  [dict create]
+foreach line [split $setup_messages \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+        continue
+    }
+    if {[string match Warning* $line]} {
+        set warning $line
+        dict set findings $warning {}
+        continue
+    }
+    set split [string last / $line]
+    set inst  [$block findInst [string map {[ \\[ ] \\]} [string range $line 0 $split-1]]]
+    if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $line $split+1 end]]
+        if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+            incr open_pins
+            continue
+        }
+    }
+    dict lappend findings $warning $line
+}
+dict for {warning names} $findings {
+    if {[llength $names]} {
+        fail setup "$warning [llength $names] of them are connected, such as:"
+        foreach name [lrange $names 0 9] {
+            fail setup "  $name"
+        }
+    }
+}
+puts "gate: $open_pins open scan inputs, not judged before stitching"
+
+# -----------------------------------------------------------------------------
+# Placement and macros
+# -----------------------------------------------------------------------------
+
+if {[catch {check_placement -verbose} message]} {
+    fail placement $message
+}
+
+set core   [$block getCoreArea]
+set row    [lindex [$block getRows] 0]
+set step_x [[$row getSite] getWidth]
+set step_y [[$row getSite] getHeight]
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+if {![llength $macros]} {
+    fail macro "no macro found"
+}
+
+foreach inst $macros {
+    set name [$inst getName]
+    set box  [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail macro "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail macro "$name lies outside the core"
+    }
+    lassign [$inst getLocation] x y
+    if {($x - [$core xMin]) % $step_x || ($y - [$core yMin]) % $step_y} {
+        fail macro "$name is off the placement grid"
+    }
+    foreach other $macros {
+        set near [$other getBBox]
+        if {$other ne $inst && [$near xMin] < [$box xMax] && [$box xMin] < [$near xMax] && [$near yMin] < [$box yMax] && [$box yMin] < [$near yMax]} {
+            fail macro "$name overlaps [$other getName]"
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Supplies
+# -----------------------------------------------------------------------------
+
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+        fail grid "$net: $message"
+    }
+}
+
+set open_supplies 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            incr open_supplies
+            if {$open_supplies <= 20} {
+                fail supply "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            }
+        }
+    }
+}
+if {$open_supplies > 20} {
+    fail supply "$open_supplies supply pins are unconnected"
+}
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+
+foreach line $failures {
+    puts $line
+}
+if {[llength $failures]} {
+    error "[llength $failures] failures"
+}
+
+set report [open $stage/gate.rpt w]
+puts $report "0 failures"
+puts $report "$open_pins open scan inputs"
+close $report

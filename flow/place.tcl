@@ -1,0 +1,73 @@
+# =============================================================================
+# place.tcl : timing-driven global placement and buffering
+# =============================================================================
+
+source flow/setup.tcl
+
+read_db  $::env(SCAN_DB)
+read_sdc $::env(SDC_FILE)
+source   $platform/setRC.tcl
+
+set block  [ord::get_db_block]
+set tech   [ord::get_db_tech]
+set stage  $::env(STAGE_DIR)
+set design $::env(DESIGN)
+
+# M8 and M9 belong to the top's power grid
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+# Regions were sized at the starting utilization, so the target density leaves
+# each of them room for the buffers and resizing still to come. The placer
+# adds no buffers while the regions stand, since a new buffer joins no region
+# and every region is closed to cells outside it.
+global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0
+
+# With the units in place the regions are dropped, so that repair buffers
+# stand beside the cells that they serve
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+estimate_parasitics -placement
+
+set report [open $stage/slack.rpt w]
+puts $report [format "%-10s %10s %12s %8s" clock wns_ps tns_ps failing]
+foreach clock [all_clocks] {
+    set name   [get_name $clock]
+    set paths  [find_timing_paths -path_delay max -to $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set worst  [get_property [lindex [find_timing_paths -path_delay max -to $clock -sort_by_slack] 0] slack]
+    set total  0.0
+    foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+    }
+    puts $report [format "%-10s %10.1f %12.1f %8d" $name $worst $total [llength $paths]]
+}
+close $report
+
+report_checks -path_delay max -group_path_count 10 -format end    > $stage/endpoints.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $stage/paths.rpt
+report_design_area                                                > $stage/area.rpt
+
+# Flow settings that the floorplan check holds to the targets
+set settings [open $stage/$design.settings w]
+puts $settings "signal_min_layer [[$tech findRoutingLayer [$block getMinRoutingLayer]] getName]"
+puts $settings "signal_max_layer [[$tech findRoutingLayer [$block getMaxRoutingLayer]] getName]"
+close $settings
+
+write_db  $stage/$design.odb
+write_def $stage/$design.def
