@@ -1,0 +1,63 @@
+# =============================================================================
+# lunette_dsk_func.sdc : functional mode constraints
+# =============================================================================
+
+source [file join [file dirname [info script]] lunette_dsk_common.sdc]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+
+# Functional mode: both controllers pass their PLL clocks and the ring mux passes ring_clk
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# The chains shift only in scan shift, so their inputs are held low here
+set_case_analysis 0 [get_ports scan_in*]
+
+# -----------------------------------------------------------------------------
+# Line interface
+# -----------------------------------------------------------------------------
+
+set line_arrival [at_mean_arrival line_clk]
+set_input_delay  {*}$line_arrival -max 400.0  [get_ports {line_data* line_valid* line_rst_n}]
+set_input_delay  {*}$line_arrival -min 0.0    [get_ports {line_data* line_valid* line_rst_n}]
+
+# -----------------------------------------------------------------------------
+# Host interface
+# -----------------------------------------------------------------------------
+
+set host_arrival [at_mean_arrival host_clk]
+set_input_delay  {*}$host_arrival -max 400.0  [get_ports host_rst_n]
+set_input_delay  {*}$host_arrival -min 0.0    [get_ports host_rst_n]
+set_output_delay {*}$host_arrival -max 400.0  [get_ports {host_data* host_valid host_lock*}]
+set_output_delay {*}$host_arrival -min 0.0    [get_ports {host_data* host_valid host_lock*}]
+
+# -----------------------------------------------------------------------------
+# Ring interface
+# -----------------------------------------------------------------------------
+
+set ring_arrival [at_mean_arrival ring_clk]
+set_input_delay  {*}$ring_arrival -max 2000.0 [get_ports {ring_in_valid ring_in_data* ring_node_id* ring_rst_n}]
+set_input_delay  {*}$ring_arrival -min 0.0    [get_ports {ring_in_valid ring_in_data* ring_node_id* ring_rst_n}]
+set_output_delay {*}$ring_arrival -max 2000.0 [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring_arrival -min 0.0    [get_ports {ring_out_valid ring_out_data*}]
+
+# -----------------------------------------------------------------------------
+# Scan interface
+# -----------------------------------------------------------------------------
+
+set scan_arrival [at_mean_arrival scan_clk]
+set_output_delay {*}$scan_arrival -max 4000.0 [get_ports scan_out*]
+set_output_delay {*}$scan_arrival -min 0.0    [get_ports scan_out*]
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] lunette_dsk_crossings.sdc]
+
+# The capture trigger of each controller leaves a scan_clk register for a
+# synchronizer on the raw PLL clock, so it takes the same bound as a crossing.
+set_max_delay  $crossing_bound -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks {line_clk host_clk}]
+set_false_path -hold                                 -from [get_clocks scan_clk] -to [get_clocks {line_clk host_clk}]
