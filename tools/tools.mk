@@ -22,3 +22,15 @@ LAYOUT_VERSION     := $(shell laypnr --version 2>/dev/null)
 
 layout              = laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null \
                       || { tail -n 40 $(2); exit 1; }
+
+# -----------------------------------------------------------------------------
+# Installed tools
+# -----------------------------------------------------------------------------
+
+.PHONY: tools-check
+
+tools-check:
+	gatesyn --version
+	laypnr --version
+	poppy --version
+	eqcheck --version
