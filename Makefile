@@ -135,4 +135,37 @@ $(PICTURE): $(STAMPS)/picture.hash
 	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
 	    || { tail -n 20 $(@D)/picture.log; exit 1; }
 
+# -----------------------------------------------------------------------------
+# Equivalence and gate-level simulation
+# -----------------------------------------------------------------------------
+
+include tools/equivalence.mk
+include tools/gatesim.mk
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS   ?= 4
+
+.PHONY: ci ci-model ci-docs ci-function ci-early
+
+ci: ci-model ci-docs ci-function ci-flow ci-early equivalence
+
+ci-model:
+	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+ci-docs:
+	mkdir -p $(BUILD)/docs
+	for document in doc/*.rst; do \
+	    python3 -m docutils --halt=info --report=info --strict $$document $(BUILD)/docs/$$(basename $$document .rst).html || exit 1; \
+	done
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+
+ci-early: $(PLACE)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE:.odb=.def) --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+
 FORCE:

@@ -12,4 +12,4 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(DEF_FILE)
 
 # Cells, macros, pins and regions, with the power grid left out
-save_image -width 1600 -display_option {Nets/* false} $::env(PICTURE)
+save_image -width 720 -display_option {Nets/* false} $::env(PICTURE)
