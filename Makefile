@@ -26,6 +26,8 @@ GATE          := $(BUILD)/place/gate.rpt
 CHECK         := $(BUILD)/place/check_floorplan.rpt
 CLOCK_TRIAL   := $(BUILD)/clock_trial/$(DESIGN).odb
 PICTURE       := $(BUILD)/place/$(DESIGN).png
+STITCH        := $(BUILD)/stitch/$(DESIGN).odb
+CTS           := $(BUILD)/cts/$(DESIGN).odb
 
 SDC_FILES     := $(sort $(SDC) $(wildcard constraints/*.sdc))
 LAYOUT_INPUTS := tools/tools.mk flow/setup.tcl $(SDC_FILES)
@@ -33,6 +35,7 @@ LAYOUT_STAMP   = $(LAYOUT_VERSION) threads=$(THREADS)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan place gate check clock_trial picture ci-flow FORCE
+.PHONY: stitch cts
 
 all: place gate check clock_trial picture
 
@@ -46,6 +49,8 @@ gate:        $(GATE)
 check:       $(CHECK)
 clock_trial: $(CLOCK_TRIAL)
 picture:     $(PICTURE)
+stitch:      $(STITCH)
+cts:         $(CTS)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -93,6 +98,29 @@ $(PLACE): $(STAMPS)/place.hash
 	SCAN_DB=$(SCAN) STAGE_DIR=$(@D) $(call layout,flow/place.tcl,$(@D)/place.log)
 
 # -----------------------------------------------------------------------------
+# Scan chains
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/stitch.hash: $(PLACE) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(PLACE:.odb=.def) flow/stitch.tcl
+
+$(STITCH): $(STAMPS)/stitch.hash
+	mkdir -p $(@D)
+	PLACE_DB=$(PLACE) STAGE_DIR=$(@D) $(call layout,flow/stitch.tcl,$(@D)/stitch.log)
+
+# -----------------------------------------------------------------------------
+# Clock trees and timing repair
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/cts.hash: $(STITCH) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP) $(CTS_ARGS)" $(LAYOUT_INPUTS) $(STITCH:.odb=.def) \
+	    flow/corners.tcl flow/sram_clocks.tcl flow/reports.tcl flow/cts.tcl
+
+$(CTS): $(STAMPS)/cts.hash
+	mkdir -p $(@D)
+	STITCH_DB=$(STITCH) STAGE_DIR=$(@D) $(call layout,flow/cts.tcl,$(@D)/cts.log)
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -116,7 +144,7 @@ $(CHECK): $(STAMPS)/check.hash
 # -----------------------------------------------------------------------------
 
 $(STAMPS)/clock_trial.hash: $(PLACE) FORCE
-	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(PLACE:.odb=.def) flow/clock_trial.tcl
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(PLACE:.odb=.def) flow/sram_clocks.tcl flow/clock_trial.tcl
 
 $(CLOCK_TRIAL): $(STAMPS)/clock_trial.hash
 	mkdir -p $(@D)
@@ -163,7 +191,7 @@ ci-docs:
 	done
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
 
 ci-early: $(PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE:.odb=.def) --out build/signoff/ci-early -j $(SIGNOFF_JOBS)

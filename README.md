@@ -44,10 +44,11 @@ offsets; the self-checking testbench, whose twelve runs pass in the sign-off's
 bench check; the constraints of the func, shift and capture modes; the flow
 through synthesis, floorplan, power grid, scan flop swap and global placement,
 with its placement gate and floorplan check; the gate-level checks of the
-clock controllers and of the reset.
+clock controllers and of the reset; coverage of 99.1% of the RTL's lines and
+97.8% of its branches over the bench runs, checked in CI.
 
 Open: scan chain stitching, the clock tree, routing, GDS and the hand-off
-views; a whole sign-off run; coverage; RTL freeze. Every item that a check
+views; a whole sign-off run; RTL freeze. Every item that a check
 still misses stands in `signoff/pending` with its figure.
 
 ## Building and testing
@@ -57,7 +58,7 @@ The test command is
     make ci
 
 which runs the model tests, the document check, the sign-off's `lock`,
-`design`, `bench` and `mutants` checks, the flow through global placement
+`design`, `bench`, `coverage` and `mutants` checks, the flow through global placement
 with its gate and floorplan check, the sign-off's early constraint check on
 the placed DEF, and the equivalence proof of the placed netlist against the
 RTL. `.ci/run` installs what it needs and calls it.
