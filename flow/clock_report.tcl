@@ -1,0 +1,280 @@
+# =============================================================================
+# clock_report.tcl : insertion delay and skew of each fast domain
+# =============================================================================
+
+set platform $::env(PLATFORM_DIR)
+set library  $platform/lib/NLDM
+set layout   $::env(CLOCK_LAYOUT)
+set spef     $::env(CLOCK_SPEF)
+set sdc      $::env(CLOCK_SDC)
+set mode     $::env(CLOCK_MODE)
+set corner   $::env(CLOCK_CORNER)
+set report   $::env(CLOCK_REPORT)
+
+set insertion_limit 350.0
+set skew_limit      80.0
+
+# =============================================================================
+# Design at one corner
+# =============================================================================
+
+set kit [dict get {slow SS fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+    read_liberty $library/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz
+    read_liberty $library/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz
+    read_liberty $library/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+}
+read_liberty $library/fakeregfile_128x64.lib
+
+read_db $layout
+set block [ord::get_db_block]
+
+# Parasitics
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+
+if {$spef ne ""} {
+    read_spef $spef
+    set parasitics "SPEF $spef"
+} elseif {$routed} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set parasitics "extracted from the routed layout, one RC set for both corners"
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "estimated from placement, one RC set for both corners"
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# =============================================================================
+# Sinks of each tree
+# =============================================================================
+
+# Each tree starts at its mux output. The ring tree runs on scan_clk in capture.
+set trees [list \
+    line u_line_occ.u_mux.u_select      line_clk line_clk 1 \
+    host u_host_occ.u_mux.u_select      host_clk host_clk 1 \
+    ring u_ring_clock_mux.u_select      ring_clk scan_clk 0]
+
+proc is_repeater {master} {
+    expr {[$master getType] eq "CORE" && [regexp {^(BUF|INV|HB)} [$master getName]]}
+}
+
+proc pin_name {iterm} {
+    string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Loads below a net, through buffers and inverters, and the drivers on the way
+proc tree_loads {net} {
+    set loads   {}
+    set drivers {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![is_repeater [$inst getMaster]]} {
+                lappend loads $iterm
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                    lappend drivers [pin_name $output]
+                }
+            }
+        }
+    }
+    return [list $loads $drivers]
+}
+
+proc readable {arrival} {
+    expr {[string is double -strict $arrival] && abs($arrival) < 1e6}
+}
+
+# Every clock pin of a register or SRAM
+set clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [sta::sta_to_db_pin $pin] register
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isClocked] && [$iterm isInputSignal]} {
+                dict set clock_pins $iterm sram
+            }
+        }
+    }
+}
+
+# A SPEF that lacks a net leaves it without wires, so every tree net must be in it
+set unannotated {}
+if {$spef ne ""} {
+    report_parasitic_annotation -report_unannotated > $report.annotation
+    set lines [split [string trim [read [set annotation [open $report.annotation]]]] \n]
+    close $annotation
+    set lists 0
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        if {![regexp {^Found (\d+) (partially )?unannotated drivers\.$} [lindex $lines $index] -> count]} {
+            error "unread line '[lindex $lines $index]' in $report.annotation"
+        }
+        foreach line [lrange $lines $index+1 $index+$count] {
+            lappend unannotated [string map {\\ {}} [string trim $line]]
+        }
+        incr index $count
+        incr lists
+    }
+    if {$lists != 2} {
+        error "$report.annotation holds $lists lists of drivers, expected 2"
+    }
+}
+
+set problems {}
+set reached  [dict create]
+set rows     {}
+set failed   0
+
+foreach {domain root func_clock capture_clock limited} $trees {
+    set clock [expr {$mode eq "capture" ? $capture_clock : $func_clock}]
+    set inst  [$block findInst $root]
+    if {$inst eq "NULL"} {
+        error "no tree root $root"
+    }
+    set output [$inst findITerm Y]
+
+    set counts   [dict create register 0 sram 0]
+    set unread   0
+    set earliest {}
+    set latest   {}
+    set early    {}
+    lassign [tree_loads [$output getNet]] loads drivers
+    foreach driver [concat [list [pin_name $output]] $drivers] {
+        if {$driver in $unannotated} {
+            lappend problems "$domain: $driver drives a net that the SPEF lacks"
+            incr unread
+        }
+    }
+    foreach iterm $loads {
+        set name [pin_name $iterm]
+        if {![dict exists $clock_pins $iterm]} {
+            lappend problems "$domain: tree reaches $name, which is no register or SRAM clock pin"
+            continue
+        }
+        dict set reached $iterm $domain
+        dict incr counts [dict get $clock_pins $iterm]
+
+        set pin     [sta::db_to_sta_pin $iterm]
+        set clocks  [lmap found [get_property $pin clocks] {get_name $found}]
+        set arrival [get_property $pin arrival_max_rise]
+        set first   [get_property $pin arrival_min_rise]
+        if {$clocks ne [list $clock] || ![readable $arrival] || ![readable $first]} {
+            lappend problems "$domain: $name has clocks {$clocks} and arrivals $first:$arrival, expected $clock"
+            incr unread
+            continue
+        }
+        if {$early eq "" || $first < $early} {
+            set early $first
+        }
+        if {$earliest eq "" || $arrival < [lindex $earliest 0]} {
+            set earliest [list $arrival $name]
+        }
+        if {$latest eq "" || $arrival > [lindex $latest 0]} {
+            set latest [list $arrival $name]
+        }
+    }
+
+    set sinks [expr {[dict get $counts register] + [dict get $counts sram]}]
+    if {$sinks == 0 || $earliest eq ""} {
+        lappend problems "$domain: no clock pin read below $root"
+        set earliest {0 -}
+        set latest   {0 -}
+        set early    0
+        incr unread
+    }
+    set insertion [lindex $latest 0]
+    set skew      [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    set spread    [expr {[lindex $latest 0] - $early}]
+
+    if {$limited} {
+        set ok [expr {$unread == 0 && $insertion <= $insertion_limit && $skew <= $skew_limit}]
+        set limits [list [format %.1f $insertion_limit] [format %.1f $skew_limit]]
+    } else {
+        set ok [expr {$unread == 0}]
+        set limits {- -}
+    }
+    if {!$ok} {
+        set failed 1
+    }
+    lappend rows [list $domain $clock [dict get $counts register] [dict get $counts sram] $unread \
+        [lindex $earliest 0] $insertion $skew {*}$limits [expr {$ok ? "pass" : "FAIL"}] \
+        [lindex $earliest 1] [lindex $latest 1] $spread]
+}
+
+# Clock pins off the three trees: only the controllers' own flops, which run
+# on the raw PLL clocks and scan_clk
+set outside 0
+dict for {iterm kind} $clock_pins {
+    if {[dict exists $reached $iterm]} {
+        continue
+    }
+    set name [pin_name $iterm]
+    if {[regexp {^u_(line|host)_occ\.} $name]} {
+        incr outside
+        continue
+    }
+    lappend problems "$name is on no tree"
+}
+if {[llength $problems]} {
+    set failed 1
+}
+
+# =============================================================================
+# Report
+# =============================================================================
+
+set file [open $report w]
+puts $file [format "%-12s %s" layout     $layout]
+puts $file [format "%-12s %s" parasitics $parasitics]
+puts $file [format "%-12s %s" mode       "$mode ($sdc)"]
+puts $file [format "%-12s %s" corner     "$corner ($kit Liberty)"]
+puts $file [format "%-12s %s" arrivals   "late rise arrival at each clock pin, with the late derate of the constraints"]
+puts $file [format "%-12s %s" skew       "spread of the late arrivals; with_ocv also takes the earliest early arrival"]
+puts $file ""
+puts $file [format "%-7s %-6s %-6s %-8s %9s %5s %6s %11s %12s %7s %11s %13s %8s %6s" \
+    mode corner domain clock registers srams unread earliest_ps insertion_ps skew_ps with_ocv_ps insertion_max skew_max result]
+foreach row $rows {
+    lassign $row domain clock registers srams unread earliest insertion skew insertion_max skew_max result first last spread
+    puts $file [format "%-7s %-6s %-6s %-8s %9d %5d %6d %11.1f %12.1f %7.1f %11.1f %13s %8s %6s" \
+        $mode $corner $domain $clock $registers $srams $unread $earliest $insertion $skew $spread $insertion_max $skew_max $result]
+}
+puts $file ""
+foreach row $rows {
+    puts $file [format "%-7s %-6s %-8s earliest %s" $mode $corner [lindex $row 0] [lindex $row 11]]
+    puts $file [format "%-7s %-6s %-8s latest   %s" $mode $corner [lindex $row 0] [lindex $row 12]]
+}
+puts $file [format "%-7s %-6s %-8s %d controller flops on their raw clocks" $mode $corner off-tree $outside]
+foreach problem [lrange $problems 0 49] {
+    puts $file "ERROR $problem"
+}
+if {[llength $problems] > 50} {
+    puts $file "ERROR [expr {[llength $problems] - 50}] more"
+}
+puts $file "clock_report $mode $corner: [expr {$failed ? "FAIL" : "PASS"}]"
+close $file
+
+if {$failed} {
+    exit 1
+}
