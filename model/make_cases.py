@@ -64,17 +64,35 @@ class Case:
                      for shift in range(0, 256 - max(self.skews), 8))
 
 
-def groups_case(search_offsets):
+def first_group(offset, search_offsets):
+    return next(group for group in range(model.group_count(search_offsets))
+                if model.group_base(group, search_offsets) <= offset
+                < model.group_base(group, search_offsets) + search_offsets)
+
+
+def index_offsets(run, search_offsets, rotation=None):
+    """Lane p of run r searched at index (p + r) of its group, so that every lane meets every index over the runs"""
+    if rotation is None:
+        rotation = 2 * run
+    offsets = []
+    for lane in range(8):
+        index = (lane + run) % search_offsets
+        owners = [group for group in range(model.group_count(search_offsets))
+                  if model.group_base(group, search_offsets) + index < 64
+                  and first_group(model.group_base(group, search_offsets) + index, search_offsets) == group]
+        group = owners[(lane + rotation) % len(owners)]
+        offsets.append(model.group_base(group, search_offsets) + index)
+    return tuple(offsets)
+
+
+def groups_case(search_offsets, run):
     """Lanes spread over the offset groups, one lane's marker two words before its dwell ends"""
     period = 256
-    offsets = (3, 12, 21, 30, 39, 48, 57, 63)
-    first_group = [next(group for group in range(model.group_count(search_offsets))
-                        if model.group_base(group, search_offsets) <= offset
-                        < model.group_base(group, search_offsets) + search_offsets)
-                   for offset in offsets]
-    last = max(first_group)
-    near_lane = max(lane for lane in range(8) if first_group[lane] < last)
-    group = first_group[near_lane]
+    offsets = index_offsets(run, search_offsets, rotation=0)
+    groups = [first_group(offset, search_offsets) for offset in offsets]
+    last = max(groups)
+    near_lane = max(lane for lane in range(8) if groups[lane] < last)
+    group = groups[near_lane]
 
     # Visit v of group g spans windows (v*groups+g)*(P+1) .. +P, and the common word sits at window skew+1+j*P
     # with j >= 1, so group 0 first meets a marker on its second visit.
@@ -98,25 +116,25 @@ def case_table(search_offsets):
     swaps = model.Configuration(control=0b11, lane_map=model.pack_lane_numbers(MAP_SWAPS))
     errors = model.Configuration(thresholds=0x5306)
     return [
-        Case("workload",  0x0000_1A01, 7,   8,   8000, SKEW_FULL,  (5, 40, 63, 17, 0, 33, 50, 26)),
-        Case("line_rate", 0x0000_2B02, 144, 173, 8000, SKEW_FULL,  (11, 58, 2, 37, 44, 20, 61, 29)),
-        Case("overflow",  0x0000_3C03, 384, 462, 0,    SKEW_FULL,  (7, 36, 55, 14, 0, 27, 48, 62),
+        Case("workload",  0x0000_1A01, 7,   8,   8000, SKEW_FULL,  index_offsets(0, search_offsets)),
+        Case("line_rate", 0x0000_2B02, 144, 173, 8000, SKEW_FULL,  index_offsets(1, search_offsets)),
+        Case("overflow",  0x0000_3C03, 384, 462, 0,    SKEW_FULL,  index_offsets(2, search_offsets),
              run_cycles=12000, phase_runs=OTHER_PHASES, overflows=True),
-        Case("latency",   0x0000_4D04, 7,   8,   2000, SKEW_SMALL, (9, 1, 33, 60, 18, 42, 0, 51),
+        Case("latency",   0x0000_4D04, 7,   8,   2000, SKEW_SMALL, index_offsets(3, search_offsets),
              phase_runs=tuple(dict(NOMINAL_PHASES, host_phase_ps=phase) for phase in LATENCY_PHASES)),
-        groups_case(search_offsets),
-        Case("resets",    0x0000_7F06, 7,   8,   0,    SKEW_FULL,  (31, 4, 47, 59, 22, 13, 38, 0),
+        groups_case(search_offsets, 4),
+        Case("resets",    0x0000_7F06, 7,   8,   0,    SKEW_FULL,  index_offsets(5, search_offsets),
              run_cycles=8000),
-        Case("reset_min", 0x0000_8A07, 7,   8,   0,    SKEW_FULL,  (0, 63, 16, 45, 8, 52, 24, 35),
+        Case("reset_min", 0x0000_8A07, 7,   8,   0,    SKEW_FULL,  index_offsets(6, search_offsets),
              run_cycles=8000),
-        Case("two_words", 0x0000_9B08, 2,   6,   1000, (0, 0, 0, 3, 0, 0, 0, 0), (14, 6, 29, 43, 57, 1, 36, 20)),
-        Case("swaps",     0x0000_AC09, 7,   8,   2000, (10, 50, 0, 90, 35, 70, 20, 60), (2, 17, 34, 49, 62, 8, 27, 40),
+        Case("two_words", 0x0000_9B08, 2,   6,   1000, (0, 0, 0, 3, 0, 0, 0, 0), index_offsets(7, search_offsets)),
+        Case("swaps",     0x0000_AC09, 7,   8,   2000, (10, 50, 0, 90, 35, 70, 20, 60), index_offsets(8, search_offsets),
              logical=SWAPPED, configuration=swaps),
-        Case("errors",    0x0000_BD0A, 7,   8,   0,    SKEW_SMALL, (23, 5, 44, 61, 12, 38, 0, 55),
+        Case("errors",    0x0000_BD0A, 7,   8,   0,    SKEW_SMALL, index_offsets(9, search_offsets),
              bad_tag=(0, 0, 1, 0, 0, 0, 0, 0), bit_errors=(6, 7, 0, 6, 7, 0, 0, 6),
              configuration=errors, run_cycles=6000),
-        Case("ring",      0x0000_CE0B, 7,   8,   1000, SKEW_SMALL, (19, 53, 7, 40, 28, 63, 11, 46)),
-        Case("occ",       0x0000_DF0C, 7,   8,   1000, SKEW_SMALL, (50, 25, 3, 58, 15, 33, 44, 9)),
+        Case("ring",      0x0000_CE0B, 7,   8,   1000, SKEW_SMALL, index_offsets(10, search_offsets)),
+        Case("occ",       0x0000_DF0C, 7,   8,   1000, SKEW_SMALL, index_offsets(11, search_offsets)),
     ]
 
 # =============================================================================

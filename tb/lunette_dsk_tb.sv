@@ -64,6 +64,7 @@ module lunette_dsk_tb;
   localparam int          MONITOR_OFF      = 0;
   localparam int          MONITOR_HOST     = 1;
   localparam int          MONITOR_CHANGE   = 2;
+  localparam int          MONITOR_RECORD   = 3;
 
   // Clock controller phases
   localparam int          OCC_IDLE         = 0;
@@ -208,7 +209,7 @@ module lunette_dsk_tb;
     return {3'(number), 5'b0, wrapped[23:0], hash32(32'(number), wrapped)};
   endfunction
 
-  // Bit errors of the case sit in the lowest bits; the bench spreads its own over the word
+  // Bit errors of the case sit in the lowest bits; the bench draws its own positions
   function automatic logic [63:0] low_errors(input int count);
     logic [63:0] mask;
     mask = '0;
@@ -217,11 +218,19 @@ module lunette_dsk_tb;
     return mask;
   endfunction
 
-  function automatic logic [63:0] spread_errors(input int count);
+  function automatic logic [63:0] random_errors(input int count);
     logic [63:0] mask;
-    mask = '0;
-    for (int i = 0; i < count && i < 64; i++)
-      mask[(i * 23 + 5) % 64] = 1'b1;
+    int          placed;
+    int          position;
+    mask   = '0;
+    placed = 0;
+    while (placed < count && placed < 64) begin
+      position = int'(bench_random() % 64);
+      if (!mask[position]) begin
+        mask[position] = 1'b1;
+        placed++;
+      end
+    end
     return mask;
   endfunction
 
@@ -233,6 +242,19 @@ module lunette_dsk_tb;
     corrupt_first.push_back(first);
     corrupt_last.push_back(last);
     corrupt_mask.push_back(mask);
+  endfunction
+
+  // New error positions for every lane and marker
+  function automatic void corrupt_lanes(input longint first, input longint last, input int count);
+    for (longint marker = first; marker <= last; marker++)
+      for (int p = 0; p < LANES; p++)
+        corrupt(1'b0, p, marker, marker, random_errors(count));
+  endfunction
+
+  // One tag bit per lane, so that the tag check always fails
+  function automatic void corrupt_tags(input longint marker);
+    for (int p = 0; p < LANES; p++)
+      corrupt(1'b1, p, marker, marker, 64'h1 << (bench_random() % 6));
   endfunction
 
   function automatic logic [63:0] common_word(input int lane, input longint marker);
@@ -268,16 +290,28 @@ module lunette_dsk_tb;
     return payload_word(number, index);
   endfunction
 
+  function automatic int group_base(input int group);
+    return (group * SEARCH_OFFSETS > 64 - SEARCH_OFFSETS) ? 64 - SEARCH_OFFSETS : group * SEARCH_OFFSETS;
+  endfunction
+
   function automatic int offset_group(input int offset);
-    for (int group = 0; group < SEARCH_GROUPS; group++) begin
-      int base;
-      base = group * SEARCH_OFFSETS;
-      if (base > 64 - SEARCH_OFFSETS)
-        base = 64 - SEARCH_OFFSETS;
-      if (offset >= base && offset < base + SEARCH_OFFSETS)
+    for (int group = 0; group < SEARCH_GROUPS; group++)
+      if (offset >= group_base(group) && offset < group_base(group) + SEARCH_OFFSETS)
         return group;
-    end
     return 0;
+  endfunction
+
+  function automatic int offset_index(input int offset);
+    return offset - group_base(offset_group(offset));
+  endfunction
+
+  // Offset at one index of a group that the search reaches first for it
+  function automatic int index_offset(input int index, input int rotation);
+    int owners [$];
+    for (int group = 0; group < SEARCH_GROUPS; group++)
+      if (group_base(group) + index < 64 && offset_group(group_base(group) + index) == group)
+        owners.push_back(group);
+    return group_base(owners[rotation % owners.size()]) + index;
   endfunction
 
   function automatic int max_skew();
@@ -556,9 +590,18 @@ module lunette_dsk_tb;
     line_cycles++;
   endfunction
 
+  // In shift the line ports are referred to scan_clk, launched within their 400 ps budget
+  bit           line_on_scan        = 1'b0;
+
   always @(negedge line_clk)
-    if (clocks_configured)
+    if (clocks_configured && !line_on_scan)
       line_step();
+
+  always @(posedge scan_clk)
+    if (clocks_configured && line_on_scan) begin
+      #(0.2);
+      line_step();
+    end
 
   always @(posedge line_clk)
     if (probe_capture) begin
@@ -596,6 +639,7 @@ module lunette_dsk_tb;
   logic [7:0]   lock_target            = 8'hFF;
   bit           lock_watch             = 1'b0;
   logic [7:0]   lock_previous          = 8'h00;
+  logic [7:0]   lock_fell              = 8'h00;
   realtime      lock_rise_time [LANES];
   longint       lock_rise_word [LANES];
   int           window_periods         = 0;
@@ -605,6 +649,7 @@ module lunette_dsk_tb;
   longint       window_words           = 0;
   int           quiet_cycles           = 0;
   bit           change_pending         = 1'b0;
+  logic [511:0] recorded_words [$];
   longint       sampled_edges          = 0;
 
   function automatic void map_compute(input int slot, input logic [31:0] control, input logic [31:0] lane_map);
@@ -799,6 +844,8 @@ module lunette_dsk_tb;
         lock_rise_time[p] = $realtime;
         lock_rise_word[p] = line_words;
       end
+      if (!host_lock[p] && lock_previous[p])
+        lock_fell[p] = 1'b1;
     end
     lock_previous = host_lock;
     if (lock_watch && host_lock !== lock_target)
@@ -830,6 +877,11 @@ module lunette_dsk_tb;
         sampled_edges  = host_edges;
         check_host_outputs();
       end
+      if (monitor_mode == MONITOR_RECORD && change_pending) begin
+        change_pending = 1'b0;
+        if (host_valid === 1'b1)
+          recorded_words.push_back(host_data);
+      end
 
       // Reset request
       if (host_reset_left > 0) begin
@@ -860,6 +912,7 @@ module lunette_dsk_tb;
   bit           ring_monitor    = 1'b0;
   bit           ring_foreign    = 1'b1;
   bit           ring_frozen     = 1'b0;
+  bit           ring_on_scan    = 1'b0;
   int           ring_drive_tag  = -1;
   bit           edge_valid      = 1'b0;
   logic [47:0]  edge_flit       = '0;
@@ -918,6 +971,8 @@ module lunette_dsk_tb;
   function automatic void ring_step();
     logic [31:0] choice;
 
+    if (ring_on_scan)
+      return;
     if (ring_monitor)
       ring_check_output();
 
@@ -1585,8 +1640,12 @@ module lunette_dsk_tb;
     logic [7:0]  required;
     logic [7:0]  permitted;
     logic [15:0] restarts_before;
+    int          saved_skew [LANES];
+    int          late;
+    int          starts_before;
+    logic [31:0] status;
 
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     configure_case();
     restarts_before = 16'h0;
     if (!pattern_within_rule(case_valid_on, case_valid_period)) begin
@@ -1651,6 +1710,51 @@ module lunette_dsk_tb;
     take_snapshot("overflow cleared");
     if (snap_overflow[7:0] != 8'h00)
       fail($sformatf("overflow: %02h still reported in the next snapshot", snap_overflow[7:0]));
+
+    // Skew beyond the check: every start fails and delivers no word
+    traffic_stop();
+    wait_quiet(40, 5000.0);
+    saved_skew = lane_skew;
+    late = 0;
+    for (int p = 0; p < LANES; p++)
+      if (lane_skew[p] > lane_skew[late])
+        late = p;
+    lane_skew[late] = min_skew() + 110;
+    for (int p = 0; p < LANES; p++)
+      cache_index[p] = -100;
+    starts_before         = starts;
+    restart_allowed       = 1'b0;
+    restart_required      = 1'b1;
+    continuation_deadline = host_cycle;
+    take_snapshot("overflow before skew");
+    restarts_before = snap_events[15:0];
+    line_reset(20);
+    traffic_periodic(7, 8);
+    wait_locked(lock_budget_ns(), "overflow skew beyond the check");
+    wait_ns(real'(4 * stream_period) * line_period * 8.0 / 7.0);
+    ring_read(ADDR_STATUS, status);
+    if (status[7:0] !== 8'hFF)
+      fail($sformatf("overflow: STATUS %08h with a skew of 110 words, lanes must stay locked", status));
+    take_snapshot("overflow skew beyond the check");
+    if (starts != starts_before)
+      fail("overflow: words delivered with a skew of 110 words");
+    if (snap_events[15:0] < restarts_before + 16'd3)
+      fail($sformatf("overflow: %0d restarts by the skew check over four marker periods",
+                     snap_events[15:0] - restarts_before));
+
+    // Skew repaired
+    traffic_stop();
+    wait_quiet(40, 5000.0);
+    lane_skew = saved_skew;
+    for (int p = 0; p < LANES; p++)
+      cache_index[p] = -100;
+    restart_allowed = 1'b1;
+    line_reset(20);
+    traffic_periodic(7, 8);
+    wait_locked(lock_budget_ns(), "overflow skew repaired");
+    wait_started(starts_before + 1, 8000.0, "overflow skew repaired");
+    wait_words(300, "overflow skew repaired");
+    restart_allowed = 1'b0;
     drain_and_check("overflow");
   endtask
 
@@ -2027,6 +2131,14 @@ module lunette_dsk_tb;
     wait_host_cycles(20);
     map_fix();
     wait_words(200, "swaps override");
+    for (int p = 0; p < LANES; p++)
+      override_map[3*p +: 3] = 3'(number_next[(p + 3) % LANES]);
+    ring_write(ADDR_LANE_MAP, override_map);
+    map_allow();
+    wait_config_idle("swaps new map");
+    wait_host_cycles(20);
+    map_fix();
+    wait_words(200, "swaps new map");
     ring_write(ADDR_CONTROL, 32'h0);
     map_allow();
     wait_config_idle("swaps plain");
@@ -2083,18 +2195,27 @@ module lunette_dsk_tb;
     wait_line_cycles(60);
   endtask
 
+  task automatic check_bad_markers(input logic [31:0] earlier [LANES], input int added, input string what);
+    for (int p = 0; p < LANES; p++)
+      if (snap_bad[p][15:0] != earlier[p][15:0] + 16'(added))
+        fail($sformatf("errors: %s, lane %0d counted %0d bad markers, expected %0d",
+                       what, p, snap_bad[p][15:0], earlier[p][15:0] + added));
+  endtask
+
   task automatic test_errors();
     int          lane;
     int          threshold;
     int          unlock_count;
     int          lock_count;
     longint      first;
-    logic [31:0] bad_before;
+    logic [31:0] bad_before [LANES];
     logic [31:0] events_before;
     longint      relock_marker;
     logic [7:0]  case_bad;
+    int          round_threshold;
+    int          round_unlock;
 
-    watchdog_ns = 90000.0;
+    watchdog_ns = 200000.0;
     configure_case();
 
     // Case lanes that cannot lock
@@ -2137,58 +2258,64 @@ module lunette_dsk_tb;
     note($sformatf("errors: lane %0d, threshold %0d, lock count %0d, unlock count %0d",
                    lane, threshold, lock_count, unlock_count));
 
-    // Errors at the threshold
+    // Errors at the threshold on every lane
     take_snapshot("errors start");
-    bad_before    = snap_bad[lane];
+    bad_before    = snap_bad;
     events_before = snap_events;
     lock_watch    = 1'b1;
     first = next_free_marker();
-    corrupt(1'b0, lane, first, first + 3, spread_errors(threshold));
+    corrupt_lanes(first, first + 3, threshold);
     pass_marker(first + 3);
     take_snapshot("errors at threshold");
-    if (snap_bad[lane] != bad_before)
-      fail($sformatf("errors: %0d bit errors (the threshold) counted as bad markers on lane %0d", threshold, lane));
+    check_bad_markers(bad_before, 0, $sformatf("%0d bit errors (the threshold)", threshold));
 
-    // Bad markers below the unlock count
+    // Bad markers below the unlock count, each run ended by a good marker
     if (unlock_count > 1) begin
-      first = next_free_marker();
-      corrupt(1'b0, lane, first, first + unlock_count - 2, spread_errors(threshold + 1));
-      pass_marker(first + unlock_count - 1);
+      for (int round = 0; round < 3; round++) begin
+        first = next_free_marker();
+        corrupt_lanes(first, first + unlock_count - 2, threshold + 1);
+        pass_marker(first + unlock_count - 1);
+      end
       take_snapshot("errors below unlock");
-      if (snap_bad[lane][15:0] != bad_before[15:0] + 16'(unlock_count - 1))
-        fail($sformatf("errors: lane %0d bad markers %0d, expected %0d",
-                       lane, snap_bad[lane][15:0], bad_before[15:0] + unlock_count - 1));
+      check_bad_markers(bad_before, 3 * (unlock_count - 1), "bad markers below the unlock count");
       if (snap_events[31:16] != events_before[31:16])
         fail("errors: lock lost below the unlock count");
-      bad_before = snap_bad[lane];
+      bad_before = snap_bad;
     end
 
     // Bad lane tag while locked
     first = next_free_marker();
-    corrupt(1'b1, lane, first, first, 64'h8);
+    corrupt_tags(first);
     pass_marker(first + 1);
     take_snapshot("errors bad tag");
-    if (snap_bad[lane][15:0] != bad_before[15:0] + 16'd1)
-      fail($sformatf("errors: bad lane tag not counted on lane %0d", lane));
-    bad_before = snap_bad[lane];
+    check_bad_markers(bad_before, 1, "bad lane tag");
+    bad_before = snap_bad;
     lock_watch = 1'b0;
 
-    // Lock loss and relock
+    // Lock loss of every lane and relock
     first = next_free_marker();
-    corrupt(1'b0, lane, first, first + unlock_count - 1, spread_errors(threshold + 1));
+    corrupt_lanes(first, first + unlock_count - 1, threshold + 1);
     restart_allowed = 1'b1;
-    pass_marker(first + unlock_count);
+    lock_fell       = 8'h00;
+    pass_marker(first + unlock_count - 1);
     wait_host_cycles(20);
-    if (host_lock[lane] !== 1'b0)
-      fail($sformatf("errors: lane %0d still locked after %0d bad markers", lane, unlock_count));
+    if (lock_fell !== 8'hFF)
+      fail($sformatf("errors: host_lock fell only on lanes %02h after %0d bad markers", lock_fell, unlock_count));
     wait_locked(lock_budget_ns(), "errors relock");
     wait_started(starts + 1, 8000.0, "errors relock");
     wait_words(200, "errors relock");
     take_snapshot("errors after loss");
-    if (snap_events[31:16] != events_before[31:16] + 16'd1)
-      fail($sformatf("errors: %0d lock losses counted, expected %0d", snap_events[31:16], events_before[31:16] + 1));
-    if (snap_bad[lane][15:0] < bad_before[15:0] + 16'(unlock_count))
-      fail("errors: bad markers before the lock loss not counted");
+    if (snap_events[31:16] != events_before[31:16] + 16'(LANES))
+      fail($sformatf("errors: %0d lock losses counted, expected %0d", snap_events[31:16], events_before[31:16] + LANES));
+    if (snap_events[15:0] != events_before[15:0] + 16'd1)
+      fail($sformatf("errors: %0d restarts counted, expected %0d", snap_events[15:0], events_before[15:0] + 1));
+    check_bad_markers(bad_before, unlock_count, "bad markers up to the lock loss");
+    relock_marker = first + unlock_count - 1 + lock_count;
+    for (int p = 0; p < LANES; p++)
+      if (lock_rise_word[p] - lane_skew[p] < relock_marker * stream_period ||
+          lock_rise_word[p] - lane_skew[p] > relock_marker * stream_period + 48)
+        fail($sformatf("errors: lane %0d relocked at word %0d, expected at marker %0d of its group's new dwell",
+                       p, lock_rise_word[p] - lane_skew[p], relock_marker));
     restart_allowed = 1'b0;
 
     // Lock count 5 and unlock count 2
@@ -2196,11 +2323,12 @@ module lunette_dsk_tb;
     wait_config_idle("errors new counts");
     lock_watch = 1'b1;
     first = next_free_marker();
-    corrupt(1'b0, lane, first, first, spread_errors(threshold + 1));
+    corrupt(1'b0, lane, first, first, random_errors(threshold + 1));
     pass_marker(first + 1);
     lock_watch = 1'b0;
     first = next_free_marker();
-    corrupt(1'b0, lane, first, first + 1, spread_errors(threshold + 1));
+    corrupt(1'b0, lane, first, first, random_errors(threshold + 1));
+    corrupt(1'b0, lane, first + 1, first + 1, random_errors(threshold + 1));
     restart_allowed = 1'b1;
     pass_marker(first + 2);
     wait_host_cycles(20);
@@ -2219,15 +2347,55 @@ module lunette_dsk_tb;
     ring_write(ADDR_THRESHOLDS, {16'h0, 4'd2, 4'd5, 1'b0, 7'd0});
     wait_config_idle("errors threshold 0");
     take_snapshot("errors threshold 0 before");
-    bad_before = snap_bad[lane];
+    bad_before = snap_bad;
     lock_watch = 1'b1;
     first = next_free_marker();
-    corrupt(1'b0, lane, first, first, spread_errors(1));
+    corrupt_lanes(first, first, 1);
     pass_marker(first + 1);
     take_snapshot("errors threshold 0");
-    if (snap_bad[lane][15:0] != bad_before[15:0] + 16'd1)
-      fail("errors: one bit error not a bad marker at threshold 0");
+    check_bad_markers(bad_before, 1, "one bit error at threshold 0");
     lock_watch = 1'b0;
+
+    // Every offset index, with a new threshold and unlock count in each round
+    ring_write(ADDR_THRESHOLDS, case_thresholds);
+    wait_config_idle("errors counts restored");
+    for (int round = 0; round < SEARCH_OFFSETS; round++) begin
+      if (round > 0) begin
+        traffic_stop();
+        wait_quiet(40, 5000.0);
+        for (int p = 0; p < LANES; p++) begin
+          lane_offset[p] = index_offset((offset_index(lane_offset[p]) + 1) % SEARCH_OFFSETS, p + round);
+          cache_index[p] = -100;
+        end
+        expect_restart(0);
+        line_reset(20);
+        traffic_case();
+        wait_locked(lock_budget_ns(), $sformatf("errors round %0d", round));
+        wait_started(starts + 1, 8000.0, $sformatf("errors round %0d", round));
+        wait_words(100, $sformatf("errors round %0d", round));
+      end
+      round_threshold = 8 + int'(bench_random() % 13);
+      round_unlock    = 9 + int'(bench_random() % 4);
+      ring_write(ADDR_THRESHOLDS, {16'h0, 4'(round_unlock), 4'(lock_count), 1'b0, 7'(round_threshold)});
+      wait_config_idle("errors round counts");
+      take_snapshot("errors round start");
+      bad_before    = snap_bad;
+      events_before = snap_events;
+      lock_watch    = 1'b1;
+      first = next_free_marker();
+      corrupt_lanes(first, first + 2, round_threshold);
+      corrupt_lanes(first + 3, first + 6, round_threshold + 1);
+      corrupt_lanes(first + 8, first + 11, round_threshold + 1);
+      pass_marker(first + 11);
+      take_snapshot("errors round end");
+      check_bad_markers(bad_before, 8, $sformatf("round %0d with threshold %0d and unlock count %0d",
+                                                 round, round_threshold, round_unlock));
+      if (snap_events[31:16] != events_before[31:16])
+        fail($sformatf("errors: lock lost in round %0d below the unlock count %0d", round, round_unlock));
+      lock_watch = 1'b0;
+      ring_write(ADDR_THRESHOLDS, case_thresholds);
+      wait_config_idle("errors round counts restored");
+    end
 
     // Bad lane tags in search
     if (case_bad == 0) begin
@@ -2331,6 +2499,21 @@ module lunette_dsk_tb;
       fail("ring: a write to a read-only or unmapped address took effect");
     wait_config_idle("ring writes");
 
+    // Writes that load no domain leave STATUS[9] clear
+    stage_write(ADDR_ID, 32'h1111_1111);
+    stage_read(ADDR_STATUS);
+    stage_write(8'h30, 32'h7777_7777);
+    stage_read(ADDR_STATUS);
+    stage_write(ADDR_SNAP_WORDS, 32'h5555_5555);
+    stage_read(ADDR_STATUS);
+    stage_write(ADDR_SNAPSHOT, 32'h1);
+    stage_read(ADDR_STATUS);
+    ring_burst();
+    for (int i = 1; i < 8; i += 2)
+      if (burst_result[i][9] !== 1'b0)
+        fail($sformatf("ring: STATUS %08h after a write that loads no domain", burst_result[i]));
+    wait_ring_cycles(40);
+
     // Traffic
     configure_case();
     bring_up("ring");
@@ -2417,9 +2600,17 @@ module lunette_dsk_tb;
   realtime occ_phase_time  = 0.0;
   int      capture_changes = 0;
   realtime capture_last    = -1.0;
+  int      shift_changes   = 0;
+  realtime shift_last      = -1.0;
+  bit      chains_seen     = 1'b0;
 
   always @(posedge scan_clk)
     last_scan_rise = $realtime;
+
+  // A stitched netlist shows its chains at scan_out; without chains shift runs the functional logic
+  always @(scan_out)
+    if (scan_en && scan_out !== 16'h0000)
+      chains_seen = 1'b1;
 
   always @(host_data or host_valid or host_lock)
     if (occ_phase != OCC_IDLE && $realtime >= occ_phase_time) begin
@@ -2430,8 +2621,13 @@ module lunette_dsk_tb;
         OCC_STOPPED:
           fail("host outputs changed with the clocks stopped");
         OCC_SHIFT:
-          if ($realtime != last_scan_rise)
+          if ($realtime != last_scan_rise) begin
             fail("host outputs changed off a scan_clk edge in shift");
+          end else if ($realtime != shift_last) begin
+            shift_changes++;
+            shift_last     = $realtime;
+            change_pending = 1'b1;
+          end
         OCC_CAPTURE:
           if ($realtime == last_scan_rise || $realtime != last_host_rise) begin
             fail("host outputs changed off a host_clk pulse in capture");
@@ -2476,6 +2672,56 @@ module lunette_dsk_tb;
       fail($sformatf("occ: capture %0d changed the host outputs on %0d edges", index, changes));
   endtask
 
+  // One flit on the ring while it runs on scan_clk
+  task automatic scan_ring(input bit write, input logic [7:0] address, input logic [31:0] data,
+                           output logic [31:0] response);
+    ring_in_valid = 1'b1;
+    ring_in_data  = {write, 1'b0, 2'b00, ring_node_id, address, data};
+    scan_cycles(1);
+    response = ring_out_data[31:0];
+    if (ring_out_valid !== 1'b1 || ring_out_data[47:32] !== {write, 1'b1, 2'b00, ring_node_id, address})
+      fail($sformatf("occ: flit to %02h not performed on scan_clk (out %b/%012h)", address, ring_out_valid, ring_out_data));
+    ring_in_valid = 1'b0;
+    ring_in_data  = '0;
+  endtask
+
+  // A fast domain with no pulse left cannot answer a configuration transfer
+  task automatic stalled_transfer(input logic [7:0] address, input string domain);
+    logic [31:0] data;
+    int          changes;
+    changes = capture_changes;
+    scan_ring(1'b0, ADDR_ID, 32'h0, data);
+    if (data !== BLOCK_ID)
+      fail($sformatf("occ: ID reads %08h in capture", data));
+    scan_ring(1'b1, address, 32'h0000_0000, data);
+    for (int i = 0; i < 30; i++) begin
+      scan_ring(1'b0, ADDR_STATUS, 32'h0, data);
+      if (!data[9]) begin
+        fail($sformatf("occ: %s configuration loaded in capture after its two pulses (STATUS %08h)", domain, data));
+        break;
+      end
+    end
+    if (capture_changes != changes)
+      fail("occ: host outputs changed after the capture pulses");
+  endtask
+
+  // Words on scan_clk, one per cycle
+  task automatic data_shift(input int cycles);
+    scan_en = 1'b1;
+    occ_enter(OCC_SHIFT);
+    shift_changes = 0;
+    line_frozen   = 1'b0;
+    scan_cycles(cycles);
+    line_frozen   = 1'b1;
+
+    // The word launched after the last edge stays on the port until the capture trigger, which no pulse
+    // may precede, and is withdrawn then. It is sent again in the next shift.
+    if (line_valid != 8'h00)
+      line_words--;
+    if (!chains_seen && shift_changes == 0)
+      fail($sformatf("occ: host outputs did not change in %0d shift cycles with words on the line", cycles));
+  endtask
+
   task automatic test_occ();
     int changes;
     int later_changes;
@@ -2514,22 +2760,41 @@ module lunette_dsk_tb;
     if (changes != 0)
       fail("occ: clock pulses in a capture with no shift cycle before it");
 
-    // Shift scrambles a netlist's chains, so words are not checked from here on
-    monitor_mode = MONITOR_OFF;
-    scan_en = 1'b1;
-    occ_enter(OCC_SHIFT);
-    scan_cycles(1);
+    // Shift scrambles a netlist's chains, so words are recorded and checked only where none were seen
+    recorded_words.delete();
+    monitor_mode = MONITOR_RECORD;
+    ring_on_scan = 1'b1;
+    line_on_scan = 1'b1;
+    traffic_periodic(1, 1);
+    data_shift(48);
     capture_once(2, later_changes);
-    scan_en = 1'b1;
-    occ_enter(OCC_SHIFT);
-    scan_cycles(12);
+    if (!chains_seen && later_changes != 2)
+      fail($sformatf("occ: capture 2 changed the host outputs on %0d edges, expected its two pulses", later_changes));
+    stalled_transfer(ADDR_PATTERN_LO, "line");
+    data_shift(32);
     capture_once(3, changes);
+    if (!chains_seen && changes != 2)
+      fail($sformatf("occ: capture 3 changed the host outputs on %0d edges, expected its two pulses", changes));
+    stalled_transfer(ADDR_LANE_MAP, "host");
     if (changes > later_changes)
       later_changes = changes;
     if (later_changes == 0)
       fail("occ: no host clock pulse in the captures after shift");
+    monitor_mode = MONITOR_OFF;
+    if (chains_seen) begin
+      note("occ: scan chains seen at scan_out, words in test mode not checked");
+    end else begin
+      note($sformatf("occ: no scan chains, %0d words delivered in shift and capture", recorded_words.size()));
+      if (recorded_words.size() < 20)
+        fail($sformatf("occ: %0d words delivered in shift and capture", recorded_words.size()));
+      foreach (recorded_words[i])
+        accept_word(recorded_words[i]);
+    end
 
     // Back to func
+    traffic_stop();
+    line_on_scan = 1'b0;
+    ring_on_scan = 1'b0;
     @(negedge ring_clk);
     #(0.013);
     test_mode = 1'b0;
