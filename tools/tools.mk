@@ -20,6 +20,10 @@ synthesize          = SDC_HELPERS=/opt/signoff gatesyn $(SYNTHESIS_SCRIPT) > $(1
 
 LAYOUT_VERSION     := $(shell laypnr --version 2>/dev/null)
 
+# The tree builder spends skew on setup unless bounded, and the fast trees
+# must stay within the specification's skew at the port registers
+export CTS_ARGS    := -max_skew 40
+
 layout              = laypnr -no_init -no_splash -threads $(THREADS) -exit -log $(2) $(1) > /dev/null \
                       || { tail -n 40 $(2); exit 1; }
 
