@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : synthesis, floorplan and placement of the block
+# Makefile : synthesis, layout and sign-off of the block
 # =============================================================================
 
 DESIGN        := lunette_dsk
@@ -28,6 +28,12 @@ CLOCK_TRIAL   := $(BUILD)/clock_trial/$(DESIGN).odb
 PICTURE       := $(BUILD)/place/$(DESIGN).png
 STITCH        := $(BUILD)/stitch/$(DESIGN).odb
 CTS           := $(BUILD)/cts/$(DESIGN).odb
+GLOBAL_ROUTE  := $(BUILD)/global_route/$(DESIGN).odb
+ROUTE         := $(BUILD)/route/$(DESIGN).odb
+FINAL         := $(BUILD)/final/$(DESIGN).odb
+GDS           := $(BUILD)/final/$(DESIGN).gds
+ROUTED_PICTURE := $(BUILD)/final/$(DESIGN).png
+GDS_ALLOW_EMPTY := fakeregfile_.*
 
 SDC_FILES     := $(sort $(SDC) $(wildcard constraints/*.sdc))
 LAYOUT_INPUTS := tools/tools.mk flow/setup.tcl $(SDC_FILES)
@@ -35,7 +41,7 @@ LAYOUT_STAMP   = $(LAYOUT_VERSION) threads=$(THREADS)
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan scan place gate check clock_trial picture ci-flow FORCE
-.PHONY: stitch cts
+.PHONY: stitch cts global_route route final gds routed_picture layout
 
 all: place gate check clock_trial picture
 
@@ -51,6 +57,12 @@ clock_trial: $(CLOCK_TRIAL)
 picture:     $(PICTURE)
 stitch:      $(STITCH)
 cts:         $(CTS)
+global_route: $(GLOBAL_ROUTE)
+route:       $(ROUTE)
+final:       $(FINAL)
+gds:         $(GDS)
+routed_picture: $(ROUTED_PICTURE)
+layout:      $(GDS) $(ROUTED_PICTURE)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -121,6 +133,59 @@ $(CTS): $(STAMPS)/cts.hash
 	STITCH_DB=$(STITCH) STAGE_DIR=$(@D) $(call layout,flow/cts.tcl,$(@D)/cts.log)
 
 # -----------------------------------------------------------------------------
+# Global route
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/global_route.hash: $(CTS) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(CTS:.odb=.def) \
+	    flow/corners.tcl flow/reports.tcl flow/routing.tcl flow/global_route.tcl
+
+$(GLOBAL_ROUTE): $(STAMPS)/global_route.hash
+	mkdir -p $(@D)
+	CTS_DB=$(CTS) STAGE_DIR=$(@D) $(call layout,flow/global_route.tcl,$(@D)/global_route.log)
+
+# -----------------------------------------------------------------------------
+# Detailed route
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/route.hash: $(GLOBAL_ROUTE) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(GLOBAL_ROUTE:.odb=.def) \
+	    flow/corners.tcl flow/routing.tcl flow/route.tcl
+
+$(ROUTE): $(STAMPS)/route.hash
+	mkdir -p $(@D)
+	GLOBAL_ROUTE_DB=$(GLOBAL_ROUTE) STAGE_DIR=$(@D) $(call layout,flow/route.tcl,$(@D)/route.log)
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+$(STAMPS)/final.hash: $(ROUTE) FORCE
+	@flow/stamp.sh $@ "$(LAYOUT_STAMP)" $(LAYOUT_INPUTS) $(ROUTE:.odb=.def) \
+	    flow/corners.tcl flow/reports.tcl flow/final.tcl
+
+$(FINAL): $(STAMPS)/final.hash
+	mkdir -p $(@D)
+	ROUTE_DB=$(ROUTE) STAGE_DIR=$(@D) $(call layout,flow/final.tcl,$(@D)/final.log)
+
+# The SRAMs have no layout in the kit and stay empty cells
+$(STAMPS)/gds.hash: $(FINAL) FORCE
+	@flow/stamp.sh $@ "$(GDS_ALLOW_EMPTY)" $(FINAL:.odb=.def) flow/gds.py
+
+$(GDS): $(STAMPS)/gds.hash
+	klayout -zz -r flow/gds.py -rd in_def=$(FINAL:.odb=.def) -rd gds=$@ -rd platform=$(PLATFORM_DIR) \
+	    -rd design=$(DESIGN) -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(@D)/gds.log 2>&1 \
+	    || { tail -n 20 $(@D)/gds.log; exit 1; }
+
+$(STAMPS)/routed_picture.hash: $(FINAL) FORCE
+	@flow/stamp.sh $@ "" $(FINAL:.odb=.def) flow/routed_picture.tcl
+
+$(ROUTED_PICTURE): $(STAMPS)/routed_picture.hash
+	DEF_FILE=$(FINAL:.odb=.def) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/routed_picture.tcl > $(@D)/picture.log 2>&1 \
+	    || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+# -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
 
@@ -169,6 +234,7 @@ $(PICTURE): $(STAMPS)/picture.hash
 
 include tools/equivalence.mk
 include tools/gatesim.mk
+include tools/scan.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -195,5 +261,26 @@ ci-function:
 
 ci-early: $(PLACE)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE:.odb=.def) --out build/signoff/ci-early -j $(SIGNOFF_JOBS)
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# From a clean checkout to the GDS, then the sign-off command and the
+# project's own checks. Every check runs, and the target fails if any failed.
+# The checks are called through OWN_MAKE, because make -n runs every recipe
+# line that names MAKE itself, and would start the whole sign-off.
+.PHONY: signoff
+
+OWN_CHECKS    := occ-gatesim reset-xsim clock-report vt-check scan-shift
+OWN_MAKE       = $(MAKE)
+
+signoff: layout
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(OWN_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 FORCE:

@@ -137,6 +137,24 @@ set core_top     [expr {$core_y + $core_h}]
 # read data pins of both rows face the centre.
 set north_y [expr {$core_y + floor(($core_h - $macro_h) / $row_height) * $row_height}]
 
+# The SRAM pins are small M4 squares, which the router reaches only along an
+# M4 track through them, so the north row moves down onto the track grid
+set m4_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set m4_origin [lindex [$m4_grid getGridPatternY 0] 0]
+set m4_step   [lindex [$m4_grid getGridPatternY 0] 2]
+set pin_box   [[lindex [[lindex [[$macro_master findMTerm rdata_out\[0\]] getMPins] 0] getGeometry] 0] getBox]
+set pin_y     [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set north_dbu [expr {round($north_y * $dbu)}]
+set north_dbu [expr {$north_dbu - ($north_dbu + $pin_y - $m4_origin) % $m4_step}]
+set north_y   [expr {$north_dbu / double($dbu)}]
+
+# Where an M5 track crosses a pin, the router drops vias onto it beside the
+# macro's M4 supply bars and breaks their spacing. Each macro moves west until
+# the nearest M5 tracks lie a quarter pitch outside its pin column.
+set m5_grid   [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [lindex [$m5_grid getGridPatternX 0] 0]
+set m5_step   [lindex [$m5_grid getGridPatternX 0] 2]
+
 set macro_of [dict create]
 foreach inst $macros {
     if {![regexp {u_fifo\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> lane]} {
@@ -144,7 +162,8 @@ foreach inst $macros {
     }
     set column [expr {$lane % 4}]
     set x [expr {$centre_x + ($column + 1) * $slot_w - $macro_w - $halo}]
-    set x [expr {$core_x + floor(($x - $core_x) / $site_width) * $site_width}]
+    set x [expr {round(($core_x + floor(($x - $core_x) / $site_width) * $site_width) * $dbu)}]
+    set x [expr {($x - ($x - $m5_origin - $m5_step / 4) % $m5_step) / double($dbu)}]
     if {$lane >= 4} {
         $inst setOrient R0
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($north_y * $dbu)}]

@@ -106,9 +106,48 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # Power
 # -----------------------------------------------------------------------------
 
-# The 478.7 Gb/s run gives the activity. Feed points under the top's M8
-# straps go into power.sources once the grid is built.
+# The 478.7 Gb/s run gives the activity. The supply enters at points every
+# 20 um along each M7 strap pin, under the top's M8 straps at the pitch of the
+# integration notes, one row per strap.
 [power]
 workload = "test=line_rate"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
+sources.VDD = [
+    ["M7", 3.72, 11.0], ["M7", 3.72, 31.0], ["M7", 3.72, 51.0], ["M7", 3.72, 71.0], ["M7", 3.72, 91.0],
+    ["M7", 14.52, 11.0], ["M7", 14.52, 31.0], ["M7", 14.52, 51.0], ["M7", 14.52, 71.0], ["M7", 14.52, 91.0],
+    ["M7", 25.32, 11.0], ["M7", 25.32, 31.0], ["M7", 25.32, 51.0], ["M7", 25.32, 71.0], ["M7", 25.32, 91.0],
+    ["M7", 36.12, 11.0], ["M7", 36.12, 31.0], ["M7", 36.12, 51.0], ["M7", 36.12, 71.0], ["M7", 36.12, 91.0],
+    ["M7", 46.92, 11.0], ["M7", 46.92, 31.0], ["M7", 46.92, 51.0], ["M7", 46.92, 71.0], ["M7", 46.92, 91.0],
+    ["M7", 57.72, 11.0], ["M7", 57.72, 31.0], ["M7", 57.72, 51.0], ["M7", 57.72, 71.0], ["M7", 57.72, 91.0],
+    ["M7", 68.52, 11.0], ["M7", 68.52, 31.0], ["M7", 68.52, 51.0], ["M7", 68.52, 71.0], ["M7", 68.52, 91.0],
+    ["M7", 79.32, 11.0], ["M7", 79.32, 31.0], ["M7", 79.32, 51.0], ["M7", 79.32, 71.0], ["M7", 79.32, 91.0],
+    ["M7", 90.12, 11.0], ["M7", 90.12, 31.0], ["M7", 90.12, 51.0], ["M7", 90.12, 71.0], ["M7", 90.12, 91.0],
+    ["M7", 100.92, 11.0], ["M7", 100.92, 31.0], ["M7", 100.92, 51.0], ["M7", 100.92, 71.0], ["M7", 100.92, 91.0],
+    ["M7", 111.72, 11.0], ["M7", 111.72, 31.0], ["M7", 111.72, 51.0], ["M7", 111.72, 71.0], ["M7", 111.72, 91.0],
+    ["M7", 122.52, 11.0], ["M7", 122.52, 31.0], ["M7", 122.52, 51.0], ["M7", 122.52, 71.0], ["M7", 122.52, 91.0],
+    ["M7", 133.32, 11.0], ["M7", 133.32, 31.0], ["M7", 133.32, 51.0], ["M7", 133.32, 71.0], ["M7", 133.32, 91.0],
+    ["M7", 144.12, 11.0], ["M7", 144.12, 31.0], ["M7", 144.12, 51.0], ["M7", 144.12, 71.0], ["M7", 144.12, 91.0],
+    ["M7", 154.92, 11.0], ["M7", 154.92, 31.0], ["M7", 154.92, 51.0], ["M7", 154.92, 71.0], ["M7", 154.92, 91.0],
+    ["M7", 165.72, 11.0], ["M7", 165.72, 31.0], ["M7", 165.72, 51.0], ["M7", 165.72, 71.0], ["M7", 165.72, 91.0],
+    ["M7", 176.52, 11.0], ["M7", 176.52, 31.0], ["M7", 176.52, 51.0], ["M7", 176.52, 71.0], ["M7", 176.52, 91.0]
+]
+sources.VSS = [
+    ["M7", 3.08, 11.0], ["M7", 3.08, 31.0], ["M7", 3.08, 51.0], ["M7", 3.08, 71.0], ["M7", 3.08, 91.0],
+    ["M7", 13.88, 11.0], ["M7", 13.88, 31.0], ["M7", 13.88, 51.0], ["M7", 13.88, 71.0], ["M7", 13.88, 91.0],
+    ["M7", 24.68, 11.0], ["M7", 24.68, 31.0], ["M7", 24.68, 51.0], ["M7", 24.68, 71.0], ["M7", 24.68, 91.0],
+    ["M7", 35.48, 11.0], ["M7", 35.48, 31.0], ["M7", 35.48, 51.0], ["M7", 35.48, 71.0], ["M7", 35.48, 91.0],
+    ["M7", 46.28, 11.0], ["M7", 46.28, 31.0], ["M7", 46.28, 51.0], ["M7", 46.28, 71.0], ["M7", 46.28, 91.0],
+    ["M7", 57.08, 11.0], ["M7", 57.08, 31.0], ["M7", 57.08, 51.0], ["M7", 57.08, 71.0], ["M7", 57.08, 91.0],
+    ["M7", 67.88, 11.0], ["M7", 67.88, 31.0], ["M7", 67.88, 51.0], ["M7", 67.88, 71.0], ["M7", 67.88, 91.0],
+    ["M7", 78.68, 11.0], ["M7", 78.68, 31.0], ["M7", 78.68, 51.0], ["M7", 78.68, 71.0], ["M7", 78.68, 91.0],
+    ["M7", 89.48, 11.0], ["M7", 89.48, 31.0], ["M7", 89.48, 51.0], ["M7", 89.48, 71.0], ["M7", 89.48, 91.0],
+    ["M7", 100.28, 11.0], ["M7", 100.28, 31.0], ["M7", 100.28, 51.0], ["M7", 100.28, 71.0], ["M7", 100.28, 91.0],
+    ["M7", 111.08, 11.0], ["M7", 111.08, 31.0], ["M7", 111.08, 51.0], ["M7", 111.08, 71.0], ["M7", 111.08, 91.0],
+    ["M7", 121.88, 11.0], ["M7", 121.88, 31.0], ["M7", 121.88, 51.0], ["M7", 121.88, 71.0], ["M7", 121.88, 91.0],
+    ["M7", 132.68, 11.0], ["M7", 132.68, 31.0], ["M7", 132.68, 51.0], ["M7", 132.68, 71.0], ["M7", 132.68, 91.0],
+    ["M7", 143.48, 11.0], ["M7", 143.48, 31.0], ["M7", 143.48, 51.0], ["M7", 143.48, 71.0], ["M7", 143.48, 91.0],
+    ["M7", 154.28, 11.0], ["M7", 154.28, 31.0], ["M7", 154.28, 51.0], ["M7", 154.28, 71.0], ["M7", 154.28, 91.0],
+    ["M7", 165.08, 11.0], ["M7", 165.08, 31.0], ["M7", 165.08, 51.0], ["M7", 165.08, 71.0], ["M7", 165.08, 91.0],
+    ["M7", 175.88, 11.0], ["M7", 175.88, 31.0], ["M7", 175.88, 51.0], ["M7", 175.88, 71.0], ["M7", 175.88, 91.0]
+]
