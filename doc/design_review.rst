@@ -10,8 +10,9 @@ work began, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R13 come from that review. The plan was then changed, and the
 review of the changed plan gave S1 to S3. Every finding below is a fault shown
 by its failing case, and the specification ("Lunette-DSK specification") holds
-the fix. None of the covering tests and runs has been made yet. The findings
-are listed below with the test or run that covers each.
+the fix. The findings are listed below with the test or run that covers each. A
+testbench run named here passes in the sign-off's bench check at commit
+d31652f unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ are listed below with the test or run that covers each.
        of a cluster once all lanes are locked, starts every lane on the same
        marker instance. The marker period is at least 256 words, and the write
        pointers are compared at the read start.
-     - Runs ``groups``, ``resets`` and ``workload`` (not run yet)
+     - Runs ``groups``, ``resets`` and ``workload`` (pass)
    * - R2
      - A host reset while reading at 96 words of skew clears both pointers at
        once while the locked lanes keep writing, so the read restarts on words
@@ -41,7 +42,7 @@ are listed below with the test or run that covers each.
      - Every FIFO clear, whatever its cause, drops the arm, re-arms all lanes
        together and keeps ``host_valid`` low until the common read starts
        again.
-     - Run ``resets`` (not run yet)
+     - Run ``resets`` (passes)
    * - R3
      - A host reset of 5 cycles lets the host read stale words and then see an
        occupancy of 126, and a read pointer that jumps from 45 to 0 changes
@@ -51,7 +52,7 @@ are listed below with the test or run that covers each.
      - The clear runs as a request and acknowledge in which the far side stops
        using its synchronized pointer, clears and acknowledges before the near
        side resumes. Each reset lasts at least that round trip.
-     - Run ``reset_min`` (not run yet)
+     - Run ``reset_min`` (passes)
    * - R4
      - False paths or clock groups between ``line_clk``, ``host_clk`` and
        ``scan_clk`` in ``capture`` leave the Gray pointers, reset requests,
@@ -61,8 +62,8 @@ are listed below with the test or run that covers each.
      - ``capture`` keeps the crossing bound of ``func`` (one ``line_clk``
        period without clock latency, hold unchecked), and pattern generation
        masks the crossings that are not captured.
-     - Early sign-off run in all three modes, then the full sign-off run (not
-       run yet)
+     - Early sign-off run in all three modes (passes on the placed block at
+       28ba9bc), then the full sign-off run
    * - R5
      - In ``shift`` the functional ports had no delay or one that no limit
        covered, the controllers' PLL-clocked registers had no uncertainty, and
@@ -72,7 +73,7 @@ are listed below with the test or run that covers each.
        functional ports referred to ``scan_clk`` in ``shift``. Outside
        ``shift``, ``scan_in`` is held by case analysis and ``scan_out`` is
        gated by ``scan_en``.
-     - Early sign-off run in all three modes (not run yet)
+     - Early sign-off run in all three modes (passes at 28ba9bc)
    * - R6
      - The unit estimates add up to 57,220 cells rather than 48,000, so the
        planned 165 x 103 um core starts near 62% and the placed count lands
@@ -80,7 +81,8 @@ are listed below with the test or run that covers each.
      - high
      - The sum is corrected, the core and the regions are sized from the trial
        synthesis area, and the sizing rule sets ``SEARCH_OFFSETS``.
-     - Trial synthesis and the sizing record (not run yet)
+     - Trial synthesis and the sizing record (made at d9e5817: 12 offsets,
+       51,768 placed instances)
    * - R7
      - The front ends and correlators, about 6,400 um2 of cells, were planned
        into a west band of about 6,800 um2 while the middle and east sat near
@@ -89,7 +91,8 @@ are listed below with the test or run that covers each.
      - The regions are sized from the unit areas at even density, with the
        lanes at about 60% of the width, and derived again after trial
        synthesis.
-     - Placed density map and global-route congestion (not run yet)
+     - Placed density map (run place-12) and global-route congestion of the
+       routed run
    * - R8
      - The controller (97 ps), an SLVT trunk (60 ps) and four RVT buffer levels
        (235 ps) give about 390 ps at the farthest line sink, against 350 ps.
@@ -98,7 +101,8 @@ are listed below with the test or run that covers each.
        with wires estimated on M5, for about 270 ps and about 700 SLVT
        instances.
      - Trial clock tree at the floorplan, then the insertion and skew script
-       in ``func`` and ``capture`` (not run yet)
+       in ``func`` and ``capture`` (trial tree 251 and 275 ps at place-12;
+       the clock report on the routed block gives 269 and 260 ps)
    * - R9
      - A marker that enters at word P-2 of a dwell is judged after the group
        has stepped and is lost or credited to the wrong group, and at 24
@@ -108,7 +112,7 @@ are listed below with the test or run that covers each.
      - The group index travels with its window, each dwell lasts P+1 words, and
        the last group starts at 64 minus ``SEARCH_OFFSETS``.
      - Run ``groups``, with a marker in the last words of a dwell and the
-       reference model at 8, 12, 16, 24 and 32 offsets (not run yet)
+       reference model at 8, 12, 16, 24 and 32 offsets (pass)
    * - R10
      - With two visible words and a gap behind them, a read pointer that
        advances one cycle after the enable lets the flags count two reads in
@@ -117,7 +121,7 @@ are listed below with the test or run that covers each.
      - medium
      - The read pointer and the count behind the flags advance on the edge that
        loads the enable, and each SRAM has its own address register beside it.
-     - Run ``two_words`` (not run yet)
+     - Run ``two_words`` (passes)
    * - R11
      - A valid pattern of 256 valid and 52 idle cycles is exactly the line
        rate, yet each run of 256 valid cycles adds 28 words and takes the
@@ -125,7 +129,7 @@ are listed below with the test or run that covers each.
      - medium
      - A limit on the longest valid run was set as a requirement on the
        demapper. It is replaced by the burst limit of S1.
-     - Runs ``line_rate`` and ``overflow`` (not run yet)
+     - Runs ``line_rate`` and ``overflow`` (pass)
    * - R12
      - At exactly 478.7 Gb/s offered, a 10 us window counts 9,349 or 9,350
        words (478.67 or 478.72 Gb/s) depending on where it starts, so a goal
@@ -135,7 +139,7 @@ are listed below with the test or run that covers each.
        rate (7 valid cycles in 8, 504 Gb/s) over whole periods of the valid
        pattern. A run at the line rate checks that no word is lost and gives
        the activity for power.
-     - Runs ``workload`` and ``line_rate`` (not run yet)
+     - Runs ``workload`` and ``line_rate`` (pass, 503.9 Gb/s)
    * - R13
      - The cell limit of 100,000 lets synthesis reach twice the planned size
        before the size check fails.
@@ -144,7 +148,7 @@ are listed below with the test or run that covers each.
        synthesis settings alone move the count by half, and the size of about
        50,000 placed instances is held by the sizing rule and the recorded
        instance count.
-     - Instance count in the run records (not run yet)
+     - Instance count in the run records (51,768 placed at 12 offsets)
    * - S1
      - Runs of 180 valid cycles, each within the run limit, separated by single
        idle cycles gain about 19 words per run, so the earliest lane at 96
@@ -154,7 +158,7 @@ are listed below with the test or run that covers each.
        words in every window of N line cycles. It bounds the gain to 16 words
        and allows runs of up to 144 cycles.
      - Run ``line_rate`` with runs separated by single idle cycles within the
-       rule, and run ``overflow`` with a run beyond it (not run yet)
+       rule, and run ``overflow`` with a run beyond it (pass)
    * - S2
      - A reset released while a cleared Gray pointer is still settling in the
        far synchronizer lets that side resume on a stale pointer, read a false
@@ -165,8 +169,8 @@ are listed below with the test or run that covers each.
        acknowledger ignores the far pointer until the request falls and for 3
        of its own cycles after.
      - Runs ``resets`` and ``reset_min``, with resets at each cycle of a
-       pointer transfer and the first word out checked to be the marker (not
-       run yet)
+       pointer transfer and the first word out checked to be the marker
+       (pass)
    * - S3
      - With one handshake per configuration change, a second write (the upper
        pattern half) that arrives during a transfer is lost, and a line reset
@@ -178,10 +182,14 @@ are listed below with the test or run that covers each.
        are copied only when no transfer is in flight.
      - Run ``ring``, with the pattern written in two writes, a line reset
        alone, locking on the programmed pattern, and writes in consecutive
-       ring cycles (not run yet)
+       ring cycles (passes)
 
 The remaining testbench runs (``errors``, ``swaps``, ``latency`` and ``occ``)
-cover the specification beyond these findings and are not run yet either.
+cover the specification beyond these findings and pass as well. The ``occ``
+run showed that the clock controllers give no capture when ``scan_en`` rises
+and falls with no shift clock between. The interface now requires a shift
+cycle before every capture, and the run checks that such a capture gives no
+pulse.
 
 2 Open weaknesses
 =================

@@ -82,7 +82,64 @@ measures them has run.
      -
      -
      - 9,668
+   * - cts-1
+     - 307db33
+     - clock tree
+     - 12
+     - +15.9 line
+     - 0
+     - +7.6 line
+     - -
+     - -
+     - 11,036
+   * - route-1
+     - 307db33
+     - global route
+     - 12
+     - +56.8 line
+     - 0
+     - +10.0 line
+     - 3
+     - stopped
+     - 11,114
+   * - route-2
+     - 307db33
+     - detailed route
+     - 12
+     - +79.4 line
+     - 0
+     - +9.8 line
+     - 4
+     - 1,543
+     - -
+   * - route-3
+     - 307db33
+     - extracted
+     - 12
+     - +82.0 line
+     - 0
+     - +7.8 ring
+     - 7
+     - 3
+     - 11,122
+   * - route-4
+     - 98052c5
+     - sign-off timing
+     - 12
+     - +98.9 func
+     - 0
+     - +10.8 shift
+     - 7
+     - 0
+     - 11,197
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
 including the SRAMs.
+
+From cts-1 on, hold is the worst slack at the fast corner (FF) with the
+hold uncertainty, and TNS leaves out the two groups of test paths that only
+the flow constraints time. Overflow counts gcell edges over the adjusted
+capacity of global routing, each with free tracks left. Route-3 is timed on
+the flow's extracted parasitics and route-4 by the sign-off command, the
+earlier runs on estimated wires.
