@@ -84,10 +84,10 @@ if {[catch {check_placement -verbose} message]} {
     fail placement $message
 }
 
+# Macros sit on the routing tracks of their pins rather than on the cell
+# sites, so they are held to the manufacturing grid
 set core   [$block getCoreArea]
-set row    [lindex [$block getRows] 0]
-set step_x [[$row getSite] getWidth]
-set step_y [[$row getSite] getHeight]
+set grid   [[[ord::get_db] getTech] getManufacturingGrid]
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -109,8 +109,8 @@ foreach inst $macros {
         fail macro "$name lies outside the core"
     }
     lassign [$inst getLocation] x y
-    if {($x - [$core xMin]) % $step_x || ($y - [$core yMin]) % $step_y} {
-        fail macro "$name is off the placement grid"
+    if {$x % $grid || $y % $grid} {
+        fail macro "$name is off the manufacturing grid"
     }
     foreach other $macros {
         set near [$other getBBox]
