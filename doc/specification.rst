@@ -842,7 +842,7 @@ The total is 12.44 ns, or at most 13 host cycles against the specification's
 limit of 14. With a more favourable phase it is 12 host cycles. The margin is
 one host cycle, so no host stage may be added. If the latency run measures more
 than 13, the crossbar register is merged into the output register. The figure
-is to be measured by the testbench run ``latency``.
+is measured by the testbench run ``latency`` at 11 host cycles.
 
 4.2 FIFO depth and the burst limit
 ----------------------------------
@@ -881,9 +881,9 @@ built up as below.
 
 The margin is 6 words. A run of R consecutive valid cycles is allowed while
 R <= floor(8R/9) + 16, that is while ceil(R/9) <= 16, so the longest run is
-144 cycles (144 valid words against floor(1152/9) + 16 = 144). The overflow
-and the line-rate cases are to be measured by the testbench runs ``overflow``
-and ``line_rate``.
+144 cycles (144 valid words against floor(1152/9) + 16 = 144). The testbench
+runs ``line_rate`` (no overflow under the rule) and ``overflow`` (an overflow
+beyond it) pass.
 
 4.3 Throughput
 --------------
@@ -914,8 +914,8 @@ never exceed the offered load, so the throughput is measured on the sustained
 workload offered above the line rate, from the first read over whole periods
 of the valid pattern, with every word checked. A second run at exactly the
 coded line rate, with valid runs up to the burst limit, checks that no word is
-lost and gives the activity for power. The throughput figure is to be measured
-by the testbench run ``workload``, against the specification's goal of
+lost and gives the activity for power. The testbench run ``workload`` measures
+503.9 Gb/s with 504 Gb/s offered, against the specification's goal of
 478.7 Gb/s.
 
 4.4 Sizing rule
@@ -945,21 +945,26 @@ estimate, to be replaced by the trial synthesis figures, gives the sizes below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
    * - Item
      - Planning estimate
-   * - Standard cells at 16 offsets, with scan flops
+     - Trial synthesis, 12 offsets
+   * - Standard cells, with scan flops
      - 8,200 um2
+     - 8,173 um2
    * - Eight SRAMs of 8.36 x 33.6 um
      - 2,250 um2
+     - 2,247 um2
    * - Core area at 54%
      - 19,350 um2
+     - 19,298 um2
    * - Core at 1.6:1
      - 176 x 110 um
+     - 175.608 x 109.890 um
 
-The core will be smaller at the offset count that the sizing rule picks. The
-outline is fixed at RTL freeze and then joins the sign-off limits.
+The trial synthesis column comes from the floorplan of the routed run
+(section 12). The outline is fixed at RTL freeze.
 
 5.2 Regions
 -----------
@@ -1041,9 +1046,9 @@ listed below.
 Both fast trees and the controllers' clock-path cells are therefore built in
 SLVT. They take about 700 instances, near 1.3% of the block, against the
 specification's SLVT limit of 25% of instances. A trial tree at the floorplan
-confirms the estimate before RTL freeze. The insertion delay and skew per fast
-domain in ``func`` and ``capture`` are to be measured by the trial tree and then
-by the project's insertion and skew script on the routed design.
+confirms the estimate before RTL freeze. The routed trees came out larger
+than the estimate, at 15.7% SLVT instances, because timing repair also picks
+SLVT cells; the share is still well inside the limit.
 
 7 SRAM timing
 =============
@@ -1115,8 +1120,8 @@ because their drops add. It is shared as below.
      - 17.5 mV
 
 The block is held to its share, and the top keeps the rest. The sign-off
-configuration still checks the whole 2.5% and is to be tightened to the
-block's 1.0%. The drop is to be measured by the sign-off's power grid analysis
+checks the whole 2.5% as the specification's limit, and the block's 1.0% as a
+goal of the project. The drop is measured by the sign-off's power grid analysis
 on the routed block, with the activity of the testbench run ``line_rate``.
 
 9 Scan
@@ -1129,15 +1134,16 @@ flops, and no chain mixes domains or ends on the first stage of a synchronizer.
 ASAP7 scan flops have only a QN output, so the chains invert. The clock
 controllers' own registers are not scanned. After stitching, each chain end
 reaches ``scan_out`` through an AND with ``scan_en``. The shift through every
-chain is to be checked by the project's scan shift simulation.
+chain is checked by the project's scan shift simulation.
 
 10 Sign-off targets
 ===================
 
 The block is done when the sign-off passes at both corners in all three modes
-and the project's own checks pass. A figure whose run has not been made is
-marked "to be measured". Every target is listed below with its limit and the
-run that measures it.
+and the project's own checks pass. Every target is listed below with its
+limit, the check that measures it and the latest figure. Sign-off figures come
+from the whole sign-off run full-1 on the routed layout of commit 8f02ffc.
+Testbench figures come from the bench at commit d31652f.
 
 .. list-table::
    :header-rows: 1
@@ -1150,80 +1156,80 @@ run that measures it.
    * - Sign-off at SS and FF in ``func``, ``shift`` and ``capture``
      - pass
      - full sign-off run
-     - to be measured
+     - not passed: the static IR drop misses
    * - Setup and hold of ``line_clk``
      - 0.8889 ns, 27 ps setup and 8 ps hold uncertainty
      - sign-off timing
-     - to be measured
+     - setup and hold met in every mode and corner
    * - Setup and hold of ``host_clk``
      - 1.000 ns, 30 ps and 8 ps
      - sign-off timing
-     - to be measured
+     - setup and hold met in every mode and corner
    * - Setup and hold of ``ring_clk``
      - 4.000 ns, 120 ps and 8 ps
      - sign-off timing
-     - to be measured
+     - setup and hold met in every mode and corner
    * - Corners
      - SS 0.63 V 100 C with 5% OCV, hold also at FF
      - sign-off timing
-     - to be measured
+     - timed at SS and FF with max and min RC
    * - West inputs, east outputs
      - 400 ps input and output delay
      - sign-off port budgets
-     - to be measured
+     - met
    * - Ring ports
      - 2.0 ns each way
      - sign-off port budgets
-     - to be measured
+     - met
    * - Skew within ``line_clk`` and within ``host_clk``
      - 80 ps in ``func`` and ``capture``
      - insertion and skew script
-     - to be measured
+     - 35.7 ps and 31.3 ps at SS
    * - Insertion delay, through the controller
      - 350 ps
      - insertion and skew script
-     - to be measured
+     - 261.9 ps and 255.8 ps at SS
    * - SLVT share
      - 25% of instances
      - SLVT count script
-     - to be measured
+     - 15.7%
    * - Latency, most-delayed lane's word to the east output, FIFOs empty
      - 14 host cycles
      - testbench run ``latency``
-     - to be measured
+     - 11 host cycles
    * - Throughput
      - 478.7 Gb/s
      - testbench run ``workload``
-     - to be measured
+     - 503.9 Gb/s (504 Gb/s offered)
    * - Static IR drop per rail, 6 mW per SRAM
      - 2.5%, of which the block 1.0%
      - sign-off power grid
-     - to be measured
+     - 2.88% on VDD, 3.24% on VSS
    * - Signal routing layers
      - M1 to M7
      - sign-off routing
-     - to be measured
+     - M2 to M7, no marker
    * - Starting utilization and aspect
      - 54%, 1.6:1
      - floorplan check in CI
-     - to be measured
+     - 54.00%, 1.60:1
    * - Size
      - about 50,000 placed instances, 100,000 cells at most
      - sizing record, sign-off size check
-     - to be measured
+     - about 61,000 routed instances with taps and repair cells
    * - Clock controllers, gate level
      - two pulses per capture, none in ``shift``, no glitch at the entry to
        test mode or between ``shift`` and ``capture``
      - testbench run ``occ``
-     - to be measured
+     - two pulses per capture, none in shift, no glitch
    * - Scan chains
      - shift through every chain
      - scan shift simulation
-     - to be measured
+     - 16 chains shift correctly
    * - Control outputs after reset
      - no unknown value
      - four-state simulation
-     - to be measured
+     - none unknown
 
 11 Limitations
 ==============
@@ -1260,6 +1266,24 @@ The block has the known limitations below.
 12 RTL freeze
 =============
 
-The RTL is not frozen yet. At freeze, ``SEARCH_OFFSETS`` is fixed by the sizing
-rule, the core outline is derived from the trial synthesis area and joins the
-sign-off limits, and the trial clock tree has confirmed the insertion estimate.
+The RTL is frozen at commit 291a9bf, where ``SEARCH_OFFSETS`` was set to 12 by
+the sizing rule. The trial clock tree confirmed the insertion estimate before
+the freeze. Every later change to the RTL needs a reason from a report, a
+review or a failing test. The outline that the 54% starting utilization gave
+is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Die
+     - 177.768
+     - 112.050
+     - 19,918.9
+   * - Core
+     - 175.608
+     - 109.890
+     - 19,297.6

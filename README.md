@@ -9,47 +9,60 @@ delivers the lanes in logical order as one 512-bit word per `host_clk` cycle
 ASAP7, with a register ring node on `ring_clk` and one clock controller per
 fast domain for scan test.
 
-![Placed layout](doc/images/lunette_dsk_placed.png)
+![Routed layout](doc/images/lunette_dsk_routed.png)
 
-The picture shows the placed block of run place-12 (lane bands west, SRAM
-rows north and south with the FIFO logic and deskew controller between them,
-crossbar east). It is drawn by `make picture` and reduced to 16 colours.
+The picture shows the routed block of run route-4 (lane bands west, SRAM rows
+north and south with the FIFO logic and deskew controller between them,
+crossbar east). It is drawn by the flow's routed picture stage and reduced to
+16 colours.
 
 ## Targets and results
 
 The table gives each target of the specification against the latest measured
-figure and the run that gave it. The block is **not signed off**: no layout
-has been routed yet, and slacks are placement estimates.
+figure and the run that gave it. Sign-off figures come from the whole
+sign-off run full-1 on the routed layout of commit 8f02ffc, built by the
+stages that `make signoff` runs. The block is **not signed off**: the static
+IR drop misses its limit, and the items in `signoff/pending` stay open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| line_clk setup, SS, 5% OCV, 27 ps uncertainty | 0 ps or better | +38.9 ps (placed, estimated wires) | place-12, 28ba9bc |
-| host_clk setup, SS, 5% OCV, 30 ps uncertainty | 0 ps or better | +266.0 ps (placed, estimated wires) | place-12, 28ba9bc |
-| Placed instances | about 50,000 | 51,768 (SRAMs and taps aside) | place-12, 28ba9bc |
-| Starting utilization | 54% | 54.00% | place-12, 28ba9bc |
-| Insertion delay, line_clk and host_clk | 350 ps at most | 251 ps, 275 ps (trial tree) | place-12, 28ba9bc |
-| Skew, line_clk and host_clk | 80 ps at most | 55 ps, 69 ps (trial tree) | place-12, 28ba9bc |
-| SLVT share | 25% at most | 6.9% (trial tree) | place-12, 28ba9bc |
-| Throughput | 478.7 Gb/s at least | 503.9 Gb/s (504 Gb/s offered) | bench workload, 291a9bf |
-| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | bench latency, 291a9bf |
-| Static IR drop per rail | 2.5% (block share 1.0%) | not measured | |
-| Hold at SS and FF, all modes | 0 ps or better | not measured | |
-| DRC and LVS | stock block classes only | not run | |
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +98.9 ps worst | full-1, 8f02ffc |
+| Hold, every mode, SS and FF | 0 ps or better | +10.8 ps worst (shift, FF) | full-1, 8f02ffc |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | full-1, 8f02ffc |
+| Insertion delay, line_clk and host_clk, func and capture | 350 ps at most | 261.9 ps, 255.8 ps (SS) | clock report, 8f02ffc |
+| Skew, line_clk and host_clk, func and capture | 80 ps at most | 35.7 ps, 31.3 ps (SS) | clock report, 8f02ffc |
+| SLVT share | 25% at most | 15.7% | Vt check, 8f02ffc |
+| Starting utilization, aspect | 54%, 1.6:1 | 54.00%, 1.60:1 | floorplan, 8f02ffc |
+| Placed instances | about 50,000 | 51,768 at placement (SRAMs and taps aside) | place-12, 28ba9bc |
+| Throughput | 478.7 Gb/s at least | 503.9 Gb/s (504 Gb/s offered) | bench workload, d31652f |
+| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | bench latency, d31652f |
+| Static IR drop per rail, 6 mW per SRAM | 2.5% (block share 1.0%) | **2.88% VDD, 3.24% VSS** | full-1, 8f02ffc |
+| Routing, DRC and LVS | no marker, stock classes only | clean | full-1, 8f02ffc |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | full-1, 8f02ffc |
+| Coverage of lines and branches | 90% | 99.1%, 97.8% | bench, d31652f |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench, d31652f |
+| Scan shift through every chain | 16 chains | 16 pass | scan shift, 8f02ffc |
+| Clock controllers at gate level | 2 pulses, no glitch | pass | controller simulation, 8f02ffc |
+
+The block is one level, so flat timing across a hierarchy does not apply.
 
 ## What is closed and what is open
 
 Closed: the specification, interface document, integration notes and plan
-review; the reference model and its case generator; the full RTL at 12 search
-offsets; the self-checking testbench, whose twelve runs pass in the sign-off's
-bench check; the constraints of the func, shift and capture modes; the flow
-through synthesis, floorplan, power grid, scan flop swap and global placement,
-with its placement gate and floorplan check; the gate-level checks of the
-clock controllers and of the reset; coverage of 99.1% of the RTL's lines and
-97.8% of its branches over the bench runs, checked in CI.
+review; the reference model and its case generator; the RTL, frozen at commit
+291a9bf with 12 search offsets and a core of 175.608 x 109.890 um (die
+177.768 x 112.050 um); the self-checking testbench with its twelve runs; the
+constraints of the func, shift and capture modes; the flow from synthesis to
+a routed GDS with scan chains, SLVT clock trees and fill; the project's own
+checks of the clock controllers, the reset, the clock trees, the SLVT share and
+the scan chains.
 
-Open: scan chain stitching, the clock tree, routing, GDS and the hand-off
-views; a whole sign-off run; RTL freeze. Every item that a check
-still misses stands in `signoff/pending` with its figure.
+Open: the static IR drop, which sits over the north SRAM row (see
+`signoff/pending` and the run record of full-1); the sign-off's figure record
+in `runs/signoff.csv`; the hand-off views other than the GDS, netlist and
+SPEF of the routed run. The review record lists two known weaknesses (skew
+beyond the demapper rule, and the clear handshake's ordering rules, which are
+argued rather than shown by a failing test).
 
 ## Building and testing
 
@@ -61,7 +74,10 @@ which runs the model tests, the document check, the sign-off's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks, the flow through global placement
 with its gate and floorplan check, the sign-off's early constraint check on
 the placed DEF, and the equivalence proof of the placed netlist against the
-RTL. `.ci/run` installs what it needs and calls it.
+RTL. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds
+the block from a clean checkout to GDS and runs the whole sign-off and the
+project's own checks; it needs most of the machine's memory and takes over an
+hour.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, whose
