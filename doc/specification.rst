@@ -1216,7 +1216,7 @@ Testbench figures come from the bench at commit d31652f.
    * - Size
      - about 50,000 placed instances, 100,000 cells at most
      - sizing record, sign-off size check
-     - about 61,000 routed instances with taps and repair cells
+     - 51,768 placed, 57,041 routed (taps and fill aside)
    * - Clock controllers, gate level
      - two pulses per capture, none in ``shift``, no glitch at the entry to
        test mode or between ``shift`` and ``capture``

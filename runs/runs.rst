@@ -132,6 +132,16 @@ measures them has run.
      - 7
      - 0
      - 11,197
+   * - full-1
+     - 8f02ffc
+     - whole sign-off
+     - 12
+     - +98.9 func
+     - 0
+     - +10.8 shift
+     - 7
+     - 0
+     - 11,197
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -142,4 +152,6 @@ hold uncertainty, and TNS leaves out the two groups of test paths that only
 the flow constraints time. Overflow counts gcell edges over the adjusted
 capacity of global routing, each with free tracks left. Route-3 is timed on
 the flow's extracted parasitics and route-4 by the sign-off command, the
-earlier runs on estimated wires.
+earlier runs on estimated wires. Full-1 is the whole sign-off run on the
+layout of route-4: it passes every check but the static IR drop (2.88% on VDD,
+3.24% on VSS).

@@ -33,7 +33,7 @@ IR drop misses its limit, and the items in `signoff/pending` stay open.
 | Skew, line_clk and host_clk, func and capture | 80 ps at most | 35.7 ps, 31.3 ps (SS) | clock report, 8f02ffc |
 | SLVT share | 25% at most | 15.7% | Vt check, 8f02ffc |
 | Starting utilization, aspect | 54%, 1.6:1 | 54.00%, 1.60:1 | floorplan, 8f02ffc |
-| Placed instances | about 50,000 | 51,768 at placement (SRAMs and taps aside) | place-12, 28ba9bc |
+| Placed instances | about 50,000 | 51,768 at placement, 57,041 routed (SRAMs, taps and fill aside) | place-12, 28ba9bc; full-1, 8f02ffc |
 | Throughput | 478.7 Gb/s at least | 503.9 Gb/s (504 Gb/s offered) | bench workload, d31652f |
 | Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | bench latency, d31652f |
 | Static IR drop per rail, 6 mW per SRAM | 2.5% (block share 1.0%) | **2.88% VDD, 3.24% VSS** | full-1, 8f02ffc |
