@@ -22,9 +22,9 @@ interface", and the design in "Lunette-DSK specification".
 ======================
 
 The block is a rectangle of about 1.6:1, wide to tall. Its outline is fixed at
-RTL freeze from the trial synthesis area. The planning estimate is a core of
-176 x 110 um, with a margin of 1.08 um on every side to the die edge, and the
-final outline is to be measured by the trial synthesis.
+RTL freeze from the trial synthesis area. The RTL is frozen with a core of
+175.608 x 109.890 um and a die of 177.768 x 112.050 um, a margin of 1.08 um on
+every side.
 
 The block is placed with its west edge facing the demapper, its east edge
 facing the deframer and its southwest corner towards the clock generator. Both
@@ -83,12 +83,12 @@ it. The clock figures are listed below.
      - at most 350 ps from the pin to the farthest sink, through
        ``u_line_occ``
      - 80 ps
-     - to be measured
+     - 261.9 ps, 35.7 ps skew
    * - ``host_clk``
      - 1.0 GHz
      - at most 350 ps, through ``u_host_occ``
      - 80 ps
-     - to be measured
+     - 255.8 ps, 31.3 ps skew
    * - ``ring_clk``
      - 250 MHz
      - no target
@@ -101,8 +101,8 @@ it. The clock figures are listed below.
      -
 
 The limits of 350 ps and 80 ps are the specification's and hold in ``func``
-and ``capture``. The figures are to be measured by the insertion and skew
-script on the routed block. The port budgets of 400 ps on the west and east
+and ``capture``. The figures come from the project's insertion and skew
+report on the routed block at the slow corner, the same in both modes. The port budgets of 400 ps on the west and east
 edges are counted from the mean clock arrival at the block's registers, so the
 top times the demapper's launch and the deframer's capture against the
 block's pin arrival plus its insertion delay. Until the routed figure exists,
@@ -210,10 +210,12 @@ The static IR drop limit of 2.5% per rail covers the block and the top
 together. The block holds 1.0% (7.0 mV at 0.7 V) from its M7 pins to its
 cells, and the top holds the remaining 1.5% (10.5 mV) from its bumps to the
 block's M7 pins ("Lunette-DSK specification", section 8). The block's sign-off
-still checks the whole 2.5% and is to be tightened to 1.0%. The analysis counts
+checks the whole 2.5% and holds the 1.0% as a goal. The analysis counts
 6 mW for each SRAM and takes its activity from the testbench run
-``line_rate`` at the coded line rate. The drop is to be measured by the
-sign-off power grid analysis on the routed block.
+``line_rate`` at the coded line rate. The sign-off power grid
+analysis on the routed block (run full-1) gives 2.88% on VDD and 3.24% on VSS,
+over the north SRAM row. Both miss, and the block is not signed off until a
+denser grid over the SRAM field brings the drop within the block's share.
 
 7 Test
 ======
@@ -265,14 +267,14 @@ controllers have no defined phase to each other, and pattern generation must
 mask them. The chains invert, because ASAP7 scan flops have only an inverted
 output, and each ``scan_out`` is 0 while ``scan_en`` is 0. The gate-level
 simulation of each clock controller is delivered with the block, and its
-result is to be measured by the testbench run ``occ``.
+result passes for both controllers.
 
 8 Hand-off views
 ================
 
-The views listed below are delivered to the top. None has been built yet,
-because the block has not been routed. They will be built by ``make handoff``
-from the routed database.
+The views listed below are delivered to the top. The routed database gives
+the GDS, the netlist and the parasitics through ``make layout``. The abstract
+and the timing models are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +285,7 @@ from the routed database.
      - Status
    * - GDS
      - Layout of the block, with the SRAMs as black boxes (section 9)
-     - to be built
+     - built from the routed run
    * - LEF
      - Abstract with the pins of section 2, the M7 supply straps, and
        obstructions on M1 to M7
@@ -294,16 +296,16 @@ from the routed database.
      - to be built
    * - Netlist
      - Verilog netlist of the routed block, scan chains included
-     - to be built
+     - built from the routed run
    * - SPEF
      - Extracted parasitics, one per corner
-     - to be built
+     - one set from the routed run, per corner from the sign-off
    * - SDC
      - Constraints, one per mode (``func``, ``shift``, ``capture``)
-     - to be built
+     - in the repository
    * - Clock controller simulation
-     - Gate-level result of the testbench run ``occ``
-     - to be measured
+     - Gate-level simulation of both controllers
+     - passes
 
 The block is signed off when the sign-off passes at both corners in all three
 modes. Until then every view is delivered from the best routed database with
