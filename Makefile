@@ -348,6 +348,7 @@ $(PICTURE): $(STAMPS)/picture.hash
 include tools/equivalence.mk
 include tools/gatesim.mk
 include tools/scan.mk
+include formal/formal.mk
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -385,7 +386,7 @@ ci-early: $(PLACE)
 # line that names MAKE itself, and would start the whole sign-off.
 .PHONY: signoff
 
-OWN_CHECKS    := occ-gatesim occ-gatesim-routed reset-xsim clock-report vt-check scan-shift
+OWN_CHECKS    := occ-gatesim occ-gatesim-routed reset-xsim clock-report vt-check scan-shift clear-proof
 OWN_MAKE       = $(MAKE)
 
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv

@@ -229,9 +229,18 @@ the form of the findings.
        Five deliberate faults in these rules were not caught by simulation
        with a synchronizer jitter model.
      - high
-     - Open. The rules stand as specified in the specification, section 3.6,
-       covered by argument.
-     - To be covered by a formal check of the handshake.
+     - Closed up to a clock ratio of 5 to 1, with a real fault beyond it. The
+       clear and the pointer logic of one FIFO are proved with both clocks
+       free-running and late arrival on every crossing bit (specification,
+       section 3.6), and each of the five faults fails the proof. With the
+       ratio free the proof finds a double acknowledge after a line reset at
+       six or more line edges per host edge. Two changes of the handshake
+       did not pass the free-ratio proof, so the RTL is unchanged, and the
+       integration notes (section 4) bound the ratio at the top.
+     - ``make clear-proof`` in the project's own checks, and five fault
+       entries of the signoff configuration. A shorter hold or settle is not
+       caught (listed in the specification, section 3.6).
+       ``make clear-proof-free-ratio`` fails and stays as a listed miss.
    * - W3
      - The flow's constraints cut the path from ``scan_en`` to ``scan_out``
        inside ``scan_clk``. A change of ``scan_en`` reaches each

@@ -138,6 +138,12 @@ The lanes start to search only after the ring has delivered the line
 configuration, so ``ring_rst_n`` must have been released for the block to
 start. After test mode all three resets must be applied (section 7).
 
+The FIFO clear is proved only while ``line_clk`` and ``host_clk`` stay within a
+ratio of 5 to 1 ("Lunette-DSK specification", section 3.6). The top must hold
+``line_rst_n`` and ``host_rst_n`` until both clocks run at their frequency, and
+must not let either clock run slow or stop while the other runs and a reset
+or a clear can occur.
+
 ``ring_node_id`` is a static strap. The top ties it to a constant that differs
 from every other node on the same ring, and the two instances on the chip get
 different numbers when they share a ring. It must not change while

@@ -614,9 +614,59 @@ The request, acknowledge and busy registers reset to their asserted values and
 the pointers take no reset, so a reset of either side starts or joins a clear
 and no pointer jumps while the far side uses it. No lane writes while a clear
 is in progress, and the arm rises only after it has finished. A cause that
-arrives during a clear joins it. The ordering of these steps and the hold and
-settle counts are covered by argument only, and a formal check of them is
-still open ("Lunette-DSK design review", section 2).
+arrives during a clear joins it.
+
+The clear and the pointer logic of one FIFO are proved with both clocks
+free-running and each crossing bit free to arrive one destination cycle late,
+independently of the others, and with resets of the minimum length at any
+time. The register file holds no pointer state and is left out. The
+properties below hold in every state after start-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Property
+     - Statement
+   * - ``host_write_pointer_fresh``
+     - While the host is not busy, its synchronized write pointer is no
+       older than the last clear.
+   * - ``line_read_pointer_fresh``
+     - While the line side is not busy, its synchronized read pointer is no
+       older than the last clear.
+   * - ``pointers_cleared``
+     - Neither side leaves a clear before both pointers have been zeroed.
+   * - ``line_resumes_at_zero``, ``host_resumes_at_zero``
+     - Each side resumes with both pointers and their synchronized copies at
+       zero, the write pointer counting only words written since.
+   * - ``occupancy_in_range``, ``no_overflow``, ``no_underflow``
+     - Neither pointer passes the other, and no read or write leaves the
+       range of 0 to 128 words.
+   * - ``host_view_behind``, ``line_view_ahead``
+     - The host never sees more words than are written, and the line side
+       never sees more free space than there is.
+
+The proof caps the rising edges of either clock between two rising edges of
+the other. ``make clear-proof`` runs it with a cap of 2, which covers the
+operating ratio of 1.125, and it passes (292 s on the 2026-12-23 run). With
+caps of 3 and 5 it passes too (480 s and 665 s, same day). Each of the five
+faults of the signoff configuration's fault list fails it. With the ratio
+left free it fails: when ``line_clk`` takes six or more edges in one
+``host_clk`` cycle, a line reset while the request is being released raises
+the request again before the host has seen it fall. The host then
+acknowledges the old and the new request with two pulses, the line side takes
+the first as the answer to the new request, and on its next clear it takes
+the second as well and zeroes its write pointers while the host reads. The
+clocks must therefore stay within a ratio of 5 to 1 whenever a reset or a
+clear can occur, which includes the time in which a PLL locks ("Lunette-DSK
+integration notes", section 4). Two changes of the handshake that let a reset
+of one side alone run as a clear cause were tried and failed the free-ratio
+proof on resets of both sides that overlap, so the design is unchanged.
+
+The proof does not catch a shorter hold or settle. The request, the
+acknowledge and the pointers cross through synchronizers of equal depth, so
+the zero write pointer reaches the host no later than the falling request,
+and both counts are margin beyond what the ordering needs.
 
 3.7 Deskew controller and read decision
 ---------------------------------------
@@ -1280,9 +1330,11 @@ The block has the known limitations below.
    * - ``LANE_MAP`` contents
      - A ``LANE_MAP`` that is not a permutation is used as written (lanes that
        share a logical number are ORed) and is not reported.
-   * - FIFO clear ordering
-     - The ordering rules of the clear handshake (section 3.6) are covered by
-       argument and not yet by a failing test or a formal check.
+   * - Clock ratio during a clear
+     - The clear is proved for at most 5 ``line_clk`` edges per ``host_clk``
+       edge and the reverse. At 6 or more, a line reset while a clear ends can
+       let the host read from a write pointer from before the clear (section
+       3.6).
 
 11.1 Skew beyond the demapper's rule
 ------------------------------------

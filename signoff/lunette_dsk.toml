@@ -132,6 +132,37 @@ committed = "views/lunette_dsk_ff.lib"
 built     = "build/flow/handoff/lunette_dsk_ff.lib"
 
 # -----------------------------------------------------------------------------
+# Faults in the FIFO clear
+# -----------------------------------------------------------------------------
+
+# Each breaks one ordering rule of the clear, and the proof of the clear must
+# fail on it
+[[fault]]
+patch   = "tests/faults/clear_write_zeroed_on_request.patch"
+command = "make clear-proof"
+says    = "lunette_dsk_clear_harness.host_write_pointer_fresh"
+
+[[fault]]
+patch   = "tests/faults/clear_read_zeroed_before_request.patch"
+command = "make clear-proof"
+says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
+
+[[fault]]
+patch   = "tests/faults/clear_acknowledge_unsynchronized.patch"
+command = "make clear-proof"
+says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
+
+[[fault]]
+patch   = "tests/faults/clear_read_zeroed_on_release.patch"
+command = "make clear-proof"
+says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
+
+[[fault]]
+patch   = "tests/faults/clear_resume_before_acknowledge_falls.patch"
+command = "make clear-proof"
+says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
+
+# -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
 

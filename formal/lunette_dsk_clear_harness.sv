@@ -1,0 +1,438 @@
+// =============================================================================
+// lunette_dsk_clear_harness.sv : proof harness of the FIFO clear
+// =============================================================================
+
+module lunette_dsk_clear_harness
+  import lunette_dsk_pkg::*;
+#(
+  parameter int LINE_EDGES_PER_HOST = 0,
+  parameter int HOST_EDGES_PER_LINE = 0
+) (
+  input  logic             line_rst_n,
+  input  logic             host_rst_n,
+  input  logic             wr_en,
+  input  logic [LANES-1:1] other_overflow,
+  input  logic             restart_pulse,
+  input  logic             skew_restart_pulse,
+  input  logic             read_next
+);
+
+  function automatic logic [POINTER_BITS-1:0] to_binary(input logic [POINTER_BITS-1:0] code);
+    for (int bit_index = 0; bit_index < POINTER_BITS; bit_index++) begin
+      to_binary[bit_index] = ^(code >> bit_index);
+    end
+  endfunction
+
+  function automatic logic [POINTER_BITS-1:0] to_gray(input logic [POINTER_BITS-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // ===========================================================================
+  // Clocks
+  // ===========================================================================
+
+  logic       line_clk;
+  logic       host_clk;
+  logic [2:0] line_run;
+  logic [2:0] host_run;
+
+  lunette_dsk_formal_clocks u_clocks (
+    .line_edges_per_host (3'(LINE_EDGES_PER_HOST)),
+    .host_edges_per_line (3'(HOST_EDGES_PER_LINE)),
+    .line_clk            (line_clk),
+    .host_clk            (host_clk),
+    .line_run            (line_run),
+    .host_run            (host_run)
+  );
+
+  // ===========================================================================
+  // Design
+  // ===========================================================================
+
+  logic                    overflow_pulse;
+  logic                    clear_busy;
+  logic                    line_pointer_clear;
+  logic                    host_clear_busy;
+  logic                    host_pointer_clear;
+  logic                    restart_pulse_host;
+  logic                    at_least_one;
+  logic                    at_least_two;
+  logic [POINTER_BITS-1:0] write_count;
+  logic [WORD_BITS-1:0]    read_data;
+
+  lunette_dsk_fifo u_fifo (
+    .line_clk           (line_clk),
+    .host_clk           (host_clk),
+    .line_rst_n         (line_rst_n),
+    .host_rst_n         (host_rst_n),
+    .wr_en              (wr_en),
+    .wr_data            ('0),
+    .clear_busy         (clear_busy),
+    .line_pointer_clear (line_pointer_clear),
+    .overflow_pulse     (overflow_pulse),
+    .host_clear_busy    (host_clear_busy),
+    .host_pointer_clear (host_pointer_clear),
+    .read_next          (read_next),
+    .at_least_one       (at_least_one),
+    .at_least_two       (at_least_two),
+    .write_count        (write_count),
+    .read_data          (read_data)
+  );
+
+  lunette_dsk_fifo_clear u_clear (
+    .line_clk           (line_clk),
+    .host_clk           (host_clk),
+    .line_rst_n         (line_rst_n),
+    .host_rst_n         (host_rst_n),
+    .overflow_pulse     ({other_overflow, overflow_pulse}),
+    .restart_pulse      (restart_pulse),
+    .clear_busy         (clear_busy),
+    .line_pointer_clear (line_pointer_clear),
+    .skew_restart_pulse (skew_restart_pulse),
+    .host_clear_busy    (host_clear_busy),
+    .host_pointer_clear (host_pointer_clear),
+    .restart_pulse_host (restart_pulse_host)
+  );
+
+  // ===========================================================================
+  // Late arrival
+  // ===========================================================================
+
+  // The proof script drives the d input of each synchronizer from these
+  logic                    request_arrived;
+  logic                    acknowledge_arrived;
+  logic                    host_request_arrived;
+  logic [POINTER_BITS-1:0] write_arrived;
+  logic [POINTER_BITS-1:0] read_arrived;
+
+  lunette_dsk_late_level u_request_late (
+    .clk     (host_clk),
+    .d       (u_clear.line_request_q),
+    .arrived (request_arrived)
+  );
+
+  lunette_dsk_late_level u_acknowledge_late (
+    .clk     (line_clk),
+    .d       (u_clear.host_acknowledge_q),
+    .arrived (acknowledge_arrived)
+  );
+
+  lunette_dsk_late_level u_host_request_late (
+    .clk     (line_clk),
+    .d       (u_clear.host_request_q),
+    .arrived (host_request_arrived)
+  );
+
+  // Write pointer, line to host
+  logic       write_pending;
+  logic       write_stepped;
+  logic [1:0] write_edges;
+  logic       write_stale;
+  logic       write_value_stale;
+
+  lunette_dsk_late_gray u_write_late (
+    .near_clk    (line_clk),
+    .clear       (line_pointer_clear),
+    .far_clk     (host_clk),
+    .far_reset_n (u_fifo.host_reset_n_q),
+    .d           (u_fifo.write_gray_q),
+    .arrived     (write_arrived),
+    .pending     (write_pending),
+    .stepped     (write_stepped),
+    .edges       (write_edges),
+    .stale       (write_stale),
+    .value_stale (write_value_stale)
+  );
+
+  // Read pointer, host to line
+  logic       read_pending;
+  logic       read_stepped;
+  logic [1:0] read_edges;
+  logic       read_stale;
+  logic       read_value_stale;
+
+  lunette_dsk_late_gray u_read_late (
+    .near_clk    (host_clk),
+    .clear       (host_pointer_clear),
+    .far_clk     (line_clk),
+    .far_reset_n (u_fifo.line_reset_n_q),
+    .d           (u_fifo.read_gray_q),
+    .arrived     (read_arrived),
+    .pending     (read_pending),
+    .stepped     (read_stepped),
+    .edges       (read_edges),
+    .stale       (read_stale),
+    .value_stale (read_value_stale)
+  );
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  // Both resets are held at power-up until each side has taken two edges of
+  // its own clock, which puts every register of both sides into its reset
+  // value before either side runs
+  logic [1:0] line_reset_edges_q = '0;
+  logic [1:0] host_reset_edges_q = '0;
+  logic       started;
+
+  always_ff @(posedge line_clk) begin
+    if (line_reset_edges_q != 2'd2) begin
+      line_reset_edges_q <= line_reset_edges_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (host_reset_edges_q != 2'd2) begin
+      host_reset_edges_q <= host_reset_edges_q + 1'b1;
+    end
+  end
+
+  assign started = (line_reset_edges_q == 2'd2) && (host_reset_edges_q == 2'd2);
+
+  // Every later reset lasts the specification's 16 cycles of its own clock
+  logic [4:0] line_reset_length_q = '0;
+  logic [4:0] host_reset_length_q = '0;
+
+  always_ff @(posedge line_clk) begin
+    if (line_rst_n) begin
+      line_reset_length_q <= '0;
+    end else if (line_reset_length_q != 5'd16) begin
+      line_reset_length_q <= line_reset_length_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (host_rst_n) begin
+      host_reset_length_q <= '0;
+    end else if (host_reset_length_q != 5'd16) begin
+      host_reset_length_q <= host_reset_length_q + 1'b1;
+    end
+  end
+
+  always_comb begin
+    power_up_reset: assume (started || (!line_rst_n && !host_rst_n));
+    line_reset_length: assume (!started || line_reset_length_q == '0 || line_reset_length_q == 5'd16 || !line_rst_n);
+    host_reset_length: assume (!started || host_reset_length_q == '0 || host_reset_length_q == 5'd16 || !host_rst_n);
+  end
+
+  // ===========================================================================
+  // Read decision
+  // ===========================================================================
+
+  // As the deskew controller: a read needs its reset released, no clear, and
+  // two words when a read was loaded at the last edge
+  logic deskew_reset_n_q;
+  logic read_enable_q;
+
+  always_ff @(posedge host_clk) begin
+    deskew_reset_n_q <= host_rst_n;
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (!deskew_reset_n_q) begin
+      read_enable_q <= 1'b0;
+    end else begin
+      read_enable_q <= read_next;
+    end
+  end
+
+  always_comb begin
+    read_allowed: assume (!read_next ||
+                          (deskew_reset_n_q && !host_clear_busy && (read_enable_q ? at_least_two : at_least_one)));
+  end
+
+  // ===========================================================================
+  // Observed pointers
+  // ===========================================================================
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] occupancy;
+  logic [POINTER_BITS-1:0] host_view;
+  logic [POINTER_BITS:0]   line_view;
+
+  assign write_pointer = u_fifo.write_pointer_q;
+  assign read_pointer  = u_fifo.read_pointer_q;
+  assign occupancy     = write_pointer - read_pointer;
+  assign host_view     = to_binary(u_fifo.write_gray_host) - read_pointer;
+
+  // Lag of each synchronizer stage behind its own pointer
+  logic [POINTER_BITS-1:0] write_lag_arrived;
+  logic [POINTER_BITS-1:0] write_lag_first;
+  logic [POINTER_BITS-1:0] write_lag_second;
+  logic [POINTER_BITS-1:0] read_lag_arrived;
+  logic [POINTER_BITS-1:0] read_lag_first;
+  logic [POINTER_BITS-1:0] read_lag_second;
+
+  assign write_lag_arrived = write_pointer - to_binary(write_arrived);
+  assign write_lag_first   = write_pointer - to_binary(u_fifo.u_write_pointer_sync.stage1_q);
+  assign write_lag_second  = write_pointer - to_binary(u_fifo.u_write_pointer_sync.stage2_q);
+  assign read_lag_arrived  = read_pointer - to_binary(read_arrived);
+  assign read_lag_first    = read_pointer - to_binary(u_fifo.u_read_pointer_sync.stage1_q);
+  assign read_lag_second   = read_pointer - to_binary(u_fifo.u_read_pointer_sync.stage2_q);
+
+  // Line view as the occupancy plus the lag of the read pointer, one bit wider
+  assign line_view = {1'b0, occupancy} + {1'b0, read_lag_second};
+
+  // Pointers take no reset and are known once zeroed after start-up
+  logic write_known_q = 1'b0;
+  logic read_known_q  = 1'b0;
+  logic line_busy_q;
+  logic host_busy_q;
+  logic line_resumes;
+  logic host_resumes;
+
+  always_ff @(posedge line_clk) begin
+    if (line_pointer_clear && started) begin
+      write_known_q <= 1'b1;
+    end
+    line_busy_q <= clear_busy;
+  end
+
+  always_ff @(posedge host_clk) begin
+    if (host_pointer_clear && started) begin
+      read_known_q <= 1'b1;
+    end
+    host_busy_q <= host_clear_busy;
+  end
+
+  assign line_resumes = line_busy_q && !clear_busy;
+  assign host_resumes = host_busy_q && !host_clear_busy;
+
+  // ===========================================================================
+  // Handshake properties
+  // ===========================================================================
+
+  always_comb begin
+    late_arrival_wired: assert (u_clear.u_request_sync.d == request_arrived &&
+                                u_clear.u_acknowledge_sync.d == acknowledge_arrived &&
+                                u_clear.u_host_request_sync.d == host_request_arrived &&
+                                u_fifo.u_write_pointer_sync.d == write_arrived &&
+                                u_fifo.u_read_pointer_sync.d == read_arrived);
+
+    if (started) begin
+
+      // Gray copies
+      if (write_known_q) begin
+        write_gray_coherent: assert (u_fifo.write_gray_q == to_gray(write_pointer));
+      end
+      if (read_known_q) begin
+        read_gray_coherent: assert (u_fifo.read_gray_q == to_gray(read_pointer) &&
+                                    u_fifo.read_gray_next_q == to_gray(read_pointer + 1'b1));
+      end
+
+      // No pointer from before the clear
+      if (!host_clear_busy) begin
+        host_write_pointer_fresh: assert (!write_stale);
+      end
+      if (!clear_busy) begin
+        line_read_pointer_fresh: assert (!read_stale);
+      end
+      if (!clear_busy || !host_clear_busy) begin
+        pointers_cleared: assert (write_known_q && read_known_q);
+      end
+
+      // Only a clear that changes the pointer counts here, so these follow
+      // from the two above
+      if (!host_clear_busy) begin
+        host_write_value_fresh: assert (!write_value_stale);
+      end
+      if (!clear_busy) begin
+        line_read_value_fresh: assert (!read_value_stale);
+      end
+
+      // Resume from zero
+      if (line_resumes) begin
+        line_resumes_at_zero: assert (write_pointer == '0 && u_fifo.write_gray_q == '0 && read_pointer == '0 &&
+                                      u_fifo.u_read_pointer_sync.stage1_q == '0 &&
+                                      u_fifo.u_read_pointer_sync.stage2_q == '0);
+      end
+      if (host_resumes) begin
+        host_resumes_at_zero: assert (read_pointer == '0 && u_fifo.read_gray_q == '0 &&
+                                      u_fifo.read_gray_next_q == to_gray(POINTER_BITS'(1)) &&
+                                      write_pointer[POINTER_BITS-1:5] == '0 &&
+                                      to_binary(u_fifo.write_gray_host) <= write_pointer);
+      end
+
+    end
+  end
+
+  // ===========================================================================
+  // Pointer properties
+  // ===========================================================================
+
+  always_comb begin
+    if (!started) begin
+      known_after_start: assert (!write_known_q && !read_known_q);
+    end
+
+    // Lemmas: bounded clock ratio
+    line_run_bounded: assert (LINE_EDGES_PER_HOST == 0 || line_run <= 3'(LINE_EDGES_PER_HOST));
+    host_run_bounded: assert (HOST_EDGES_PER_LINE == 0 || host_run <= 3'(HOST_EDGES_PER_LINE));
+
+    // Lemma: a pointer is zeroed only while its own side is busy
+    pointer_clear_while_busy: assert ((line_reset_edges_q == '0 || !line_pointer_clear || clear_busy) &&
+                                      (host_reset_edges_q == '0 || !host_pointer_clear || host_clear_busy));
+
+    // Lemma: copies of a reset register agree after one edge
+    reset_copies_agree: assert ((line_reset_edges_q == '0 || u_clear.line_reset_n_q == u_fifo.line_reset_n_q) &&
+                                (host_reset_edges_q == '0 || (u_clear.host_reset_n_q == u_fifo.host_reset_n_q &&
+                                                              deskew_reset_n_q == u_fifo.host_reset_n_q &&
+                                                              read_enable_q == u_fifo.read_enable_q)));
+
+    if (started) begin
+
+      // Neither pointer passes the other
+      if (!clear_busy || !host_clear_busy) begin
+        occupancy_in_range: assert (occupancy <= POINTER_BITS'(FIFO_DEPTH));
+      end
+      if (!host_clear_busy) begin
+        host_view_behind: assert (host_view <= occupancy);
+      end
+      if (!clear_busy) begin
+        line_view_ahead: assert (line_view <= (POINTER_BITS+1)'(FIFO_DEPTH));
+      end
+      if (read_next) begin
+        no_underflow: assert (occupancy != '0 && occupancy <= POINTER_BITS'(FIFO_DEPTH));
+      end
+      if (u_fifo.write_accept) begin
+        no_overflow: assert (occupancy < POINTER_BITS'(FIFO_DEPTH));
+      end
+
+      // Lemmas: synchronizer stages trail their pointer in order
+      if (write_known_q && write_edges != 2'd0) begin
+        write_arrived_in_order: assert ((!write_pending || write_stepped) && write_lag_arrived <= 8'd1);
+      end
+      if (write_known_q && write_edges >= 2'd2) begin
+        write_first_in_order: assert (write_lag_arrived <= write_lag_first &&
+                                      write_lag_first <= 8'd1 + 8'(line_run) &&
+                                      (!write_pending || write_lag_first != '0));
+      end
+      if (write_known_q && write_edges == 2'd3) begin
+        write_second_in_order: assert (write_lag_first <= write_lag_second &&
+                                       write_lag_second <= 8'd1 + 8'(LINE_EDGES_PER_HOST) + 8'(line_run));
+      end
+      if (read_known_q && read_edges != 2'd0) begin
+        read_arrived_in_order: assert ((!read_pending || read_stepped) && read_lag_arrived <= 8'd1);
+      end
+      if (read_known_q && read_edges >= 2'd2) begin
+        read_first_in_order: assert (read_lag_arrived <= read_lag_first &&
+                                     read_lag_first <= 8'd1 + 8'(host_run) &&
+                                     (!read_pending || read_lag_first != '0));
+      end
+      if (read_known_q && read_edges == 2'd3) begin
+        read_second_in_order: assert (read_lag_first <= read_lag_second &&
+                                      read_lag_second <= 8'd1 + 8'(HOST_EDGES_PER_LINE) + 8'(host_run));
+      end
+
+      // Lemma: registered flags trail the host view
+      if (!host_clear_busy) begin
+        host_flags_behind: assert ((!u_fifo.at_least_one_q || host_view >= (u_fifo.read_enable_q ? 8'd0 : 8'd1)) &&
+                                   (!u_fifo.at_least_two_q || host_view >= (u_fifo.read_enable_q ? 8'd1 : 8'd2)));
+      end
+
+    end
+  end
+
+endmodule
