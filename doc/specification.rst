@@ -649,7 +649,8 @@ properties below hold in every state after start-up.
 The proof caps the rising edges of either clock between two rising edges of
 the other. ``make clear-proof`` runs it with a cap of 2, which covers the
 operating ratio of 1.125, and it passes (292 s on the 2026-12-23 run). With
-caps of 3 and 5 it passes too (480 s and 665 s, same day). Each of the five
+caps of 3 and 5 it passes too (480 s and 665 s, same day), and with a cap of
+6 it fails. Each of the five
 faults of the signoff configuration's fault list fails it. With the ratio
 left free it fails: when ``line_clk`` takes six or more edges in one
 ``host_clk`` cycle, a line reset while the request is being released raises

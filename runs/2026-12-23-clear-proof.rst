@@ -37,13 +37,20 @@ The runs are listed below.
      - PASS, 665 s
      - PASS, 31 s
      - pass
+   * - clear-proof-5
+     - 6
+     - FAIL at step 134
+     - not run
+     - fail
    * - clear-proof-4 (``make clear-proof-free-ratio``)
      - free
      - FAIL at step 128, 113 s
      - not run
      - fail
 
-The failing run reports::
+Run clear-proof-5 fails ``host_write_pointer_fresh`` and
+``host_resumes_at_zero`` at step 134 with the same sequence as below. The free
+run reports::
 
     failed assertion lunette_dsk_clear_harness.host_write_value_fresh at lunette_dsk_clear_harness.sv:338.9-338.61 step 128
 
