@@ -258,7 +258,11 @@ the form of the findings.
        own. A first attempt timed no path to the east outputs under plain
        port constraints and was dropped.
      - medium
-     - Open. The top must check a few port arcs against flat timing before
-       relying on the views.
-     - The sign-off's rebuilt check shows only that the committed views equal
-       the ones just built.
+     - Closed. Each view is compared with flat timing of the routed netlist
+       and SPEF at its corner, arc by arc at the port registers, within the
+       tolerance of the integration notes (section 8.1). The stand-alone SDC
+       now gives numeric budgets per corner and is compared with the block's
+       own constraints port by port (section 8.2).
+     - ``make views-check`` and ``make sdc-check`` in the project's own
+       checks, each seen to fail on planted faults (``make views-fault``,
+       ``make sdc-fault``).

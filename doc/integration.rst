@@ -416,22 +416,139 @@ the sign-off compares them with the ones just built.
        rules, so both files hold the same wires.
      - ``lunette_dsk_ss.spef``, ``lunette_dsk_ff.spef``
    * - SDC
-     - Constraints of ``func``, ``shift`` and ``capture`` with clocks at the
-       ports, port budgets, case analysis and the exceptions with their
-       reasons. Each port budget is referred to the register clock pin whose
-       arrival lies nearest the mean of its clock on this layout, so the
-       files need no procedure of the block's sign-off.
-     - ``lunette_dsk_func.sdc``, ``lunette_dsk_shift.sdc``,
-       ``lunette_dsk_capture.sdc``
+     - Constraints of ``func``, ``shift`` and ``capture`` for each corner,
+       with clocks at the ports, port budgets, case analysis and the
+       exceptions with their reasons (section 8.2)
+     - ``lunette_dsk_func_ss.sdc`` and ``lunette_dsk_func_ff.sdc``, and
+       the same for ``shift`` and ``capture``
    * - Clock controller simulation
      - Gate-level simulation of both controllers in the routed netlist
      - passes at SS and FF (section 7.1)
 
-The timing views have not been compared with flat timing of the routed
-netlist by a check of the block's own. A first attempt timed no path to the
-east outputs in the flat netlist under plain port constraints, so the top
-should check a few port arcs against flat timing before it relies on the
-views.
+8.1 Timing view check
+---------------------
+
+``make views-check`` compares each Liberty view with flat timing of the
+routed netlist and its SPEF at the same corner. The flat run times every port
+from zero against its own clock, with the ``func`` constraints less the port
+budgets and drivers. The view run places the view as the only instance of a
+top, with the same clocks, derates and output load. The setup and hold times
+of each input and the shortest and longest clock-to-output delay of each
+output are compared at the port registers, for rising and falling data.
+
+A view figure may be at most 1 ps optimistic, and at most 20 ps or 3% of the
+flat figure pessimistic, whichever is larger. The pessimistic side is wider
+because the view's writer takes some delays of multi-input cells at the ring
+node's inputs as longer than flat timing does. The results of the check on
+the routed block built from commit 4450d0c (run views-check-1) are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Corner
+     - Arcs
+     - Most optimistic
+     - Most pessimistic
+   * - SS
+     - 4584
+     - 0.41 ps (``line_rst_n``, hold, falling)
+     - 17.89 ps (``ring_in_data[14]``, hold, falling)
+   * - FF
+     - 4584
+     - 0.22 ps (``ring_in_data[33]``, hold, falling)
+     - 9.54 ps (``ring_in_data[14]``, hold, falling)
+
+Outside the ring node no figure differs from flat timing by more than
+0.41 ps. The check was seen to fail on the SS view in place of the FF one, on
+a view without the hold arcs of ``line_data[0]``, on a view without the port
+``host_valid`` and on a report with a figure that does not read.
+
+8.2 Stand-alone constraints
+---------------------------
+
+The block's constraints count each port budget from the mean arrival of its
+clock at the block's registers, through a procedure of the block's sign-off.
+A top that places the Liberty view has no such registers, so ``make handoff``
+writes one file for each mode and corner. In it each budget is given against
+the clock at the port and includes the mean clock arrival at that corner.
+Every other constraint of the mode is kept as it stands. The files source no
+other file, read in a plain SDC reader and hold only for the layout that they
+were written from.
+
+An input budget gains the mean arrival and an output budget loses it, because
+an output budget counts back from the edge that captures the data. The
+``-max`` value takes the mean of the late arrivals and the ``-min`` value the
+mean of the early ones, as the block's own timing does. The 400 ps input
+budget of ``line_data`` in ``func`` at SS is therefore written as 631.4 ps
+for ``-max`` and 196.0 ps for ``-min``. Each file gives its arrivals in a
+comment above the budgets. The arrivals of run views-check-1 are listed
+below, early and late, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Clock
+     - Modes
+     - SS
+     - FF
+   * - ``line_clk``
+     - ``func``, ``capture``
+     - 196.0, 231.4
+     - 130.0, 151.9
+   * - ``host_clk``
+     - ``func``, ``capture``
+     - 202.6, 238.2
+     - 136.7, 159.3
+   * - ``ring_clk``
+     - ``func``
+     - 108.9, 129.8
+     - 69.1, 81.5
+   * - ``scan_clk``
+     - ``func``
+     - 267.4, 301.3
+     - 176.6, 198.2
+   * - ``scan_clk``
+     - ``shift``
+     - 250.1, 290.4
+     - 169.5, 195.0
+   * - ``scan_clk``
+     - ``capture``
+     - 254.8, 292.5
+     - 166.4, 189.7
+
+``make sdc-check`` times the routed block in each mode and at each corner
+twice, with the block's own constraints and with the stand-alone file, and
+compares the worst setup and hold slack of every timed port. The two may
+differ by at most 1 ps. The largest differences of run views-check-1 are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Mode
+     - Port slacks compared
+     - SS
+     - FF
+   * - ``func``
+     - 2292
+     - 0.42 ps
+     - 0.20 ps
+   * - ``shift``
+     - 2356
+     - 0.57 ps
+     - 0.22 ps
+   * - ``capture``
+     - 2292
+     - 0.42 ps
+     - 0.22 ps
+
+The check was seen to fail on a file with the host output budget 2 ps
+tighter, on a file that leaves the clocks ideal and on a file that still
+calls the procedure of the sign-off.
 
 9 SRAM macros
 =============
