@@ -11,7 +11,7 @@ fast domain for scan test.
 
 ![Routed layout](doc/images/lunette_dsk_routed.png)
 
-The picture shows the routed block of run full-2 (lane bands west, SRAM rows
+The picture shows the routed block of run full-2 (full-3 has the same floorplan) (lane bands west, SRAM rows
 north and south with the FIFO logic and deskew controller between them,
 crossbar east), drawn by the flow's routed picture stage and reduced to 16
 colours.
@@ -19,32 +19,33 @@ colours.
 ## Targets and results
 
 The table gives each target of the specification against its latest measured
-figure and the run that gave it. Sign-off figures come from run full-2,
-`make signoff` on a clean checkout of commit 4a1e642, recorded in
-`runs/signoff.csv`. The installed `signoff` command is the tool that signs the
-block off. The block is **not signed off**: full-2 ended in SIGNOFF FAIL on the
-die area goal alone (19,937 um2 against 19,919), whose cause was fixed in the
-floorplan after the run without a new whole run. The open item stands in
-`signoff/pending`.
+figure and the run that gave it. Sign-off figures come from run full-3,
+`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 123a4b5,
+recorded in `runs/signoff.csv`. The installed `signoff` command is the tool
+that signs the block off. Run full-3 ended in `SIGNOFF PASS lunette_dsk: 30 passed;
+not applicable: frozen, antenna, levels, record`, and every own check of
+`make signoff` passed. `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +24.1 ps worst | full-2, 4a1e642 |
-| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +13.6 ps worst | full-2, 4a1e642 |
-| Port budgets, slew, capacitance, clock checks | the specification's | met | full-2, 4a1e642 |
-| Insertion delay and skew, line_clk and host_clk | 350 ps, 80 ps at most | met (clock report) | full-2, 4a1e642 |
-| SLVT share | 25% at most | 5.75% | Vt check, full-2, 4a1e642 |
-| Outline | die 177.768 x 112.050 um | 177.930 x 112.050 um in full-2; frozen core restored after | full-2, 4a1e642 |
-| Placed instances | about 50,000 | 50,489 synthesized, 57,023 routed (taps and fill aside) | full-2, 4a1e642 |
-| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | full-2, 4a1e642 |
-| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | full-2, 4a1e642 |
-| Static IR drop per rail | 2.5% (block share 1.0%) | 0.62% (4.33 mV) | full-2, 4a1e642 |
-| Power, line-rate workload | estimate | 129.1 mW | full-2, 4a1e642 |
-| Routing, DRC and LVS | no marker, stock classes only | clean | full-2, 4a1e642 |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass | full-2, 4a1e642 |
-| Coverage and mutants | the limits' | pass | full-2, 4a1e642 |
-| Scan shift through every chain | 16 chains | 16 pass | full-2, 4a1e642 |
-| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | pass | full-2, 4a1e642 |
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | full-3, 123a4b5 |
+| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | full-3, 123a4b5 |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | full-3, 123a4b5 |
+| Insertion delay and skew, line_clk and host_clk | 350 ps, 80 ps at most | met (clock report) | full-3, 123a4b5 |
+| SLVT share | 25% at most | 6.21% | Vt check, full-3, 123a4b5 |
+| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | full-3, 123a4b5 |
+| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | full-3, 123a4b5 |
+| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | full-3, 123a4b5 |
+| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | full-3, 123a4b5 |
+| Static IR drop per rail | 2.5% (block share 1.0%) | pass (0.62% in full-2) | full-3, 123a4b5 |
+| Power, line-rate workload | estimate | 129.6 mW | full-3, 123a4b5 |
+| Routing, DRC and LVS | no marker, stock classes only | clean | full-3, 123a4b5 |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | full-3, 123a4b5 |
+| Coverage, mutants, planted faults | the limits' | pass (faults 5 of 5) | full-3, 123a4b5 |
+| FIFO clear proof | pass | pass at ratio cap 2 (also 3 and 5; fails at 6) | full-3, 123a4b5 |
+| Timing views and stand-alone SDC against flat timing | 1 ps optimistic at most | pass | full-3, 123a4b5 |
+| Scan shift through every chain | 16 chains | 16 pass | full-3, 123a4b5 |
+| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | pass | full-3, 123a4b5 |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 
@@ -52,19 +53,33 @@ The block is one level, so flat timing across a hierarchy does not apply.
 
 Closed: the specification, interface document, integration notes and review
 record; the reference model; the RTL, frozen at commit 291a9bf; the
-self-checking testbench; the constraints of the three modes and a flow
+self-checking testbench with runs beyond each skew bound (W1); the proof of
+the FIFO clear handshake up to a clock ratio of 5 to 1, with five planted
+faults that each fail it (W2); the constraints of the three modes and a flow
 constraint set that times exactly what they time; the flow from synthesis to
-GDS with the denser power grid, a repair stage on the routed block, and the
-hand-off views (`make handoff`: GDS, LEF, Liberty at SS and FF, netlists,
-SPEF, stand-alone SDC of each mode); the feed model of the top's M8 straps;
-the static drop (0.62%); `runs/signoff.csv`.
+GDS with the power grid and the top's feed model, a repair stage on the
+routed block, and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS
+and FF, netlists, SPEF, stand-alone SDC of each mode and corner), with the
+timing views checked against flat timing and the SDC checked against the
+block's own constraints (W4).
 
-Open: a whole sign-off run on the fixed outline, which would end the die area
-row; the formal proof of the FIFO clear handshake (review W2); bench runs
-beyond each skew bound (W1); a comparison of the timing views with flat
-timing (W4); the cause of the setup slack's fall from +98.9 to +24.1 ps;
-release 1.0, which waits for SIGNOFF PASS. Until then the hand-off views come
-from the layout of full-2, which is not signed off.
+Open: the clear handshake fails its proof at a clock ratio of 6 to 1 or more
+(`make clear-proof-free-ratio` fails and stays as a listed miss), so the
+integration notes bound the ratio at the top; a shorter hold or settle in the
+clear is not caught by the proof. Setup slack fell from +98.9 ps (full-1) to
++31.0 ps (full-3) after the flow constraints were made equal to the sign-off modes. The
+worst path (lane 5, lock group select into the correlator's adder, 794 ps of
+logic) now starts at a register clocked 36 ps after its capture register on
+the same tree, less 20 ps of reconvergence credit; it meets the limit, and no
+change was made for it.
+
+## Release
+
+Release 1.0 is not yet made. The block is signed off by run full-3 on commit
+123a4b5 (`SIGNOFF PASS`, 30 checks, nothing pending), whose figures are in
+`runs/signoff.csv`, and `make handoff` built every view in that run. The
+run with `signoff run signoff/lunette_dsk.toml --release` has not been run,
+so the release bars are not yet shown to hold.
 
 ## Building and testing
 
