@@ -170,6 +170,11 @@ $(ECO): $(STAMPS)/eco.hash
 	mkdir -p $(@D)
 	ROUTE_DB=$(ROUTE) STAGE_DIR=$(@D) $(call layout,flow/eco.tcl,$(@D)/eco.log)
 
+# The README's picture, the routed picture reduced to 16 colours
+.PHONY: readme-picture
+readme-picture: $(ROUTED_PICTURE)
+	convert $(ROUTED_PICTURE) -colors 16 -strip doc/images/$(DESIGN)_routed.png
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
@@ -361,9 +366,9 @@ include formal/formal.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS   ?= 4
 
-.PHONY: ci ci-model ci-docs ci-function ci-early
+.PHONY: ci ci-model ci-docs ci-function ci-early pin-check
 
-ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check
+ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check pin-check
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
@@ -373,6 +378,10 @@ ci-docs:
 	for document in doc/*.rst; do \
 	    python3 -m docutils --halt=info --report=info --strict $$document $(BUILD)/docs/$$(basename $$document .rst).html || exit 1; \
 	done
+
+# The pin tables of the integration notes equal the committed abstract
+pin-check:
+	python3 flow/pin_table.py --lef views/$(DESIGN).lef --notes doc/integration.rst
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
