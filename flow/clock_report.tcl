@@ -223,6 +223,113 @@ foreach {domain root func_clock capture_clock limited} $trees {
         [lindex $earliest 1] [lindex $latest 1] $spread]
 }
 
+# =============================================================================
+# Port registers
+# =============================================================================
+
+# The first registers behind the line inputs and the last ahead of the host
+# outputs, which the top balances against the demapper and the deframer
+set port_groups [list \
+    line inputs  {line_data* line_valid*}           line_clk \
+    host outputs {host_data* host_valid host_lock*} host_clk]
+
+proc is_register {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isClocked]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Registers reached from a port through logic, forward from an input or back
+# from an output, at most 20 cells deep
+proc port_cells {bterm forward} {
+    set cells   [dict create]
+    set seen    [dict create]
+    set pending [list [list [$bterm getNet] 0]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net depth
+        if {$net eq "NULL" || [dict exists $seen [$net getName]] || $depth > 20} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_register $inst]} {
+                dict set cells [$inst getName] $inst
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                    lappend pending [list [$next getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return [dict values $cells]
+}
+
+set port_rows {}
+foreach {domain side ports clock} $port_groups {
+    set cells [dict create]
+    foreach port [get_ports $ports] {
+        set bterm [$block findBTerm [get_full_name $port]]
+        foreach inst [port_cells $bterm [expr {$side eq "inputs"}]] {
+            dict set cells [$inst getName] $inst
+        }
+    }
+
+    set count  0
+    set early  ""
+    set lowest ""
+    set late   ""
+    set sum    0.0
+    dict for {cell inst} $cells {
+        set clocked {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isClocked]} {
+                lappend clocked $iterm
+            }
+        }
+        if {[llength $clocked] != 1} {
+            lappend problems "$domain $side: $cell has [llength $clocked] clock pins"
+            continue
+        }
+        set clock_pin [sta::db_to_sta_pin [lindex $clocked 0]]
+        set clocks [lmap found [get_property $clock_pin clocks] {get_name $found}]
+        set first  [get_property $clock_pin arrival_min_rise]
+        set last   [get_property $clock_pin arrival_max_rise]
+        if {$clocks ne [list $clock] || ![readable $first] || ![readable $last]} {
+            lappend problems "$domain $side: $cell has clocks {$clocks} and arrivals $first:$last, expected $clock"
+            continue
+        }
+        incr count
+        set sum [expr {$sum + $last}]
+        if {$early eq "" || $first < $early} {
+            set early $first
+        }
+        if {$lowest eq "" || $last < $lowest} {
+            set lowest $last
+        }
+        if {$late eq "" || $last > $late} {
+            set late $last
+        }
+    }
+    if {$count == 0} {
+        lappend problems "$domain $side: no port register"
+        continue
+    }
+    lappend port_rows [list $domain $side $clock $count $early $lowest [expr {$sum / $count}] $late]
+}
+
 # Clock pins off the three trees: only the controllers' own flops, which run
 # on the raw PLL clocks and scan_clk
 set outside 0
@@ -259,6 +366,14 @@ foreach row $rows {
     lassign $row domain clock registers srams unread earliest insertion skew insertion_max skew_max result first last spread
     puts $file [format "%-7s %-6s %-6s %-8s %9d %5d %6d %11.1f %12.1f %7.1f %11.1f %13s %8s %6s" \
         $mode $corner $domain $clock $registers $srams $unread $earliest $insertion $skew $spread $insertion_max $skew_max $result]
+}
+puts $file ""
+puts $file [format "%-7s %-6s %-6s %-8s %-8s %9s %12s %11s %12s %11s" \
+    mode corner domain side clock registers early_min_ps late_min_ps late_mean_ps late_max_ps]
+foreach row $port_rows {
+    lassign $row domain side clock count early lowest mean late
+    puts $file [format "%-7s %-6s %-6s %-8s %-8s %9d %12.1f %11.1f %12.1f %11.1f" \
+        $mode $corner $domain $side $clock $count $early $lowest $mean $late]
 }
 puts $file ""
 foreach row $rows {
