@@ -31,34 +31,358 @@ facing the deframer and its southwest corner towards the clock generator. Both
 fast clocks enter at the southwest corner, beside the two clock controllers.
 The east outputs and the north lanes are therefore most of the block away from
 the clock entry, and the longest clock tree runs about 150 um east and 100 um
-north. The pins are placed as listed below.
+north.
+
+The signal pins are listed below by edge. Each position is the centre of the
+pin along its edge above or to the right of the block's origin, the lower left
+corner of the die, and each pin is 0.024 um wide and 0.084 um deep. The west
+and east pins lie in one band per lane, with ``line_valid[i]`` at the foot of
+band i, ``host_lock[j]`` at the head of band j and ``host_valid`` between bands
+3 and 4. The tables are written by ``flow/pin_table.py`` from the committed
+abstract, and CI checks that they equal it (``make pin-check``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 10 70
+   :widths: 30 10 10 10 14 14 12
 
-   * - Edge
+   * - Pins
+     - Edge
      - Layer
-     - Pins
-   * - West
+     - Count
+     - First (um)
+     - Last (um)
+     - Pitch (um)
+   * - ``line_valid[7:0]``
+     - West
      - M4
-     - ``line_valid[i]`` and lane i of ``line_data`` in eight bands of equal
-       height, lane 0 at the south
-   * - East
+     - 8
+     - 1.164
+     - 97.356
+     - 13.728 to 13.776
+   * - ``line_data[63:0]``
+     - West
      - M4
-     - Logical lane j of ``host_data`` and ``host_lock[j]`` in eight bands,
-       lane 0 at the south, with ``host_valid`` between bands 3 and 4
-   * - South, southwest corner
+     - 64
+     - 1.404
+     - 14.700
+     - 0.192 to 0.240
+   * - ``line_data[127:64]``
+     - West
+     - M4
+     - 64
+     - 15.132
+     - 28.428
+     - 0.192 to 0.240
+   * - ``line_data[191:128]``
+     - West
+     - M4
+     - 64
+     - 28.860
+     - 42.204
+     - 0.192 to 0.240
+   * - ``line_data[255:192]``
+     - West
+     - M4
+     - 64
+     - 42.588
+     - 55.932
+     - 0.192 to 0.240
+   * - ``line_data[319:256]``
+     - West
+     - M4
+     - 64
+     - 56.364
+     - 69.660
+     - 0.192 to 0.240
+   * - ``line_data[383:320]``
+     - West
+     - M4
+     - 64
+     - 70.092
+     - 83.388
+     - 0.192 to 0.240
+   * - ``line_data[447:384]``
+     - West
+     - M4
+     - 64
+     - 83.820
+     - 97.116
+     - 0.192 to 0.240
+   * - ``line_data[511:448]``
+     - West
+     - M4
+     - 64
+     - 97.548
+     - 110.844
+     - 0.192 to 0.240
+   * - ``host_data[63:0]``
+     - East
+     - M4
+     - 64
+     - 1.164
+     - 14.508
+     - 0.192 to 0.240
+   * - ``host_lock[7:0]``
+     - East
+     - M4
+     - 8
+     - 14.700
+     - 110.844
+     - 13.728 to 13.776
+   * - ``host_data[127:64]``
+     - East
+     - M4
+     - 64
+     - 14.940
+     - 28.236
+     - 0.192 to 0.240
+   * - ``host_data[191:128]``
+     - East
+     - M4
+     - 64
+     - 28.668
+     - 41.964
+     - 0.192 to 0.240
+   * - ``host_data[255:192]``
+     - East
+     - M4
+     - 64
+     - 42.396
+     - 55.692
+     - 0.192 to 0.240
+   * - ``host_valid``
+     - East
+     - M4
+     - 1
+     - 56.028
+     - 56.028
+     -
+   * - ``host_data[319:256]``
+     - East
+     - M4
+     - 64
+     - 56.124
+     - 69.468
+     - 0.192 to 0.240
+   * - ``host_data[383:320]``
+     - East
+     - M4
+     - 64
+     - 69.852
+     - 83.196
+     - 0.192 to 0.240
+   * - ``host_data[447:384]``
+     - East
+     - M4
+     - 64
+     - 83.580
+     - 96.924
+     - 0.192 to 0.240
+   * - ``host_data[511:448]``
+     - East
+     - M4
+     - 64
+     - 97.356
+     - 110.652
+     - 0.192 to 0.240
+   * - ``line_clk``
+     - South
      - M5
-     - ``line_clk`` and ``host_clk``
-   * - South, under the centre
+     - 1
+     - 2.412
+     - 2.412
+     -
+   * - ``host_clk``
+     - South
      - M5
-     - ``ring_clk``, ``scan_clk``, the three resets, the ring ports,
-       ``ring_node_id``, ``test_mode``, ``scan_en``, ``scan_in`` and
-       ``scan_out``
+     - 1
+     - 5.148
+     - 5.148
+     -
+   * - ``host_rst_n``
+     - South
+     - M5
+     - 1
+     - 107.340
+     - 107.340
+     -
+   * - ``line_rst_n``
+     - South
+     - M5
+     - 1
+     - 107.724
+     - 107.724
+     -
+   * - ``ring_clk``
+     - South
+     - M5
+     - 1
+     - 108.156
+     - 108.156
+     -
+   * - ``ring_in_data[47:0]``
+     - South
+     - M5
+     - 48
+     - 108.540
+     - 127.644
+     - 0.384 to 0.432
+   * - ``ring_in_valid``
+     - South
+     - M5
+     - 1
+     - 128.028
+     - 128.028
+     -
+   * - ``ring_node_id[3:0]``
+     - South
+     - M5
+     - 4
+     - 128.460
+     - 129.660
+     - 0.384 to 0.432
+   * - ``ring_out_data[47:0]``
+     - South
+     - M5
+     - 48
+     - 130.092
+     - 149.148
+     - 0.384 to 0.432
+   * - ``ring_out_valid``
+     - South
+     - M5
+     - 1
+     - 149.580
+     - 149.580
+     -
+   * - ``ring_rst_n``
+     - South
+     - M5
+     - 1
+     - 149.964
+     - 149.964
+     -
+   * - ``scan_clk``
+     - South
+     - M5
+     - 1
+     - 150.348
+     - 150.348
+     -
+   * - ``scan_en``
+     - South
+     - M5
+     - 1
+     - 150.780
+     - 150.780
+     -
+   * - ``scan_in[15:0]``
+     - South
+     - M5
+     - 16
+     - 151.164
+     - 157.260
+     - 0.384 to 0.432
+   * - ``scan_out[15:0]``
+     - South
+     - M5
+     - 16
+     - 157.692
+     - 163.788
+     - 0.384 to 0.432
+   * - ``test_mode``
+     - South
+     - M5
+     - 1
+     - 164.172
+     - 164.172
+     -
+
+The supply pins are the M7 straps listed below, each running from 1.071 um to
+110.979 um above the origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 14 16 16 14
+
+   * - Net
+     - Straps
+     - Layer
+     - Width (um)
+     - First x (um)
+     - Last x (um)
+     - Pitch (um)
+   * - ``VDD``
+     - 33
+     - M7
+     - 0.544
+     - 3.720
+     - 176.520
+     - 5.400
+   * - ``VSS``
+     - 33
+     - M7
+     - 0.544
+     - 3.080
+     - 175.880
+     - 5.400
 
 The block routes its signals on M1 to M7 inside its outline. M8 and M9 above
 it belong to the top, which carries its power mesh there (section 6).
+
+2.1 Port budgets
+----------------
+
+Each budget is the delay outside the block, counted from the clock edge at the
+block's registers (the mean arrival of that clock over them), with the
+specification's 10 fF load on every output. The block's own constraints hold
+the budgets in this form, and the stand-alone constraints of section 8.2 give
+them against the clock at the port. The budgets of each mode are listed below,
+as the maximum delay and its clock. Every minimum delay is 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - ``func``
+     - ``shift``
+     - ``capture``
+   * - ``line_data``, ``line_valid``, ``line_rst_n`` (in)
+     - 400 ps, ``line_clk``
+     - 400 ps, ``scan_clk``
+     - 400 ps, ``line_clk``
+   * - ``host_rst_n`` (in)
+     - 400 ps, ``host_clk``
+     - 400 ps, ``scan_clk``
+     - 400 ps, ``host_clk``
+   * - ``host_data``, ``host_valid``, ``host_lock`` (out)
+     - 400 ps, ``host_clk``
+     - 400 ps, ``scan_clk``
+     - 400 ps, ``host_clk``
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_node_id``, ``ring_rst_n`` (in)
+     - 2.0 ns, ``ring_clk``
+     - 2.0 ns, ``scan_clk``
+     - 2.0 ns, ``scan_clk``
+   * - ``ring_out_valid``, ``ring_out_data`` (out)
+     - 2.0 ns, ``ring_clk``
+     - 2.0 ns, ``scan_clk``
+     - 2.0 ns, ``scan_clk``
+   * - ``scan_in`` (in)
+     - held at 0
+     - 4.0 ns, ``scan_clk``
+     - held at 0
+   * - ``scan_out`` (out)
+     - 4.0 ns, ``scan_clk``
+     - 4.0 ns, ``scan_clk``
+     - 4.0 ns, ``scan_clk``
+   * - ``test_mode``, ``scan_en``
+     - held at 0 and 0
+     - held at 1 and 1
+     - held at 1 and 0
+
+``test_mode`` and ``scan_en`` are static in each mode, and the top changes them
+only as section 7 allows.
 
 3 Clocks
 ========
@@ -67,46 +391,124 @@ The four clocks are asynchronous to each other, and the top needs no phase
 relation between them. The fast clocks reach their registers through the
 block's own clock controllers, and the block holds its own insertion delay
 within a budget, so the top can balance the demapper and the deframer against
-it. The clock figures are listed below.
+it. The clocks and their limits are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 13 33 20 20
+   :widths: 16 16 34 34
 
    * - Clock
      - Frequency
      - Insertion delay in the block
      - Skew in the block
-     - Measured
    * - ``line_clk``
      - 1.125 GHz
      - at most 350 ps from the pin to the farthest sink, through
        ``u_line_occ``
-     - 80 ps
-     - 261.9 ps, 35.7 ps skew
+     - at most 80 ps
    * - ``host_clk``
      - 1.0 GHz
      - at most 350 ps, through ``u_host_occ``
-     - 80 ps
-     - 255.8 ps, 31.3 ps skew
+     - at most 80 ps
    * - ``ring_clk``
      - 250 MHz
-     - no target
-     - no target
-     -
+     - no limit
+     - no limit
    * - ``scan_clk``
      - 100 MHz
-     - no target
-     - no target
-     -
+     - no limit
+     - no limit
 
-The limits of 350 ps and 80 ps are the specification's and hold in ``func``
-and ``capture``. The figures come from the project's insertion and skew
-report on the routed block at the slow corner, the same in both modes. The port budgets of 400 ps on the west and east
-edges are counted from the mean clock arrival at the block's registers, so the
-top times the demapper's launch and the deframer's capture against the
-block's pin arrival plus its insertion delay. Until the routed figure exists,
-the top plans with 350 ps.
+The limits are the specification's and hold in ``func`` and ``capture``. The
+figures of run full-4 are listed below for every register and SRAM clock pin
+of each tree, as the late arrival from the clock port with the late derate of
+the constraints. The project's clock report (``make clock-report``) measures
+them on the routed block with the sign-off's parasitics, and they are the same
+in ``func`` and ``capture``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 18 18 20
+
+   * - Clock
+     - Corner
+     - Clock pins
+     - Earliest (ps)
+     - Insertion (ps)
+     - Skew (ps)
+   * - ``line_clk``
+     - SS
+     - 7,461 and 8 SRAMs
+     - 226.4
+     - 265.0
+     - 38.5
+   * - ``line_clk``
+     - FF
+     - 7,461 and 8 SRAMs
+     - 148.0
+     - 172.5
+     - 24.5
+   * - ``host_clk``
+     - SS
+     - 1,908 and 8 SRAMs
+     - 236.5
+     - 274.5
+     - 38.0
+   * - ``host_clk``
+     - FF
+     - 1,908 and 8 SRAMs
+     - 158.8
+     - 182.9
+     - 24.1
+
+The port registers are the 520 registers behind ``line_data`` and
+``line_valid`` and the 521 registers ahead of ``host_data``, ``host_valid``
+and ``host_lock``. Their clock arrivals are what the top balances against the
+demapper and the deframer, and the figures of run full-4 are listed below,
+again the same in ``func`` and ``capture``. The early arrival carries the
+early derate of the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 17 17 17 17
+
+   * - Port registers
+     - Corner
+     - Earliest early (ps)
+     - Earliest late (ps)
+     - Mean late (ps)
+     - Latest late (ps)
+   * - ``line_clk``, inputs
+     - SS
+     - 194.4
+     - 229.6
+     - 233.1
+     - 235.7
+   * - ``line_clk``, inputs
+     - FF
+     - 129.2
+     - 150.6
+     - 153.3
+     - 155.7
+   * - ``host_clk``, outputs
+     - SS
+     - 203.0
+     - 238.5
+     - 241.6
+     - 244.5
+   * - ``host_clk``, outputs
+     - FF
+     - 136.6
+     - 158.8
+     - 162.7
+     - 166.7
+
+The skew among the port registers is therefore 6.1 ps on the line side and
+6.0 ps on the host side at SS. The port budgets of section 2.1 are counted
+from the mean clock arrival over all registers of the domain (section 8.2),
+whose late value lies 1.4 to 3.4 ps before the port registers' mean late
+arrival. The Liberty views of
+section 8 hold these arrivals in their arcs.
 
 4 Resets and node number
 ========================
@@ -250,9 +652,11 @@ bumps to the M8 straps above the block ("Lunette-DSK specification",
 section 8). The block's sign-off checks the whole 2.5% from the M7 pins and
 holds the 1.0% as a goal.
 
-The block draws 130.7 mW in the line-rate workload (run full-1), 6.6 W/mm2
-over its die, or 9.4 uA/um2 on each rail. The M8 grid above was sized so that
-an ASAP7 top can keep its own drop within 1.5% at that density. By hand
+The block draws 129.6 mW in the line-rate workload (run full-4), 95.3 mW of it
+counted for the eight SRAMs as described below, and its worst static drop is 0.58% (4.0 mV) from the
+M7 pins. The M8 grid above was sized so that an ASAP7 top can keep its own
+drop within 1.5% at the 130.7 mW of run full-1, 6.6 W/mm2 over the die or
+9.4 uA/um2 on each rail, which the final figure does not exceed. By hand
 estimate with the kit's sheet resistance of 0.401 ohm per square on M8 and M9,
 an M8 strap of the table carries 50.6 uA per um and drops 0.7 mV between M9
 straps 21.6 um apart on each net. M9 straps 4.0 um wide at that pitch, fed by
@@ -294,8 +698,77 @@ with its own constraints, as listed below.
      - two pulses of ``line_clk`` and of ``host_clk`` from the clock
        controllers, and ``scan_clk`` in the ring domain
 
-The tester protocol is given in "Lunette-DSK interface", section 9. The
-points below concern the top's test controller most:
+The block has 16 scan chains of scan flops with no asynchronous reset, and
+each chain holds the registers of one clock domain. Every register of the
+block is on a chain except the synchronizer flops of the clock controllers,
+which run on their raw clocks. The chains of run full-4 are listed below, as
+stitched by the layout flow (``chains.rpt`` of its stitch stage).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 18 22 22
+
+   * - Domain
+     - Chains
+     - Flops
+     - Length of each chain
+     - Shift time at 100 MHz
+   * - ``line_clk``
+     - 0 to 11
+     - 7,461
+     - 621 (chains 5, 8, 11) or 622
+     - 6.22 us
+   * - ``host_clk``
+     - 12 to 14
+     - 1,908
+     - 636
+     - 6.36 us
+   * - ``ring_clk``
+     - 15
+     - 334
+     - 334
+     - 3.34 us
+
+Shift runs on ``scan_clk`` at 100 MHz at every register, so one load and
+unload takes 636 ``scan_clk`` cycles, set by the host chains. The chains
+invert, because ASAP7 scan flops have only an inverted output.
+
+The tester protocol is given in "Lunette-DSK interface", section 9. A pattern
+runs as listed below. ``test_mode`` stays 1 from the first pattern to the
+last, and ``scan_en`` changes only while ``scan_clk`` is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Raise ``test_mode`` with ``scan_en`` at 0, once before the first
+       pattern. Each clock controller closes its gate within 3 periods of its
+       PLL clock.
+   * - 2
+     - At least one ``scan_clk`` period (10 ns) later, raise ``scan_en`` and
+       shift for 636 rising ``scan_clk`` edges. The unload of the previous
+       pattern comes out on ``scan_out`` at the same time.
+   * - 3
+     - Lower ``scan_en``. The first rising ``scan_clk`` edge after it is the
+       capture trigger of both fast controllers and the ring domain's capture
+       edge.
+   * - 4
+     - Each fast controller passes exactly two pulses of its PLL clock
+       (``line_clk`` through ``u_line_occ``, ``host_clk`` through
+       ``u_host_occ``), within 8 of its cycles and ending about 7 PLL periods
+       after the trigger edge, and then no further pulse.
+   * - 5
+     - Keep ``scan_en`` low for at least one full ``scan_clk`` period after
+       the trigger edge, then return to step 2. The ring domain captures again
+       at every further rising ``scan_clk`` edge while ``scan_en`` is low.
+   * - 6
+     - After the last pattern, lower ``test_mode`` with ``scan_en`` at 0 and
+       apply all three resets for at least their minimum lengths (section 4).
+
+The points below concern the top's test controller most:
 
 * ``line_clk`` and ``host_clk`` run in every mode, and ``scan_en`` is 0
   whenever ``test_mode`` is 0.
@@ -312,15 +785,15 @@ points below concern the top's test controller most:
 
 Paths between clock domains are not captured, because the pulses of the two
 controllers have no defined phase to each other, and pattern generation must
-mask them. The chains invert, because ASAP7 scan flops have only an inverted
-output, and each ``scan_out`` is 0 while ``scan_en`` is 0.
+mask them. Each ``scan_out`` is 0 while ``scan_en`` is 0.
 
 7.1 Clock controller simulation
 -------------------------------
 
 Both clock controllers are simulated at gate level in the routed netlist of
 the block, with cell and wire delays from its extracted parasitics at the slow
-and the fast corner (``make occ-gatesim-routed``). The testbench drives
+and the fast corner (``make occ-gatesim-routed``, testbench
+``tb/occ_gate_tb.sv``). The testbench drives
 ``line_clk`` at 1.125 GHz, ``host_clk`` at 1.0 GHz and ``scan_clk`` at
 100 MHz, and enters test mode six times, at a different phase of both PLL
 clocks each time, with eight captures in each entry. Each controller is
@@ -331,7 +804,7 @@ capture must carry exactly two pulses of the PLL period, shift must carry
 20 ps. Fill and tap cells have no function and are left out of the
 simulation.
 
-The results of run gatesim-routed-1 are listed below.
+The results of run full-4 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -350,19 +823,19 @@ The results of run gatesim-routed-1 are listed below.
      - 0
      - passes
    * - SS, 0.63 V, 100 C
-     - 56,536 of 56,536
+     - 56,523 of 56,523
      - 48
      - 2
      - 0
      - passes
    * - FF, 0.77 V, 0 C
-     - 56,536 of 56,536
+     - 56,523 of 56,523
      - 48
      - 2
      - 0
      - passes
 
-Every cell takes its delays from the file, and the 22 cells that feed the two
+Every cell takes its delays from the file, and the 20 cells that feed the two
 multiplexers are checked by name. These are the tree roots of ``line_clk``,
 ``host_clk`` and ``scan_clk``, the ``scan_en`` and ``test_mode`` buffers,
 the select logic, the clock gates and the multiplexers. Timing checks are off,
@@ -377,8 +850,11 @@ in the same way.
 The routed block keeps at least 6 ps of hold slack in every mode at both
 corners, because flat timing across the hierarchy costs the block's paths 4
 to 6 ps at the top. The repair stage on the routed block repairs hold to
-8 ps at the fast corner, and the whole sign-off run full-2 gives +13.6 ps of
-hold and +24.1 ps of setup as the worst over the modes and corners.
+8 ps at the fast corner. The whole sign-off run full-4 gives +12.9 ps of hold
+(``shift`` at FF; +13.4 ps in ``func`` and +13.0 ps in ``capture``) and
++31.0 ps of setup (``func`` and ``capture`` at SS) as the worst over the modes
+and corners, so the block leaves 6.9 ps of hold beyond the 6 ps kept for the
+top.
 
 8 Hand-off views
 ================
@@ -440,8 +916,8 @@ A view figure may be at most 1 ps optimistic, and at most 20 ps or 3% of the
 flat figure pessimistic, whichever is larger. The pessimistic side is wider
 because the view's writer takes some delays of multi-input cells at the ring
 node's inputs as longer than flat timing does. The results of the check on
-the routed block built from commit 4450d0c (run views-check-1) are listed
-below.
+the routed block of run full-4 (``make signoff`` on a clean checkout of
+commit 178fabc) are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +959,7 @@ an output budget counts back from the edge that captures the data. The
 mean of the early ones, as the block's own timing does. The 400 ps input
 budget of ``line_data`` in ``func`` at SS is therefore written as 631.4 ps
 for ``-max`` and 196.0 ps for ``-min``. Each file gives its arrivals in a
-comment above the budgets. The arrivals of run views-check-1 are listed
+comment above the budgets. The arrivals of run full-4 are listed
 below, early and late, in ps.
 
 .. list-table::
@@ -522,7 +998,7 @@ below, early and late, in ps.
 ``make sdc-check`` times the routed block in each mode and at each corner
 twice, with the block's own constraints and with the stand-alone file, and
 compares the worst setup and hold slack of every timed port. The two may
-differ by at most 1 ps. The largest differences of run views-check-1 are
+differ by at most 1 ps. The largest differences of run full-4 are
 listed below.
 
 .. list-table::
