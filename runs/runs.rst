@@ -172,6 +172,26 @@ measures them has run.
      - 5
      - 0
      - 8,801
+   * - full-3
+     - 123a4b5
+     - whole sign-off
+     - 12
+     - +31.0
+     - 0
+     - +12.9
+     - 20
+     - 0
+     - 8,807
+   * - full-4
+     - 178fabc
+     - whole sign-off
+     - 12
+     - +31.0
+     - 0
+     - +12.9
+     - 20
+     - 0
+     - 8,807
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -195,4 +215,8 @@ routing only: 0.54% of drop on the worse rail.
 Full-2 is ``make signoff`` from a clean checkout of 4a1e642, with the figures
 recorded in ``runs/signoff.csv``. Its cell area is the sign-off's figure
 without the SRAMs. It fails only the die area goal, whose cause is fixed in
-the floorplan after the run (see its record).
+the floorplan after the run (see its record). Full-3 and full-4 are
+``make signoff SIGNOFF_FLAGS=--record`` from clean checkouts of 123a4b5 and
+178fabc, which differ only in the README and run records. Both passed every
+check, and full-4 wrote the same ``runs/signoff.csv`` as full-3. Their
+overflow is the last count that the global router reported.

@@ -11,43 +11,50 @@ fast domain for scan test.
 
 ![Routed layout](doc/images/lunette_dsk_routed.png)
 
-The picture shows the routed block of run full-2 (full-3 has the same floorplan) (lane bands west, SRAM rows
+The picture shows the routed block of run full-4 (lane bands west, SRAM rows
 north and south with the FIFO logic and deskew controller between them,
 crossbar east), drawn by the flow's routed picture stage and reduced to 16
-colours.
+colours by `make readme-picture`.
 
 ## Targets and results
 
-The table gives each target of the specification against its latest measured
-figure and the run that gave it. Sign-off figures come from run full-3,
-`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 123a4b5,
-recorded in `runs/signoff.csv`. The installed `signoff` command is the tool
-that signs the block off. Run full-3 ended in `SIGNOFF PASS lunette_dsk: 30 passed;
-not applicable: frozen, antenna, levels, record`, and every own check of
-`make signoff` passed. `signoff/pending` is empty.
+The table gives each target of the specification against its measured figure
+and the run that gave it. The installed `signoff` command is the tool that
+signs the block off. Run full-4 is `make signoff SIGNOFF_FLAGS=--record` on a
+clean checkout of commit 178fabc with an empty build folder. It ended in
+`SIGNOFF PASS lunette_dsk: 30 passed; not applicable: frozen, antenna, levels,
+record`, every own check of `make signoff` passed, and the figures that it
+wrote to `runs/signoff.csv` equal those committed from run full-3.
+`signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | full-3, 123a4b5 |
-| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | full-3, 123a4b5 |
-| Port budgets, slew, capacitance, clock checks | the specification's | met | full-3, 123a4b5 |
-| Insertion delay and skew, line_clk and host_clk | 350 ps, 80 ps at most | met (clock report) | full-3, 123a4b5 |
-| SLVT share | 25% at most | 6.21% | Vt check, full-3, 123a4b5 |
-| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | full-3, 123a4b5 |
-| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | full-3, 123a4b5 |
-| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | full-3, 123a4b5 |
-| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | full-3, 123a4b5 |
-| Static IR drop per rail | 2.5% (block share 1.0%) | pass (0.62% in full-2) | full-3, 123a4b5 |
-| Power, line-rate workload | estimate | 129.6 mW | full-3, 123a4b5 |
-| Routing, DRC and LVS | no marker, stock classes only | clean | full-3, 123a4b5 |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass | full-3, 123a4b5 |
-| Coverage, mutants, planted faults | the limits' | pass (faults 5 of 5) | full-3, 123a4b5 |
-| FIFO clear proof | pass | pass at ratio cap 2 (also 3 and 5; fails at 6) | full-3, 123a4b5 |
-| Timing views and stand-alone SDC against flat timing | 1 ps optimistic at most | pass | full-3, 123a4b5 |
-| Scan shift through every chain | 16 chains | 16 pass | full-3, 123a4b5 |
-| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | pass | full-3, 123a4b5 |
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | full-4, 178fabc |
+| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | full-4, 178fabc |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | full-4, 178fabc |
+| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | full-4, 178fabc |
+| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | full-4, 178fabc |
+| SLVT share | 25% at most | 6.21% | full-4, 178fabc |
+| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | full-4, 178fabc |
+| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | full-4, 178fabc |
+| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | full-4, 178fabc |
+| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | full-4, 178fabc |
+| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | full-4, 178fabc |
+| Power, line-rate workload | estimate | 129.6 mW | full-4, 178fabc |
+| Routing, DRC and LVS | no marker, stock classes only | clean | full-4, 178fabc |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | full-4, 178fabc |
+| Line and branch coverage | 90% each | 99.4% and 98.2% | full-4, 178fabc |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (18 of 20 by the design's own bench) | full-4, 178fabc |
+| Planted faults | each caught | 5 of 5 | full-4, 178fabc |
+| FIFO clear proof | pass | pass at ratio cap 2 (also 3 and 5; fails at 6) | full-4, 178fabc |
+| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | full-4, 178fabc |
+| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | full-4, 178fabc |
+| Scan shift through every chain | 16 chains | 16 pass | full-4, 178fabc |
+| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | full-4, 178fabc |
 
 The block is one level, so flat timing across a hierarchy does not apply.
+The integration notes (`doc/integration.rst`) carry the pins, port budgets,
+clock arrivals, supply, test protocol and hand-off views of run full-4.
 
 ## What is closed and what is open
 
@@ -66,20 +73,24 @@ block's own constraints (W4).
 Open: the clear handshake fails its proof at a clock ratio of 6 to 1 or more
 (`make clear-proof-free-ratio` fails and stays as a listed miss), so the
 integration notes bound the ratio at the top; a shorter hold or settle in the
-clear is not caught by the proof. Setup slack fell from +98.9 ps (full-1) to
-+31.0 ps (full-3) after the flow constraints were made equal to the sign-off modes. The
-worst path (lane 5, lock group select into the correlator's adder, 794 ps of
-logic) now starts at a register clocked 36 ps after its capture register on
-the same tree, less 20 ps of reconvergence credit; it meets the limit, and no
-change was made for it.
+clear is not caught by the proof. The worst setup path (lane 5, lock group
+select into the correlator's adder, 794 ps of logic) starts at a register
+clocked 36 ps after its capture register on the same tree, less 20 ps of
+reconvergence credit; it meets the limit, and no change was made for it. Three
+mutants survive the design's own bench: `u_arm.stop` stuck at 0 in the start
+term, the deskew restart hold stuck at 0 and `found` inverted in the lane 0
+bad count. The skew runs of the second bench catch the second, and the
+mutant run record argues the other two without a proof. The release bars hold
+by the design's own bench alone (29 of 30 and 18 of 20).
 
 ## Release
 
-Release 1.0 is not yet made. The block is signed off by run full-3 on commit
-123a4b5 (`SIGNOFF PASS`, 30 checks, nothing pending), whose figures are in
-`runs/signoff.csv`, and `make handoff` built every view in that run. The
-run with `signoff run signoff/lunette_dsk.toml --release` has not been run,
-so the release bars are not yet shown to hold.
+Release 1.0 is not yet made. Run full-4 shows `make signoff` passing from a
+clean checkout of commit 178fabc, which differs from this commit only in the
+integration notes, the pin check of CI, the port-register rows of the clock
+report, the README with its picture and the run records. The release run, `make signoff` with
+`signoff run signoff/lunette_dsk.toml --release` on a clean checkout of the
+release commit, has not yet been made.
 
 ## Building and testing
 
