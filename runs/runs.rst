@@ -192,6 +192,16 @@ measures them has run.
      - 20
      - 0
      - 8,807
+   * - release-1
+     - 8aaa348
+     - whole sign-off, release
+     - 12
+     - +31.0
+     - 0
+     - +12.9
+     - 20
+     - 0
+     - 8,807
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -219,4 +229,6 @@ the floorplan after the run (see its record). Full-3 and full-4 are
 ``make signoff SIGNOFF_FLAGS=--record`` from clean checkouts of 123a4b5 and
 178fabc, which differ only in the README and run records. Both passed every
 check, and full-4 wrote the same ``runs/signoff.csv`` as full-3. Their
-overflow is the last count that the global router reported.
+overflow is the last count that the global router reported. Release-1 is
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 8aaa348,
+the commit of release 1.0, and rebuilt the layout of full-4 unchanged.

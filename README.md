@@ -11,8 +11,8 @@ fast domain for scan test.
 
 ![Routed layout](doc/images/lunette_dsk_routed.png)
 
-The picture shows the routed block of run full-4 (lane bands west, SRAM rows
-north and south with the FIFO logic and deskew controller between them,
+The picture shows the routed block of runs full-4 and release-1 (lane bands
+west, SRAM rows north and south with the FIFO logic and deskew controller between them,
 crossbar east), drawn by the flow's routed picture stage and reduced to 16
 colours by `make readme-picture`.
 
@@ -20,41 +20,43 @@ colours by `make readme-picture`.
 
 The table gives each target of the specification against its measured figure
 and the run that gave it. The installed `signoff` command is the tool that
-signs the block off. Run full-4 is `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 178fabc with an empty build folder. It ended in
-`SIGNOFF PASS lunette_dsk: 30 passed; not applicable: frozen, antenna, levels,
-record`, every own check of `make signoff` passed, and the figures that it
-wrote to `runs/signoff.csv` equal those committed from run full-3.
-`signoff/pending` is empty.
+signs the block off. Run release-1 is `make signoff SIGNOFF_FLAGS=--release`
+on a clean checkout of commit 8aaa348 with an empty build folder. It ended in
+`SIGNOFF PASS lunette_dsk: 31 passed; not applicable: frozen, antenna,
+levels`, and every own check of `make signoff` passed. Its figures equal
+those of `runs/signoff.csv` and of run full-4 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 178fabc), which the
+integration notes name. `signoff/pending` is empty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | full-4, 178fabc |
-| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | full-4, 178fabc |
-| Port budgets, slew, capacitance, clock checks | the specification's | met | full-4, 178fabc |
-| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | full-4, 178fabc |
-| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | full-4, 178fabc |
-| SLVT share | 25% at most | 6.21% | full-4, 178fabc |
-| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | full-4, 178fabc |
-| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | full-4, 178fabc |
-| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | full-4, 178fabc |
-| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | full-4, 178fabc |
-| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | full-4, 178fabc |
-| Power, line-rate workload | estimate | 129.6 mW | full-4, 178fabc |
-| Routing, DRC and LVS | no marker, stock classes only | clean | full-4, 178fabc |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass | full-4, 178fabc |
-| Line and branch coverage | 90% each | 99.4% and 98.2% | full-4, 178fabc |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (18 of 20 by the design's own bench) | full-4, 178fabc |
-| Planted faults | each caught | 5 of 5 | full-4, 178fabc |
-| FIFO clear proof | pass | pass at ratio cap 2 (also 3 and 5; fails at 6) | full-4, 178fabc |
-| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | full-4, 178fabc |
-| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | full-4, 178fabc |
-| Scan shift through every chain | 16 chains | 16 pass | full-4, 178fabc |
-| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | full-4, 178fabc |
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | release-1, 8aaa348 |
+| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | release-1, 8aaa348 |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | release-1, 8aaa348 |
+| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | release-1, 8aaa348 |
+| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | release-1, 8aaa348 |
+| SLVT share | 25% at most | 6.21% | release-1, 8aaa348 |
+| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | release-1, 8aaa348 |
+| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | release-1, 8aaa348 |
+| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | release-1, 8aaa348 |
+| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | release-1, 8aaa348 |
+| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | release-1, 8aaa348 |
+| Power, line-rate workload | estimate | 129.6 mW | release-1, 8aaa348 |
+| Routing, DRC and LVS | no marker, stock classes only | clean | release-1, 8aaa348 |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | release-1, 8aaa348 |
+| Line and branch coverage | 90% each | 99.4% and 98.2% | release-1, 8aaa348 |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | release-1, 8aaa348 |
+| Planted faults | each caught | 5 of 5 | release-1, 8aaa348 |
+| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | release-1, 8aaa348 |
+| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | release-1, 8aaa348 |
+| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | release-1, 8aaa348 |
+| Scan shift through every chain | 16 chains | 16 pass | release-1, 8aaa348 |
+| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | release-1, 8aaa348 |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 The integration notes (`doc/integration.rst`) carry the pins, port budgets,
-clock arrivals, supply, test protocol and hand-off views of run full-4.
+clock arrivals, supply, test protocol and hand-off views of run full-4, whose
+layout release-1 rebuilt unchanged.
 
 ## What is closed and what is open
 
@@ -85,12 +87,22 @@ by the design's own bench alone (29 of 30 and 18 of 20).
 
 ## Release
 
-Release 1.0 is not yet made. Run full-4 shows `make signoff` passing from a
-clean checkout of commit 178fabc, which differs from this commit only in the
-integration notes, the pin check of CI, the port-register rows of the clock
-report, the README with its picture and the run records. The release run, `make signoff` with
-`signoff run signoff/lunette_dsk.toml --release` on a clean checkout of the
-release commit, has not yet been made.
+Release 1.0 is commit 8aaa348. It rests on the whole run release-1, `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an
+empty build folder, whose verdict line is
+
+    SIGNOFF PASS lunette_dsk: 31 passed; not applicable: frozen, antenna, levels
+
+and whose own checks all passed. The record check found its 19 main figures
+equal to `runs/signoff.csv`, and `make handoff` built every view in that run:
+GDS, netlists with and without physical-only cells, LEF, Liberty at SS and FF,
+SPEF of each corner and the stand-alone SDC of each mode and corner. Nothing
+is left in `signoff/pending`. At the release bars coverage and mutants count
+the design's own bench alone (lines 99.4%, branches 98.2%, mutants 29 of 30
+and 18 of 20). What the sign-off's checks leave out, such as DRC on 44 of the
+die's 216 windows and the SRAMs as black boxes, is listed in the release run
+record (`runs/2026-12-24-release-1.rst`). The open items above stand in the
+release.
 
 ## Building and testing
 
