@@ -700,8 +700,8 @@ with its own constraints, as listed below.
 
 The block has 16 scan chains of scan flops with no asynchronous reset, and
 each chain holds the registers of one clock domain. Every register of the
-block is on a chain except the synchronizer flops of the clock controllers,
-which run on their raw clocks. The chains of run full-4 are listed below, as
+block is on a chain except the 18 flops of the two clock controllers, which
+run on their raw clocks. The chains of run full-4 are listed below, as
 stitched by the layout flow (``chains.rpt`` of its stitch stage).
 
 .. list-table::
