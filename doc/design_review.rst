@@ -239,7 +239,9 @@ the form of the findings.
        integration notes (section 4) bound the ratio at the top.
      - ``make clear-proof`` in the project's own checks, and five fault
        entries of the signoff configuration. A shorter hold or settle is not
-       caught (listed in the specification, section 3.6).
+       caught (listed in the specification, section 3.6): cut to one cycle,
+       alone or together, the handshake proof still passes at ratios up to
+       5 to 1 (runs clear-proof-6 to -9).
        ``make clear-proof-free-ratio`` fails and stays as a listed miss.
    * - W3
      - The flow's constraints cut the path from ``scan_en`` to ``scan_out``

@@ -112,3 +112,42 @@ A hold shortened from 4 to 1 line cycle and a settle shortened from 3 to 1
 host cycle were each proved as well (243 s and 279 s for the handshake), and
 both pass. Neither is therefore a fault entry, and both stand as misses of
 the proof.
+
+Runs clear-proof-6 to clear-proof-9 took the cuts further, on copies of the
+RTL and harness of commit bc497ed in a scratch folder, with the handshake task
+alone (``sby -j 2``). Each passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold (line cycles)
+     - Settle (host cycles)
+     - Cap
+     - Handshake
+   * - clear-proof-6
+     - 1
+     - 3
+     - 5
+     - PASS, 342 s
+   * - clear-proof-7
+     - 4
+     - 1
+     - 5
+     - PASS, 243 s
+   * - clear-proof-8
+     - 1
+     - 1
+     - 2
+     - PASS, 121 s
+   * - clear-proof-9
+     - 1
+     - 1
+     - 5
+     - PASS, 182 s
+
+Up to a ratio of 5 to 1 the proof therefore needs neither margin, alone or
+together: the properties that it states hold on the handshake's order and
+the synchronizers alone. Whether the hold and settle guard anything that the
+properties do not state was not examined, and a fault in either stays
+uncaught. The pointer task was not run on these copies.

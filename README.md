@@ -75,7 +75,8 @@ block's own constraints (W4).
 Open: the clear handshake fails its proof at a clock ratio of 6 to 1 or more
 (`make clear-proof-free-ratio` fails and stays as a listed miss), so the
 integration notes bound the ratio at the top; a shorter hold or settle in the
-clear is not caught by the proof. The worst setup path (lane 5, lock group
+clear is not caught by the proof (cut to one cycle, alone or together, it
+still passes at ratios up to 5 to 1 in runs clear-proof-6 to -9). The worst setup path (lane 5, lock group
 select into the correlator's adder, 794 ps of logic) starts at a register
 clocked 36 ps after its capture register on the same tree, less 20 ps of
 reconvergence credit; it meets the limit, and no change was made for it. Three
