@@ -368,7 +368,7 @@ SIGNOFF_JOBS   ?= 4
 
 .PHONY: ci ci-model ci-docs ci-function ci-early pin-check
 
-ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check pin-check
+ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check pin-check lock-mutant-proof
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

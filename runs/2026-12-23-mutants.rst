@@ -100,6 +100,22 @@ and none is proved by the check itself. The check reports::
        without a find, and no find comes in the first search cycle after a
        drop.
 
+The third reason is proved. ``make lock-mutant-proof`` (part of ``make ci``)
+writes a copy of the lock tracker with ``found`` inverted in the logic of
+``bad_count_q`` alone (``formal/lock_mutant.py``), joins it to the tracker
+with the same inputs, a reset in the first cycle and every register starting
+equal in both, and proves by induction (SymbiYosys, Yices, depth 4) that all
+outputs agree in every later cycle. The induction also proves that the copies
+differ only in the bad marker count, only in the search state, and never
+while a match waits for its verdict there. The same target proves a second
+copy, with the inversion in the logic of the lane number instead, different
+(outputs apart at step 3), and it fails when that copy is put in the place of
+the equivalent one. The first form of the proof, by PDR without the
+invariants, passed once in 810 s and once timed out after 2,400 s, and was
+replaced. The proof covers the tracker at its ports, so it holds for every
+lane. The first reason, for ``u_arm.stop``, rests on the deskew controller's
+order of arm and read start and is not proved.
+
 4 Not checked
 =============
 

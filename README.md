@@ -82,8 +82,9 @@ clocked 36 ps after its capture register on the same tree, less 20 ps of
 reconvergence credit; it meets the limit, and no change was made for it. Three
 mutants survive the design's own bench: `u_arm.stop` stuck at 0 in the start
 term, the deskew restart hold stuck at 0 and `found` inverted in the lane 0
-bad count. The skew runs of the second bench catch the second, and the
-mutant run record argues the other two without a proof. The release bars hold
+bad count. The skew runs of the second bench catch the second; the third is
+proved equivalent at the lock tracker's ports (`make lock-mutant-proof`, part
+of `make ci`); the first is argued in the mutant run record without a proof. The release bars hold
 by the design's own bench alone (29 of 30 and 18 of 20).
 
 ## Release
@@ -114,8 +115,9 @@ The test command is
 which runs the model tests, the document check, the sign-off's `lock`,
 `design`, `bench`, `coverage` and `mutants` checks, the flow through global placement
 with its gate and floorplan check, the sign-off's early constraint check on
-the placed DEF, and the equivalence proof of the placed netlist against the
-RTL. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds
+the placed DEF, the equivalence proof of the placed netlist against the
+RTL, the feed point and pin table checks, and the proof of the surviving lock tracker
+mutant. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds
 the block from a clean checkout to GDS and runs the whole sign-off and the
 project's own checks; it needs most of the machine's memory and takes over an
 hour.
