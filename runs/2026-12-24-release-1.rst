@@ -90,7 +90,10 @@ the run printed them, with what stands in where anything does.
      - Three survivors by the design's own bench: 11 (``u_arm.stop`` stuck at
        0), 90 (deskew restart hold stuck at 0) and 102 (``found`` inverted in
        the lane 0 bad count).
-     - Argued in the mutant run record, not proved. The skew runs catch 90.
+     - The skew runs catch 90. 102 is proved equivalent at the lock
+       tracker's ports by ``make lock-mutant-proof`` (added after this run,
+       in commit 0c04eaf). 11 is argued in the mutant run record, not
+       proved.
 
 3 Not run
 =========

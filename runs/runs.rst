@@ -202,6 +202,16 @@ measures them has run.
      - 20
      - 0
      - 8,807
+   * - rerun-1
+     - bc497ed
+     - whole sign-off, release
+     - 12
+     - +31.0
+     - 0
+     - +12.9
+     - 20
+     - 0
+     - 8,807
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -231,4 +241,8 @@ the floorplan after the run (see its record). Full-3 and full-4 are
 check, and full-4 wrote the same ``runs/signoff.csv`` as full-3. Their
 overflow is the last count that the global router reported. Release-1 is
 ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of 8aaa348,
-the commit of release 1.0, and rebuilt the layout of full-4 unchanged.
+the commit of release 1.0, and rebuilt the layout of full-4 unchanged. Rerun-1 is
+the same command from a clean checkout of bc497ed, which changes only
+documents and run records after 8aaa348, on a newly set-up machine with
+version 1.6d of the sign-off command; its figures equal those of release-1
+(see its record).

@@ -106,6 +106,13 @@ die's 216 windows and the SRAMs as black boxes, is listed in the release run
 record (`runs/2026-12-24-release-1.rst`). The open items above stand in the
 release.
 
+Run rerun-1 repeated `make signoff SIGNOFF_FLAGS=--release` on a clean
+checkout of commit bc497ed, which changes only documents and run records
+after 8aaa348, on a newly set-up machine with version 1.6d of the sign-off
+command. It also ended in `SIGNOFF PASS lunette_dsk: 31 passed; not
+applicable: frozen, antenna, levels`, every own check passed, and its 19 main
+figures equal `runs/signoff.csv` (`runs/2026-12-24-rerun-1.rst`).
+
 ## Building and testing
 
 The test command is
