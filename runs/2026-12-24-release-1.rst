@@ -65,7 +65,9 @@ the run printed them, with what stands in where anything does.
      - The deck ran on 44 of the die's 216 windows of 10 um. 44,602 markers
        lie in 13 rules that stock blocks break too and are not judged.
      - A second draw (``--only drc --seed 1``) on the layout of full-4 also
-       passed. Other draws were not run.
+       passed. On the same layout rebuilt by run rerun-1, 24 draws (seeds 1
+       to 24) passed, and with its default draw they checked 198 of the
+       216 windows (see the rerun-1 record).
    * - equiv, rtl
      - Compared only with ``scan_en`` at 0, and the 16 scan outputs are not
        compared. In the RTL match, 1,537 of 30,903 compare points (correlator
@@ -98,5 +100,6 @@ the run printed them, with what stands in where anything does.
 3 Not run
 =========
 
-DRC on the other 172 windows was not run as a whole. The release run used
+DRC on the other 172 windows was not run as a whole. Later draws on the
+rebuilt layout of rerun-1 left 18 windows unchecked. The release run used
 the sign-off's default draw of mutants and windows only.

@@ -46,7 +46,29 @@ full-4 gave (``line_clk`` inputs at SS: 194.4, 229.6, 233.1 and 235.7 ps;
 ``host_clk`` outputs at SS: 203.0, 238.5, 241.6 and 244.5 ps). The same
 three mutants survived: 11, 90 and 102.
 
-2 Not compared
+2 Further DRC draws
+===================
+
+The sign-off's DRC on this kit checks 44 of the die's 216 windows, chosen by
+a seed. On the build of rerun-1, runs drc-seed-1 to drc-seed-24 ran
+``signoff run signoff/lunette_dsk.toml --only drc --seed N -j 3`` with
+seeds 1 to 24, each in a folder of its own, three at a time (10 to 14
+minutes each). Each ended in ``PASS  drc  3 of 3 items passed``.
+``flow/drc_windows.py`` maps each clipped window that a run wrote to the
+die's 18 x 12 windows: every run checked 44 distinct windows, and the 25
+draws together (the default draw of rerun-1 and the 24 seeds) checked 198
+of the 216. These 18 were in no draw (column and row, counted from the
+south-west corner, each window 9.876 x 9.338 um):
+
+.. code-block:: text
+
+   0,2 10,0 10,1 10,6 11,0 11,11 12,10 12,11 13,0 13,1 13,8 13,11 14,10
+   15,0 15,11 16,0 16,1 16,11
+
+The script stops with an error on a folder that holds no clip; it was seen
+to do so on an empty folder.
+
+3 Not compared
 ==============
 
 The routed DEF, GDS and SPEF of release-1 were on a machine that is no longer

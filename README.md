@@ -111,7 +111,10 @@ checkout of commit bc497ed, which changes only documents and run records
 after 8aaa348, on a newly set-up machine with version 1.6d of the sign-off
 command. It also ended in `SIGNOFF PASS lunette_dsk: 31 passed; not
 applicable: frozen, antenna, levels`, every own check passed, and its 19 main
-figures equal `runs/signoff.csv` (`runs/2026-12-24-rerun-1.rst`).
+figures equal `runs/signoff.csv` (`runs/2026-12-24-rerun-1.rst`). On its
+layout, 24 further DRC draws of the sign-off (seeds 1 to 24) passed, and
+with the default draw they checked 198 of the die's 216 windows; 18 windows
+were in no draw.
 
 ## Building and testing
 
