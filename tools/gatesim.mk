@@ -9,10 +9,16 @@ GATESIM_SEED      ?= 1
 FLOW_HOME         ?= /opt/orfs/flow
 PLATFORM_DIR      ?= $(FLOW_HOME)/platforms/asap7
 GATESIM_NETLIST   ?= $(or $(BUILD),build/flow)/synth/lunette_dsk.v
-GATESIM_MACROS    := macros/fakeregfile_128x64.sv
 GATESIM_SDC       := constraints/lunette_dsk_flow.sdc
-GATESIM_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-GATESIM_OCC_RTL   := $(addprefix rtl/,lunette_dsk_sync.sv lunette_dsk_clock_gate.sv lunette_dsk_clock_mux.sv lunette_dsk_occ.sv)
+
+# Sources. An ECO points these at its patched copy.
+GATESIM_DESCRIPTION ?= design.json
+GATESIM_RTL_DIR     ?= rtl
+GATESIM_BENCH_DIR   ?= tb
+GATESIM_MACROS      ?= macros/fakeregfile_128x64.sv
+GATESIM_RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GATESIM_DESCRIPTION)"))["files"]))')
+GATESIM_OCC_RTL     := $(addprefix $(GATESIM_RTL_DIR)/,lunette_dsk_sync.sv lunette_dsk_clock_gate.sv lunette_dsk_clock_mux.sv lunette_dsk_occ.sv)
+
 GATESIM_OCC       := $(GATESIM_DIR)/occ/synth/lunette_dsk_occ.v
 GATESIM_FAULTS    := $(GATESIM_DIR)/faults
 
@@ -50,7 +56,7 @@ gatesim_synthesize = mkdir -p $(2) && \
 
 # 4 simulator options, zero delay unless given
 gatesim_poppy      = poppy sim $(or $(4),-nospecify) --threads $(GATESIM_THREADS) --build-threads $(GATESIM_THREADS) \
-                     --seed $(GATESIM_SEED) --top $(1) $(GATESIM_CELLS) $(3) tb/$(1).sv > $(2) 2>&1
+                     --seed $(GATESIM_SEED) --top $(1) $(GATESIM_CELLS) $(3) $(GATESIM_BENCH_DIR)/$(1).sv > $(2) 2>&1
 
 # 1 bench, 2 log, 3 design files: passes only on the bench's own PASS line
 gatesim_pass       = mkdir -p $(dir $(2)); $(call gatesim_poppy,$(1),$(2),$(3),$(4)); status=$$?; \
@@ -208,15 +214,15 @@ gatesim-faults: $(GATESIM_CELLS) $(GATESIM_OCC)
 	cp $(GATESIM_OCC_RTL) $(GATESIM_PULSES)/rtl/
 	sed -i "s/|| pulse_count_q == 2'd1;/|| pulse_count_q == 2'd1 || pulse_count_q == 2'd2;/" \
 	    $(GATESIM_PULSES)/rtl/lunette_dsk_occ.sv
-	$(call gatesim_changed,rtl/lunette_dsk_occ.sv,$(GATESIM_PULSES)/rtl/lunette_dsk_occ.sv)
-	$(call gatesim_synthesize,lunette_dsk_occ,$(GATESIM_PULSES),$(addprefix $(GATESIM_PULSES)/,$(GATESIM_OCC_RTL)))
+	$(call gatesim_changed,$(GATESIM_RTL_DIR)/lunette_dsk_occ.sv,$(GATESIM_PULSES)/rtl/lunette_dsk_occ.sv)
+	$(call gatesim_synthesize,lunette_dsk_occ,$(GATESIM_PULSES),$(addprefix $(GATESIM_PULSES)/rtl/,$(notdir $(GATESIM_OCC_RTL))))
 	$(call gatesim_fail,occ_gate_tb,$(GATESIM_PULSES)/sim.log,$(GATESIM_PULSES)/lunette_dsk_occ.v)
 
 	mkdir -p $(GATESIM_RING)/rtl
 	cp $(GATESIM_RTL) $(GATESIM_RING)/rtl/
 	sed -i "/^ *ring_out_valid <= 1'b0;/d" $(GATESIM_RING)/rtl/lunette_dsk_ring.sv
-	$(call gatesim_changed,rtl/lunette_dsk_ring.sv,$(GATESIM_RING)/rtl/lunette_dsk_ring.sv)
-	$(call gatesim_synthesize,lunette_dsk,$(GATESIM_RING),$(addprefix $(GATESIM_RING)/,$(GATESIM_RTL)))
+	$(call gatesim_changed,$(GATESIM_RTL_DIR)/lunette_dsk_ring.sv,$(GATESIM_RING)/rtl/lunette_dsk_ring.sv)
+	$(call gatesim_synthesize,lunette_dsk,$(GATESIM_RING),$(addprefix $(GATESIM_RING)/rtl/,$(notdir $(GATESIM_RTL))))
 	$(call gatesim_fail,reset_x_tb,$(GATESIM_RING)/sim.log,$(GATESIM_MACROS) $(GATESIM_RING)/lunette_dsk.v)
 
 # -----------------------------------------------------------------------------
