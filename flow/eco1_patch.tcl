@@ -30,6 +30,13 @@ proc find_inst {name} {
     return $inst
 }
 
+# The database keeps the brackets of a flattened register name escaped, as
+# the netlist reader stored those of release 1.0. A name created without the
+# escapes reads as a bus bit in the written netlist, apart from its wires.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
 proc centre_of {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -71,12 +78,12 @@ foreach name $eco_nets {
 
 foreach pair $eco_renamed {
     lassign $pair old new
-    [find_inst $old] rename $new
+    [find_inst $old] rename [db_name $new]
 }
 
 foreach register $eco_registers {
     lassign $register name master pins leaves
-    set flop [odb::dbInst_create $block [$db findMaster $master] $name]
+    set flop [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     foreach {pin net} $pins {
         [$flop findITerm $pin] connect [find_net $net]
         touch [find_net $net]
@@ -86,7 +93,7 @@ foreach register $eco_registers {
 
 foreach cell $eco_cells {
     lassign $cell name master pins
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect [find_net $net]
         touch [find_net $net]

@@ -74,14 +74,17 @@ foreach inst [$block getInsts] {
         dict set patch [$inst getName] 1
     }
 }
+
+# The patch data name registers as the netlist does, and the database keeps
+# their brackets escaped, so each name is taken from the database
 foreach register $eco_registers {
-    dict set patch [lindex $register 0] 1
+    dict set patch [[$block findInst [lindex $register 0]] getName] 1
 }
 foreach pair $eco_renamed {
-    dict set patch [lindex $pair 1] 1
+    dict set patch [[$block findInst [lindex $pair 1]] getName] 1
 }
 foreach reconnect $eco_reconnects {
-    dict set patch [lindex $reconnect 0] 1
+    dict set patch [[$block findInst [lindex $reconnect 0]] getName] 1
 }
 
 set patch_nets [dict create]
