@@ -61,7 +61,7 @@ proc input_figure {path_end} {
     set data  [$path_end data_arrival_time]
     set clock [$path_end target_clk_delay]
     set check [$path_end margin]
-    if {[$path_end check_role] eq "setup"} {
+    if {[$path_end check_role] in {setup recovery}} {
         return [ps [expr {$data - $clock + $check}]]
     }
     return [ps [expr {$clock - $data + $check}]]
@@ -117,16 +117,31 @@ if {$step eq "budgets"} {
         if {$name in $clock_ports} {
             continue
         }
+
+        # Recovery and removal at an asynchronous reset pin bound the input as
+        # setup and hold do, and the view must cover the larger of each pair
+        set figures [dict create]
         foreach edge {rise fall} {
             foreach path_end [find_timing_paths -path_delay min_max -${edge}_from $port] {
                 set role [$path_end check_role]
+                if {$role eq "recovery"} {
+                    set role setup
+                } elseif {$role eq "removal"} {
+                    set role hold
+                }
                 if {$role ni {setup hold}} {
                     error "$name: $role check, which the view has no arc for"
                 }
-                lappend lines [format "arc %s %s %s_%s %s" $name [get_name [$path_end target_clk]] $role $edge \
-                    [input_figure $path_end]]
-                incr arcs
+                set key    [list [get_name [$path_end target_clk]] ${role}_$edge]
+                set figure [input_figure $path_end]
+                if {![dict exists $figures $key] || $figure > [dict get $figures $key]} {
+                    dict set figures $key $figure
+                }
             }
+        }
+        dict for {key figure} $figures {
+            lappend lines [format "arc %s %s %s %s" $name {*}$key $figure]
+            incr arcs
         }
     }
 
