@@ -193,7 +193,7 @@ says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
 [[fault]]
 patch   = "eco/faults/clear_step_without_host_copy.patch"
 command = "make eco1-clear-handshake"
-says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
+says    = "lunette_dsk_clear_harness.read_zeroed_while_line_busy"
 
 [[fault]]
 patch   = "eco/faults/clear_cleared_before_zero.patch"
