@@ -229,20 +229,21 @@ the form of the findings.
        Five deliberate faults in these rules were not caught by simulation
        with a synchronizer jitter model.
      - high
-     - Closed up to a clock ratio of 5 to 1, with a real fault beyond it. The
-       clear and the pointer logic of one FIFO are proved with both clocks
-       free-running and late arrival on every crossing bit (specification,
-       section 3.6), and each of the five faults fails the proof. With the
-       ratio free the proof finds a double acknowledge after a line reset at
-       six or more line edges per host edge. Two changes of the handshake
-       did not pass the free-ratio proof, so the RTL is unchanged, and the
-       integration notes (section 4) bound the ratio at the top.
-     - ``make clear-proof`` in the project's own checks, and five fault
-       entries of the signoff configuration. A shorter hold or settle is not
-       caught (listed in the specification, section 3.6): cut to one cycle,
-       alone or together, the handshake proof still passes at ratios up to
-       5 to 1 (runs clear-proof-6 to -9).
-       ``make clear-proof-free-ratio`` fails and stays as a listed miss.
+     - Release 1.0: closed up to a clock ratio of 5 to 1, with a real fault
+       beyond it, a double acknowledge after a line reset at six or more line
+       edges per host edge, which ``tb/lunette_dsk_clear_tb.sv`` replays.
+       Release 1.1: a new handshake (specification, section 3.6) with a
+       one-bit-in-flight phase and a reset of either side that resets both
+       halves, whose handshake properties are proved with the ratio free.
+       Its pointer properties are not yet proved with the ratio free, so the
+       bound of 5 to 1 stands.
+     - Release 1.0: ``make clear-proof`` and five fault entries of the
+       signoff configuration; ``make clear-proof-free-ratio`` and
+       ``make clear-case-release-1.0`` fail and stay listed misses.
+       Release 1.1: ``make eco1-clear-handshake`` (pass), ``make
+       eco1-clear-case`` (pass), eight fault entries of the ECO
+       configuration, and ``make eco1-clear-proof``, whose pointer task is
+       undecided (runs of the record of 2026-12-24 on the clear).
    * - W3
      - The flow's constraints cut the path from ``scan_en`` to ``scan_out``
        inside ``scan_clk``. A change of ``scan_en`` reaches each
@@ -268,3 +269,64 @@ the form of the findings.
      - ``make views-check`` and ``make sdc-check`` in the project's own
        checks, each seen to fail on planted faults (``make views-fault``,
        ``make sdc-fault``).
+
+2 Release 1.1 plan review
+=========================
+
+The plan for release 1.1, the FIFO clear redesigned to hold at any clock
+ratio and built as a functional ECO on the release 1.0 layout, was reviewed
+by reading it against the requirements, the handshake of release 1.0, its
+proof record and the sign-off configuration. The findings are listed below
+with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - The free-ratio proof proves only the two value properties, so a new
+       handshake that returns the line side on a stale read pointer above 2
+       to 1 would pass, and its time-out of 900 s is below the 986 s of one
+       failed change.
+     - high
+     - Every property of section 3.6 is proved with both edge caps free, and
+       each task has its own time-out from a measured run.
+     - ``make eco1-clear-proof``: handshake and short-reset tasks pass (117 s
+       and 107 s). The pointer task was undecided after 3600 s of PDR and is
+       open.
+   * - E2
+     - The proof, the own check and all five fault entries name the frozen
+       RTL, so the ECO would prove the release 1.0 handshake again, and a
+       fault rewritten for the new logic would not apply.
+     - high
+     - The ECO configuration's proofs, own checks and faults read the patched
+       copy (``build/eco1/src``), and each fault patch is planted there.
+     - The faults check of ``signoff/lunette_dsk_eco1.toml``.
+   * - E3
+     - The rebuilt release 1.0 database cannot be compared byte for byte with
+       run release-1, whose DEF is gone and whose checksum was never
+       committed.
+     - medium
+     - The rebuild is compared with the committed record and views, and the
+       rebuilt DEF's checksum is recorded.
+     - The ECO run record of 2026-12-24.
+   * - E4
+     - A configuration of another name might fail the lock check.
+     - not a fault
+     - None needed: ``signoff lock`` passes with the ECO configuration
+       including the locked limits.
+     - ``signoff run signoff/lunette_dsk_eco1.toml --only lock`` (pass).
+   * - E5
+     - CI would check the ECO's bench without coverage and mutants, and a
+       second full function set doubles the largest part of CI.
+     - medium
+     - The release 1.0 configuration keeps lock, design and bench in CI, and
+       the ECO configuration runs the whole function set.
+     - ``make ci-function`` (10 min 57 s with two jobs) and the landing's CI
+       run.
+

@@ -540,11 +540,12 @@ The lanes start to search only after the ring has delivered the line
 configuration, so ``ring_rst_n`` must have been released for the block to
 start. After test mode all three resets must be applied (section 7).
 
-The FIFO clear is proved only while ``line_clk`` and ``host_clk`` stay within a
-ratio of 5 to 1 ("Lunette-DSK specification", section 3.6). The top must hold
-``line_rst_n`` and ``host_rst_n`` until both clocks run at their frequency, and
-must not let either clock run slow or stop while the other runs and a reset
-or a clear can occur.
+In release 1.0 the FIFO clear is proved only while ``line_clk`` and
+``host_clk`` stay within a ratio of 5 to 1 ("Lunette-DSK specification",
+section 3.6). With release 1.0 the top must hold ``line_rst_n`` and
+``host_rst_n`` until both clocks run at their frequency, and must not let
+either clock run slow or stop while the other runs and a reset or a clear can
+occur. Section 10 gives what release 1.1 changes.
 
 ``ring_node_id`` is a static strap. The top ties it to a constant that differs
 from every other node on the same ring, and the two instances on the chip get
@@ -1036,3 +1037,41 @@ every timing figure that involves the SRAMs is an estimate. The macro has no
 GDS. It is a black box in the block's DRC and LVS and will be one in the top's
 unless a layout of the macro is supplied. The kit's Verilog model of the macro
 has other ports, so simulation uses the project's own model of it.
+
+10 Release 1.1
+==============
+
+Release 1.1 replaces the FIFO clear handshake (``u_fifo_clear``) by a
+functional ECO on the release 1.0 layout ("Lunette-DSK specification",
+section 3.6). The ports, the pin places, the outline, the placement of every
+other cell and the clock tree are those of release 1.0, and the LEF's 1186
+pins equal those of release 1.0 (``make eco1-pin-check``). The changes that
+the top sees are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.1
+   * - Resets
+     - A reset of either side resets both halves of the clear at once,
+       through a reset synchronizer on each clock that asserts
+       asynchronously. ``line_rst_n`` and ``host_rst_n`` therefore also reach
+       asynchronous reset pins in the other clock's domain. Their timing is
+       unchanged in their own domain, and they must be free of glitches. The
+       minimum lengths of section 4 are unchanged.
+   * - Clock ratio
+     - The handshake properties of the clear are proved with the ratio free.
+       The pointer properties are not yet proved with the ratio free, so the
+       bound of 5 to 1 in section 4 still stands for release 1.1.
+   * - Scan
+     - The 16 registers of the new clear have an asynchronous reset and are
+       not on the scan chains, beside the 18 flops of the clock controllers.
+       Chains 8, 11, 12 and 13 hold 623, 612, 635 and 629 flops, and the
+       longest chain is still 636 flops.
+   * - Hand-off views
+     - ``make eco1-handoff`` writes the release 1.1 views from the ECO
+       layout, and the LEF and Liberty views are kept in ``views/1.1``.
+       Release 1.0 stays buildable with ``make layout handoff``.
+

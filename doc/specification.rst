@@ -587,40 +587,97 @@ is started by the causes below.
    * - Skew check at the read start (section 3.7)
      - host
 
-A clear is a request and acknowledge between the two sides (``u_fifo_clear``),
-in which the line side is always the requester. A line cause raises the line
-request at once. A host cause raises a host request together with the host
-acknowledge, and the line side answers it with its own request. Each pointer is
-zeroed only after its side has seen that the far side ignores it. A clear runs
-as follows:
+A clear is a handshake between the two sides (``u_fifo_clear``), in which the
+line side leads. The line side steps a two-bit Gray phase through IDLE (00),
+REQUEST (01), CLEARED (11) and RELEASE (10), and the host side copies the
+phase that its synchronizer shows into a phase register of its own, which
+crosses back to the line side. The line side takes a step only when its
+synchronized copy of the host phase equals its own phase. Each step changes
+one bit, so at most one bit of the phase is in flight at any time, whatever
+the ratio of the clocks. A line cause raises the request at once. A host cause
+raises a host request, which the line side answers with a request of its own
+once it is idle. A clear runs as follows:
 
-#. The line side raises its request and from then on ignores its synchronized
+#. The line side steps to REQUEST, and from then on ignores its synchronized
    read pointers and writes nothing.
-#. The host side sees the request, stops reading, ignores its synchronized
-   write pointers, zeroes its read pointers and raises its acknowledge (or
-   keeps it high).
-#. The line side sees the acknowledge and zeroes its write pointers.
-#. The line side keeps its request high for 4 consecutive line cycles with the
-   acknowledge seen and no host request (3.56 ns, which covers the 3 host
-   cycles that take the zero write pointer through the host synchronizer). A
-   lapse of the acknowledge returns it to step 3, because a stale acknowledge
-   of the previous clear lasts at most 3 line cycles.
-#. The host side sees the request fall, drops its acknowledge, and uses the
-   write pointers again after 3 more host cycles.
-#. The line side resumes once it sees the acknowledge low. By then the zero
-   read pointer has passed its synchronizer long ago.
+#. The host side copies REQUEST, stops reading, ignores its synchronized write
+   pointers, and zeroes its read pointers in every cycle in which its copy
+   shows REQUEST.
+#. The line side sees the host copy of REQUEST, zeroes its write pointers in
+   one cycle and steps to CLEARED in the next.
+#. The host side copies CLEARED and uses the write pointers again. A host
+   cause that arrived after the host entered REQUEST keeps it busy, with its
+   host request raised, until the next clear.
+#. The line side sees the host copy of CLEARED and resumes. It then steps to
+   RELEASE and to IDLE, each after the host copy has followed.
 
-The request, acknowledge and busy registers reset to their asserted values and
-the pointers take no reset, so a reset of either side starts or joins a clear
-and no pointer jumps while the far side uses it. No lane writes while a clear
-is in progress, and the arm rises only after it has finished. A cause that
-arrives during a clear joins it.
+The host resumes first and the line side after it, so the host resumes with
+both pointers at zero, and the line side with the read pointer and its
+synchronized copies at zero. A cause that arrives while the write pointers
+may still be in use (IDLE or RELEASE) starts the next clear. One that arrives
+after they were zeroed joins the clear in progress.
+
+A reset of either side resets both halves of the handshake at once.
+``line_rst_n`` and ``host_rst_n`` are combined, and each half has a reset
+synchronizer (``lunette_dsk_reset_sync``) that asserts its reset at once and
+releases it two edges of its own clock after both resets are high. The phase
+registers and both synchronizers of the phase therefore restart from IDLE
+together, with no step of an earlier clear still in flight, and the
+handshake then runs a clear from its reset values (line pending and busy,
+host need, host request and host busy asserted). The pointers take no reset,
+so no pointer jumps while the far side uses it. The handshake's phase, busy,
+pending and need registers are the block's only registers with an
+asynchronous reset. They are not on the scan chains ("Lunette-DSK
+integration notes", section 7).
+
+The ordering rules are listed below with what each guards. Each rule has a
+deliberate fault in the sign-off configuration of release 1.1, and the proof
+below fails on each fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Rule
+     - Guards against
+     - Fault
+   * - The write pointers are zeroed only after the host copy shows REQUEST
+     - a jump of the write pointer that the host still samples
+     - ``clear_write_zeroed_on_request``
+   * - The read pointers are zeroed only while the host copy shows REQUEST
+     - a jump of the read pointer that the line side samples
+     - ``clear_read_zeroed_before_request``, ``clear_read_zeroed_on_release``
+   * - The host phase reaches the line side through its synchronizer
+     - a step taken on a copy that the host has not finished
+     - ``clear_phase_unsynchronized``
+   * - The line side leaves CLEARED only when the host copy shows CLEARED
+     - a line side that resumes while the host still zeroes its read pointers
+     - ``clear_resume_before_host_copy``
+   * - The line side leaves RELEASE only when the host copy shows RELEASE
+     - two steps in flight, which the host can see as a request
+     - ``clear_step_without_host_copy``
+   * - CLEARED follows the cycle in which the write pointers are zeroed
+     - a host that resumes before the zero write pointer is written
+     - ``clear_cleared_before_zero``
+   * - Either reset resets both halves of the handshake
+     - a step of a clear that the other side has lost
+     - ``clear_line_half_own_reset``
+
+Two waits are kept that no fault shows to be needed. The line side leaves IDLE
+only when the host copy shows IDLE. Without this wait a new request can
+follow RELEASE before the host has copied it, and the host can see CLEARED
+for one cycle while it is not busy, which changes nothing. The wait keeps one
+bit in flight, on which the argument above rests. The host need keeps the
+host busy after a host cause that arrives during a clear, so that every skew
+restart of section 3.7 is followed by a clear of its own. No property of the
+proof depends on it.
 
 The clear and the pointer logic of one FIFO are proved with both clocks
-free-running and each crossing bit free to arrive one destination cycle late,
-independently of the others, and with resets of the minimum length at any
-time. The register file holds no pointer state and is left out. The
-properties below hold in every state after start-up.
+free-running, with the ratio free in both directions, each crossing bit free
+to arrive one destination cycle late, independently of the others, and with
+resets of either side of the minimum length at any time, overlapping and
+released in either order. The register file holds no pointer state and is
+left out. The properties below hold in every state after start-up.
 
 .. list-table::
    :header-rows: 1
@@ -646,28 +703,24 @@ properties below hold in every state after start-up.
      - The host never sees more words than are written, and the line side
        never sees more free space than there is.
 
-The proof caps the rising edges of either clock between two rising edges of
-the other. ``make clear-proof`` runs it with a cap of 2, which covers the
-operating ratio of 1.125, and it passes (292 s on the 2026-12-23 run). With
-caps of 3 and 5 it passes too (480 s and 665 s, same day), and with a cap of
-6 it fails. Each of the five
-faults of the signoff configuration's fault list fails it. With the ratio
-left free it fails: when ``line_clk`` takes six or more edges in one
-``host_clk`` cycle, a line reset while the request is being released raises
-the request again before the host has seen it fall. The host then
-acknowledges the old and the new request with two pulses, the line side takes
-the first as the answer to the new request, and on its next clear it takes
-the second as well and zeroes its write pointers while the host reads. The
-clocks must therefore stay within a ratio of 5 to 1 whenever a reset or a
-clear can occur, which includes the time in which a PLL locks ("Lunette-DSK
-integration notes", section 4). Two changes of the handshake that let a reset
-of one side alone run as a clear cause were tried and failed the free-ratio
-proof on resets of both sides that overlap, so the design is unchanged.
+With the ratio free, the line side can write up to the full depth between
+two host edges, so at the host's resume the write pointer is bounded by the
+depth (128), where release 1.0 used a bound of 31 words that held only for a
+bounded ratio. ``make eco1-clear-handshake`` proves the handshake properties
+by PDR, once with resets of the minimum length and once with resets of one
+cycle, and passes (117 s and 107 s on 2026-12-24). ``make eco1-clear-proof``
+adds the pointer properties, proved by PDR with the handshake properties
+assumed. That task has not yet ended within its time-out (3600 s on
+2026-12-24), so the pointer properties are not proved with the ratio free,
+and an undecided task counts as a failure.
 
-The proof does not catch a shorter hold or settle. The request, the
-acknowledge and the pointers cross through synchronizers of equal depth, so
-the zero write pointer reaches the host no later than the falling request,
-and both counts are margin beyond what the ordering needs.
+Release 1.0 used a request and acknowledge with a hold of 4 line cycles and a
+settle of 3 host cycles, and reset each half with its own reset only. Its
+proof failed with the ratio free, because a reset aborted a handshake in
+flight, so release 1.0 bounds the clock ratio at 5 to 1 whenever a reset or a
+clear can occur. The handshake of release 1.1 is built to remove that bound,
+which stands until its pointer properties are also proved with the ratio
+free ("Lunette-DSK integration notes", section 10).
 
 3.7 Deskew controller and read decision
 ---------------------------------------

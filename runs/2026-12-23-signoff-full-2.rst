@@ -69,8 +69,16 @@ The main figures before and after are listed below.
      - 0
      - 0
 
-Setup slack fell from +98.9 to +24.1 ps. The worst path was not read,
-so its cause is still open.
+Setup slack fell from +98.9 to +24.1 ps. The worst path was not read in this
+run, and its database no longer exists, so the fall cannot be traced to a
+path of full-2 itself. On the layouts that followed (full-4, release-1 and
+rerun-1, +31.0 ps) the worst setup path runs from the lock group select of
+lane 5 into the correlator's adder, 794 ps of logic, launched 36 ps after its
+capture register on the same tree, less 20 ps of reconvergence credit.
+Between full-1 and full-2 the grid over the SRAM field was made denser and
+the flow constraints were made equal to the sign-off modes, which changed
+synthesis by about 150 cells. Which of these moved the worst path is not
+known.
 
 4 Not run
 =========

@@ -61,31 +61,40 @@ layout release-1 rebuilt unchanged.
 ## What is closed and what is open
 
 Closed: the specification, interface document, integration notes and review
-record; the reference model; the RTL, frozen at commit 291a9bf; the
-self-checking testbench with runs beyond each skew bound (W1); the proof of
-the FIFO clear handshake up to a clock ratio of 5 to 1, with five planted
-faults that each fail it (W2); the constraints of the three modes and a flow
-constraint set that times exactly what they time; the flow from synthesis to
-GDS with the power grid and the top's feed model, a repair stage on the
-routed block, and the hand-off views (`make handoff`: GDS, LEF, Liberty at SS
-and FF, netlists, SPEF, stand-alone SDC of each mode and corner), with the
-timing views checked against flat timing and the SDC checked against the
-block's own constraints (W4).
+record; the reference model; the RTL of release 1.0, frozen at commit 291a9bf;
+the self-checking testbench with runs beyond each skew bound; the proof of
+the release 1.0 FIFO clear handshake up to a clock ratio of 5 to 1, with five
+planted faults that each fail it; the constraints of the three modes and a
+flow constraint set that times exactly what they time; the flow from
+synthesis to GDS with the power grid and the top's feed model, a repair stage
+on the routed block, and the hand-off views (`make handoff`: GDS, LEF,
+Liberty at SS and FF, netlists, SPEF, stand-alone SDC of each mode and
+corner), with the timing views checked against flat timing and the SDC
+checked against the block's own constraints (W4).
 
-Open: the clear handshake fails its proof at a clock ratio of 6 to 1 or more
-(`make clear-proof-free-ratio` fails and stays as a listed miss), so the
-integration notes bound the ratio at the top; a shorter hold or settle in the
-clear is not caught by the proof (cut to one cycle, alone or together, it
-still passes at ratios up to 5 to 1 in runs clear-proof-6 to -9). The worst setup path (lane 5, lock group
-select into the correlator's adder, 794 ps of logic) starts at a register
-clocked 36 ps after its capture register on the same tree, less 20 ps of
-reconvergence credit; it meets the limit, and no change was made for it. Three
-mutants survive the design's own bench: `u_arm.stop` stuck at 0 in the start
-term, the deskew restart hold stuck at 0 and `found` inverted in the lane 0
-bad count. The skew runs of the second bench catch the second; the third is
-proved equivalent at the lock tracker's ports (`make lock-mutant-proof`, part
-of `make ci`); the first is argued in the mutant run record without a proof. The release bars hold
-by the design's own bench alone (29 of 30 and 18 of 20).
+Open in release 1.0: the clear handshake fails its proof at a clock ratio of
+6 to 1 or more (`make clear-proof-free-ratio` fails, and the bench of the
+clear, `make clear-case-release-1.0`, fails on the frozen RTL; both stay as
+listed misses), so the integration notes bound the ratio at the top; a
+shorter hold or settle in the clear is not caught by its proof (runs
+clear-proof-6 to -9). The worst setup path (lane 5, lock group select into
+the correlator's adder, 794 ps of logic) starts at a register clocked 36 ps
+after its capture register on the same tree, less 20 ps of reconvergence
+credit; it meets the limit, and no change was made for it. Three mutants
+survive the design's own bench: `u_arm.stop` stuck at 0 in the start term,
+the deskew restart hold stuck at 0 and `found` inverted in the lane 0 bad
+count. The skew runs of the second bench catch the second; the third is
+proved equivalent at the lock tracker's ports (`make lock-mutant-proof`); the
+first is proved not equivalent at the arm's ports but confined to the arm
+for 130 cycles (`make arm-mutant-confined`, `runs/2026-12-24-mutant-11.rst`),
+and no test of the bench reaches it. The release bars hold by the design's
+own bench alone (29 of 30 and 18 of 20).
+
+Open in release 1.1 (section below): the pointer properties of the new clear
+are not yet proved with the ratio free, so the 5 to 1 bound still stands;
+the view check fails on two arcs of the reset inputs; no whole sign-off of
+both configurations from a clean checkout has run, so there is no release
+1.1.
 
 ## Release
 
@@ -116,6 +125,34 @@ layout, 24 further DRC draws of the sign-off (seeds 1 to 24) passed, and
 with the default draw they checked 198 of the die's 216 windows; 18 windows
 were in no draw.
 
+### Release 1.1 (not made)
+
+Release 1.1 replaces the FIFO clear handshake by a functional ECO on the
+release 1.0 layout (`eco/eco1.patch`, applied by make to a copy in
+`build/eco1/src`; specification section 3.6; integration notes section 10).
+The reason is the failing free-ratio proof of release 1.0 and its
+counterexample replayed by the bench of the clear
+(`runs/2026-12-24-clear-1.1.rst`). The new handshake's properties pass with
+the clock ratio free and with resets of one cycle (`make
+eco1-clear-handshake`, 117 s and 107 s), and eight deliberate faults each fail
+them. The ECO stage (`make eco1-layout`, `runs/2026-12-24-eco1.rst`) added 74
+cells and removed 78, rerouted 155 nets and moved or resized no cell; setup
+and hold stay at +22.0 ps and +13.5 ps in the stage's own reports, and the
+LEF's 1186 pins equal those of release 1.0. `make signoff` rebuilds and signs
+off release 1.0 and then the ECO (`signoff/lunette_dsk_eco1.toml`), and
+release 1.0 alone stays buildable with `make layout handoff`.
+
+The whole run eco1-full-1 of the ECO configuration (commit 802914e, working
+tree) ended in `SIGNOFF FAIL`: 25 checks passed, among them equivalence,
+frozen, timing of every mode, DRC, LVS, bench, coverage and mutants. It
+failed crossings (a reset entry since removed), parasitics, power and drop
+(twelve new registers whose names lost their escapes, since fixed), one
+fault entry that named an older property (since renamed), and the record,
+which has no row for the ECO yet. Release 1.1 is not made: the pointer
+properties of the clear are not yet proved with the ratio free, the view
+check fails on two arcs of the reset inputs, and no clean-checkout run of
+both configurations with `--record` and `--release` has been made.
+
 ## Building and testing
 
 The test command is
@@ -123,11 +160,13 @@ The test command is
     make ci
 
 which runs the model tests, the document check, the sign-off's `lock`,
-`design`, `bench`, `coverage` and `mutants` checks, the flow through global placement
-with its gate and floorplan check, the sign-off's early constraint check on
-the placed DEF, the equivalence proof of the placed netlist against the
-RTL, the feed point and pin table checks, and the proof of the surviving lock tracker
-mutant. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds
+`design` and `bench` checks on release 1.0 and those and `coverage` and
+`mutants` on the ECO's patched copy, the flow through global placement with
+its gate and floorplan check, the sign-off's early constraint check on the
+placed DEF, the equivalence proof of the placed netlist against the RTL, the
+feed point and pin table checks, the proof of the surviving lock tracker
+mutant, the confinement proof of the arm mutant, and the ECO's handshake
+proof and bench of the clear. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds
 the block from a clean checkout to GDS and runs the whole sign-off and the
 project's own checks; it needs most of the machine's memory and takes over an
 hour.
@@ -142,6 +181,7 @@ content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | RTL, one module per file, and the SRAM model |
+| `eco/` | release 1.1 ECO: source patch, fault patches, make rules |
 | `tb/`, `tests/` | testbench, gate-level benches, model tests and cases |
 | `model/` | reference model and case generator |
 | `constraints/` | SDC of each mode and of the flow |
