@@ -1,6 +1,6 @@
-=====================================
+======================================
 Functional ECO of the FIFO clear (1.1)
-=====================================
+======================================
 
 Run eco1-1 is ``make eco1-layout THREADS=8`` on the patched sources of
 ``eco/eco1.patch`` (commit 802914e) and the release 1.0 routed database as
