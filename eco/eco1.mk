@@ -86,7 +86,7 @@ ECO1_PROOF_WALL    ?= 9000
 eco1_proof = mkdir -p $(ECO1_PROOF_DIR) && \
     status=0; \
     ( cd $(ECO1_SRC) && timeout $(ECO1_PROOF_WALL) sby -f -j $(FORMAL_THREADS) \
-        --prefix $(abspath $(ECO1_PROOF_DIR))/$(1) formal/clear_proof.sby $(2) ) \
+        --prefix $(abspath $(ECO1_PROOF_DIR))/$(1) formal/$(or $(3),clear_proof).sby $(2) ) \
         > $(ECO1_PROOF_DIR)/$(1).log 2>&1 || status=$$?; \
     grep -E "failed assertion|returned|DONE|Elapsed clock" $(ECO1_PROOF_DIR)/$(1).log; \
     passed=$$(grep -c "DONE (PASS, rc=0)" $(ECO1_PROOF_DIR)/$(1).log); \
@@ -99,6 +99,15 @@ eco1-clear-handshake: $(ECO1_DESCRIPTION)
 
 eco1-clear-proof: $(ECO1_DESCRIPTION)
 	@$(call eco1_proof,clear,handshake short_reset pointers)
+
+# One handshake property alone (PROPERTY), for the fault entries. With all
+# of them the proof reports whichever failing property it reaches first,
+# which was seen to vary from run to run.
+eco1-clear-rule: $(ECO1_DESCRIPTION)
+	@test -n "$(PROPERTY)" || { echo "eco1-clear-rule: PROPERTY is not set"; exit 1; }
+	sed -e 's|^handshake: delete @pointers @values$$|&\nhandshake: select -assert-count 1 lunette_dsk_clear_harness/$(PROPERTY)\nhandshake: select -set others @handshake lunette_dsk_clear_harness/$(PROPERTY) %d\nhandshake: delete @others|' \
+	    $(ECO1_SRC)/formal/clear_proof.sby > $(ECO1_SRC)/formal/clear_rule.sby
+	@$(call eco1_proof,rule,handshake,clear_rule)
 
 # -----------------------------------------------------------------------------
 # Counterexample bench of the clear
@@ -125,7 +134,7 @@ clear_case = rm -rf $(1) && mkdir -p $(1) && \
     done; \
     exit $$status
 
-.PHONY: eco1-clear-handshake eco1-clear-case clear-case-release-1.0
+.PHONY: eco1-clear-handshake eco1-clear-rule eco1-clear-case clear-case-release-1.0
 
 eco1-clear-case: $(ECO1_DESCRIPTION)
 	@( $(call clear_case,$(ECO1)/clear_case,$(ECO1_SRC)/rtl,$(ECO1_SRC)/rtl/lunette_dsk_reset_sync.sv) ) \

@@ -163,46 +163,46 @@ built     = "build/eco1/flow/handoff/lunette_dsk_ff.lib"
 # -----------------------------------------------------------------------------
 
 # Each breaks one ordering rule of the clear. It is planted in the patched
-# copy, and the copy's proof of the handshake properties must fail on it.
+# copy, and the copy's proof of the property named must fail on it.
 
 [[fault]]
 patch   = "eco/faults/clear_write_zeroed_on_request.patch"
-command = "make eco1-clear-handshake"
+command = "make eco1-clear-rule PROPERTY=pointers_cleared"
 says    = "lunette_dsk_clear_harness.pointers_cleared"
 
 [[fault]]
 patch   = "eco/faults/clear_read_zeroed_before_request.patch"
-command = "make eco1-clear-handshake"
+command = "make eco1-clear-rule PROPERTY=line_read_pointer_fresh"
 says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
 
 [[fault]]
 patch   = "eco/faults/clear_phase_unsynchronized.patch"
-command = "make eco1-clear-handshake"
+command = "make eco1-clear-rule PROPERTY=line_read_pointer_fresh"
 says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
 
 [[fault]]
 patch   = "eco/faults/clear_read_zeroed_on_release.patch"
-command = "make eco1-clear-handshake"
+command = "make eco1-clear-rule PROPERTY=line_read_pointer_fresh"
 says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
 
 [[fault]]
 patch   = "eco/faults/clear_resume_before_host_copy.patch"
-command = "make eco1-clear-handshake"
-says    = "lunette_dsk_clear_harness.line_read_pointer_fresh"
+command = "make eco1-clear-rule PROPERTY=read_zeroed_while_line_busy"
+says    = "lunette_dsk_clear_harness.read_zeroed_while_line_busy"
 
 [[fault]]
 patch   = "eco/faults/clear_step_without_host_copy.patch"
-command = "make eco1-clear-handshake"
+command = "make eco1-clear-rule PROPERTY=read_zeroed_while_line_busy"
 says    = "lunette_dsk_clear_harness.read_zeroed_while_line_busy"
 
 [[fault]]
 patch   = "eco/faults/clear_cleared_before_zero.patch"
-command = "make eco1-clear-handshake"
-says    = "lunette_dsk_clear_harness.host_write_pointer_fresh"
+command = "make eco1-clear-rule PROPERTY=write_zeroed_while_host_busy"
+says    = "lunette_dsk_clear_harness.write_zeroed_while_host_busy"
 
 [[fault]]
 patch   = "eco/faults/clear_line_half_own_reset.patch"
-command = "make eco1-clear-handshake"
+command = "make eco1-clear-rule PROPERTY=pointers_cleared"
 says    = "lunette_dsk_clear_harness.pointers_cleared"
 
 # -----------------------------------------------------------------------------
