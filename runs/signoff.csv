@@ -16,3 +16,20 @@ lunette_dsk,setup_slack_ns,0.030975
 lunette_dsk,synth_cells,50489
 lunette_dsk,timed_endpoints,61862
 lunette_dsk,wire_length_um,395175
+lunette_dsk_eco1,bench_latency_host_cycles,11
+lunette_dsk_eco1,bench_steady_from_ns,3084
+lunette_dsk_eco1,bench_steady_to_ns,5684
+lunette_dsk_eco1,bench_throughput_gbps,503.9
+lunette_dsk_eco1,cell_area_um2,8807.57
+lunette_dsk_eco1,core_area_um2,19297.6
+lunette_dsk_eco1,die_area_um2,19918.9
+lunette_dsk_eco1,excepted_endpoints,1444
+lunette_dsk_eco1,exceptions,28
+lunette_dsk_eco1,hold_slack_ns,0.012856
+lunette_dsk_eco1,max_delays_ns,0.8889
+lunette_dsk_eco1,period_ns,0.8889
+lunette_dsk_eco1,power_mw,129.625
+lunette_dsk_eco1,setup_slack_ns,0.030975
+lunette_dsk_eco1,synth_cells,50359
+lunette_dsk_eco1,timed_endpoints,61862
+lunette_dsk_eco1,wire_length_um,395649
