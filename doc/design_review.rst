@@ -297,7 +297,7 @@ with the run or test that covers each.
      - Every property of section 3.6 is proved with both edge caps free, and
        each task has its own time-out from a measured run.
      - ``make eco1-clear-proof``: handshake and short-reset tasks pass (117 s
-       and 107 s). The pointer task was undecided after 3600 s of PDR and is
+       and 107 s). The pointer task was undecided after 7200 s of PDR and is
        open.
    * - E2
      - The proof, the own check and all five fault entries name the frozen
@@ -306,7 +306,8 @@ with the run or test that covers each.
      - high
      - The ECO configuration's proofs, own checks and faults read the patched
        copy (``build/eco1/src``), and each fault patch is planted there.
-     - The faults check of ``signoff/lunette_dsk_eco1.toml``.
+     - The faults check of ``signoff/lunette_dsk_eco1.toml`` (8 of 8 with
+       ``--only faults`` after run eco1-full-2).
    * - E3
      - The rebuilt release 1.0 database cannot be compared byte for byte with
        run release-1, whose DEF is gone and whose checksum was never
@@ -314,7 +315,7 @@ with the run or test that covers each.
      - medium
      - The rebuild is compared with the committed record and views, and the
        rebuilt DEF's checksum is recorded.
-     - The ECO run record of 2026-12-24.
+     - The ECO run record of 2026-12-24 (DEF checksum ffe71040...).
    * - E4
      - A configuration of another name might fail the lock check.
      - not a fault
@@ -327,6 +328,6 @@ with the run or test that covers each.
      - medium
      - The release 1.0 configuration keeps lock, design and bench in CI, and
        the ECO configuration runs the whole function set.
-     - ``make ci-function`` (10 min 57 s with two jobs) and the landing's CI
-       run.
+     - ``.ci/run`` on a clean clone of commit 66a2075 with an empty home
+       folder: 20 min 30 s.
 

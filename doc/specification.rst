@@ -710,9 +710,10 @@ bounded ratio. ``make eco1-clear-handshake`` proves the handshake properties
 by PDR, once with resets of the minimum length and once with resets of one
 cycle, and passes (117 s and 107 s on 2026-12-24). ``make eco1-clear-proof``
 adds the pointer properties, proved by PDR with the handshake properties
-assumed. That task has not yet ended within its time-out (3600 s on
-2026-12-24), so the pointer properties are not proved with the ratio free,
-and an undecided task counts as a failure.
+assumed. That task has not ended within its time-out (runs of 3600 s and
+7200 s on 2026-12-24, the second also with the lemmas left out), so the
+pointer properties are not proved with the ratio free, and an undecided task
+counts as a failure.
 
 Release 1.0 used a request and acknowledge with a hold of 4 line cycles and a
 settle of 3 host cycles, and reset each half with its own reset only. Its

@@ -94,3 +94,98 @@ the same reports.
 The host setup margin fell because the recovery check from the reset inputs
 to the host side's reset synchronizer is now the worst host path. It needs no
 timing exception.
+
+4 Sign-off
+==========
+
+Run eco1-full-1 (``signoff run signoff/lunette_dsk_eco1.toml``) on this
+layout failed crossings, parasitics, power, drop, goals, one fault entry and
+the record. The twelve new bus-bit registers had been created with plain
+brackets, while the database keeps the escaped brackets of release 1.0, so
+the written netlist read them as bus bits apart from their wires (45 nets
+without parasitics, and power and drop stopped). The patch now escapes them
+(run eco1-2, the same layout: both DEFs are equal once the escapes are
+removed). Run eco1-full-2, with ``--record``, then ended as below.
+
+.. code-block:: text
+
+   FAIL  faults       6 of 8 items passed, 136 s
+           fail clear_cleared_before_zero: the command exited with 2 and did not print 'lunette_dsk_clear_harness.host_write_pointer_fresh'
+           fail clear_resume_before_host_copy: the command exited with 2 and did not print 'lunette_dsk_clear_harness.line_read_pointer_fresh'
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL lunette_dsk_eco1 (not signed off): 30 passed; failed: faults; not applicable: antenna, levels, record
+
+Each fault made the handshake proof fail, but with every property in the
+task the proof reports whichever failing property it reaches first, and
+that varied between runs eco1-full-1 and -2. Each fault entry now proves
+only the property it names (``make eco1-clear-rule``), and ``--only faults``
+then passed 8 of 8. The whole configuration was not run again after that
+change.
+
+The sign-off's figures of eco1-full-2 against run release-1 are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - release-1
+     - eco1-full-2
+   * - Setup, worst mode, SS
+     - +31.0 ps
+     - +31.0 ps
+   * - Hold, worst mode and corner (shift, FF)
+     - +12.9 ps
+     - +12.9 ps
+   * - Hold, func and capture, FF
+     - not in its record
+     - +13.4 ps, +13.0 ps
+   * - Slew, capacitance, fanout
+     - met
+     - met (electrical 19 of 19)
+   * - Clock skew and port skew
+     - not in its record
+     - 23.7 ps, 14.8 ps
+   * - Static drop, worse rail
+     - 0.58%
+     - 0.58% (4.03 mV)
+   * - Power, line-rate workload
+     - 129.6 mW
+     - 129.6 mW
+   * - Synthesized cells
+     - 50,489
+     - 50,359
+   * - Mutants caught, all and control
+     - 96.7%, 90.0%
+     - 96.7%, 90.0%
+   * - Line and branch coverage
+     - 99.4%, 98.2%
+     - 100.0%, 98.9%
+
+The frozen check passes: pins, pin order, outline, placement and clock tree
+are kept, with the cells of the old clear and its hold buffer ``hold14482``
+excepted. It counts 74 cells added, 78 removed, none resized or moved, and
+226 nets rerouted (the stage itself counts 155, leaving out nets that only
+lost a pin).
+
+5 DRC windows
+=============
+
+``flow/eco1_windows.py`` finds 44 windows of the die that hold an added cell
+or a wire of a rerouted net. Seeds 1, 4, 6, 7, 9, 13, 17 and 23 of the DRC
+draws on release 1.0 covered them, so they were drawn again on the ECO
+layout (``signoff run signoff/lunette_dsk_eco1.toml --only drc --seed N -j 3
+--out ...``), with seeds 25, 26 and 27 in search of the 18 windows that no
+draw of release 1.0 checked. Every draw passed (``PASS drc 3 of 3``, 11 to
+14 minutes each). With the default draw of eco1-full-2, all 44 ECO windows
+were checked. The 18 windows stayed unchecked:
+
+.. code-block:: text
+
+   0,2 10,0 10,1 10,6 11,0 11,11 12,10 12,11 13,0 13,1 13,8 13,11 14,10
+   15,0 15,11 16,0 16,1 16,11
+
+They are in none of the 28 draws so far (seeds 1 to 27 and the default), on
+either layout. With 44 of 216 windows a draw, that is unlikely by chance, so
+the sample seems never to take them. No own DRC of these windows was run.

@@ -142,16 +142,23 @@ LEF's 1186 pins equal those of release 1.0. `make signoff` rebuilds and signs
 off release 1.0 and then the ECO (`signoff/lunette_dsk_eco1.toml`), and
 release 1.0 alone stays buildable with `make layout handoff`.
 
-The whole run eco1-full-1 of the ECO configuration (commit 802914e, working
-tree) ended in `SIGNOFF FAIL`: 25 checks passed, among them equivalence,
-frozen, timing of every mode, DRC, LVS, bench, coverage and mutants. It
-failed crossings (a reset entry since removed), parasitics, power and drop
-(twelve new registers whose names lost their escapes, since fixed), one
-fault entry that named an older property (since renamed), and the record,
-which has no row for the ECO yet. Release 1.1 is not made: the pointer
-properties of the clear are not yet proved with the ratio free, the view
-check fails on two arcs of the reset inputs, and no clean-checkout run of
-both configurations with `--record` and `--release` has been made.
+The whole run eco1-full-2 of the ECO configuration (`signoff run
+signoff/lunette_dsk_eco1.toml --record`, on the working tree of commit
+66a2075) ended in `SIGNOFF FAIL lunette_dsk_eco1 (not signed off): 30
+passed; failed: faults`, and wrote the ECO's rows of `runs/signoff.csv`.
+Setup (+31.0 ps), hold (+12.9 ps), drop (0.58%) and power (129.6 mW) equal
+release-1's. The faults failed only because two fault entries named a
+property other than the one the proof reported first; each entry now proves
+the property it names, and `--only faults` then passed 8 of 8. Further DRC
+draws checked all 44 windows that the ECO touched; the 18 windows that no
+draw of release 1.0 checked stayed unchecked (`runs/2026-12-24-eco1.rst`).
+
+Release 1.1 is not made: the pointer properties of the clear are undecided
+after 7200 s of PDR, so the 5 to 1 bound stands; the view check fails on two
+arcs of the reset inputs that the views have and flat timing does not; the
+whole ECO configuration has not run again since the fault entries changed;
+and no clean-checkout run of both configurations with `--record` and
+`--release` has been made.
 
 ## Building and testing
 
