@@ -212,6 +212,16 @@ measures them has run.
      - 20
      - 0
      - 8,807
+   * - eco1-full-2
+     - 66a2075
+     - ECO, whole sign-off, record
+     - 12
+     - +31.0
+     - 0
+     - +12.9
+     -
+     - 0
+     - 8,808
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -246,3 +256,9 @@ the same command from a clean checkout of bc497ed, which changes only
 documents and run records after 8aaa348, on a newly set-up machine with
 version 1.6d of the sign-off command; its figures equal those of release-1
 (see its record).
+
+Eco1-full-2 is the whole sign-off of the release 1.1 ECO configuration on
+the ECO layout, which the ECO stage made from the rebuilt layout of release
+1.0 (see the ECO record). It failed only two fault entries, whose text was
+corrected after the run.
+
