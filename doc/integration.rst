@@ -913,6 +913,15 @@ top, with the same clocks, derates and output load. The setup and hold times
 of each input and the shortest and longest clock-to-output delay of each
 output are compared at the port registers, for rising and falling data.
 
+A reset input that reaches the asynchronous reset pin of a register also has
+a recovery and a removal check there. The view writer folds these into the
+setup and hold arcs of the input, so the flat run counts recovery as setup and
+removal as hold and keeps the larger figure of each pair. OpenSTA places the
+recovery and removal checks of all clocks in one path group, and a search
+returns only the worst path of each group. An input with such a check is
+therefore searched again for each capture clock, because otherwise only the
+clock with the least slack would get a figure.
+
 A view figure may be at most 1 ps optimistic, and at most 20 ps or 3% of the
 flat figure pessimistic, whichever is larger. The pessimistic side is wider
 because the view's writer takes some delays of multi-input cells at the ring
@@ -940,7 +949,9 @@ commit 178fabc) are listed below.
 Outside the ring node no figure differs from flat timing by more than
 0.41 ps. The check was seen to fail on the SS view in place of the FF one, on
 a view without the hold arcs of ``line_data[0]``, on a view without the port
-``host_valid`` and on a report with a figure that does not read.
+``host_valid`` and on a report with a figure that does not read. On release
+1.1 it was also seen to fail on a view without the hold arc of ``host_rst_n``
+against ``line_clk``, which comes from a removal check.
 
 8.2 Stand-alone constraints
 ---------------------------
@@ -1073,5 +1084,8 @@ the top sees are listed below.
    * - Hand-off views
      - ``make eco1-handoff`` writes the release 1.1 views from the ECO
        layout, and the LEF and Liberty views are kept in ``views/1.1``.
-       Release 1.0 stays buildable with ``make layout handoff``.
+       Each of ``line_rst_n`` and ``host_rst_n`` has setup and hold arcs
+       against both clocks, and ``make eco1-views-check`` compares 4588 arcs
+       at each corner. Release 1.0 stays buildable with ``make layout
+       handoff``.
 

@@ -11,7 +11,7 @@ ECO1_DESCRIPTION   := $(ECO1_SRC)/design.json
 ECO1_CONFIG        := signoff/lunette_dsk_eco1.toml
 ECO1_SIGNOFF       := build/signoff/lunette_dsk_eco1
 
-.PHONY: eco1-src eco1-handoff eco1-views eco1-pin-check eco1-pin-fault eco1-feed-check eco1-signoff
+.PHONY: eco1-src eco1-handoff eco1-views eco1-views-fault eco1-pin-check eco1-pin-fault eco1-feed-check eco1-signoff
 
 # -----------------------------------------------------------------------------
 # Patched sources
@@ -56,7 +56,8 @@ ECO1_LAYOUT_CHECK   = $(ECO1_SIMULATION) OWN_DIR=$(ECO1)/own OWN_FLOW=$(ECO1_FLO
                       CLOCK_PARASITICS=$(ECO1_SIGNOFF)/parasitics SCAN_CHAINS=$(ECO1_SCAN_CHAINS) \
                       VT_OUTLINE=$(BUILD)/floorplan/outline.rpt VT_FLOORPLAN=$(BUILD)/floorplan/$(DESIGN).def
 ECO1_VIEWS          = HANDOFF_DIR=$(ECO1_FLOW)/handoff HANDOFF_FINAL=$(ECO1_FLOW)/final/$(DESIGN).odb \
-                      HANDOFF_VIEWS=views/1.1 HANDOFF_TITLE='$(DESIGN) release 1.1' HANDOFF_MAKE='make eco1-handoff'
+                      HANDOFF_VIEWS=views/1.1 HANDOFF_TITLE='$(DESIGN) release 1.1' HANDOFF_MAKE='make eco1-handoff' \
+                      VIEWS_REMOVAL_ARC='host_rst_n line_clk'
 ECO1_PROOF          = FORMAL_ROOT=$(ECO1_SRC) FORMAL=$(ECO1)/formal
 
 # -----------------------------------------------------------------------------
@@ -74,7 +75,7 @@ eco1-occ-gatesim eco1-occ-gatesim-routed eco1-reset-xsim: eco1-%: $(ECO1_DESCRIP
 eco1-clock-report eco1-vt-check eco1-scan-shift: eco1-%: $(ECO1_DESCRIPTION)
 	$(MAKE) --no-print-directory $* $(ECO1_LAYOUT_CHECK)
 
-eco1-views-check eco1-sdc-check: eco1-%:
+eco1-views-check eco1-views-fault eco1-sdc-check: eco1-%:
 	$(MAKE) --no-print-directory $* $(ECO1_VIEWS)
 
 # The copy's own proof of the clear, run inside the copy. Every task must end

@@ -67,6 +67,30 @@ proc input_figure {path_end} {
     return [ps [expr {$clock - $data + $check}]]
 }
 
+# The largest figure of each capture clock and arc of an input. Each search
+# frees the path ends of the one before, so they are taken in here at once.
+# Returns whether a recovery or removal check was among them.
+proc add_figures {figures_name name edge path_ends} {
+    upvar $figures_name figures
+    set asynchronous 0
+    foreach path_end $path_ends {
+        set role [$path_end check_role]
+        if {$role in {recovery removal}} {
+            set asynchronous 1
+            set role [expr {$role eq "recovery" ? "setup" : "hold"}]
+        }
+        if {$role ni {setup hold}} {
+            error "$name: $role check, which the view has no arc for"
+        }
+        set key    [list [get_name [$path_end target_clk]] ${role}_$edge]
+        set figure [input_figure $path_end]
+        if {![dict exists $figures $key] || $figure > [dict get $figures $key]} {
+            dict set figures $key $figure
+        }
+    }
+    return $asynchronous
+}
+
 # =============================================================================
 # Port figures
 # =============================================================================
@@ -122,20 +146,12 @@ if {$step eq "budgets"} {
         # setup and hold do, and the view must cover the larger of each pair
         set figures [dict create]
         foreach edge {rise fall} {
-            foreach path_end [find_timing_paths -path_delay min_max -${edge}_from $port] {
-                set role [$path_end check_role]
-                if {$role eq "recovery"} {
-                    set role setup
-                } elseif {$role eq "removal"} {
-                    set role hold
-                }
-                if {$role ni {setup hold}} {
-                    error "$name: $role check, which the view has no arc for"
-                }
-                set key    [list [get_name [$path_end target_clk]] ${role}_$edge]
-                set figure [input_figure $path_end]
-                if {![dict exists $figures $key] || $figure > [dict get $figures $key]} {
-                    dict set figures $key $figure
+            # OpenSTA puts the recovery and removal checks of every clock into
+            # one path group, so a search keeps only the worst clock of each.
+            # A port with such a check is searched again for each clock.
+            if {[add_figures figures $name $edge [find_timing_paths -path_delay min_max -${edge}_from $port]]} {
+                foreach clock [all_clocks] {
+                    add_figures figures $name $edge [find_timing_paths -path_delay min_max -${edge}_from $port -to $clock]
                 }
             }
         }

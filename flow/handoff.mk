@@ -15,6 +15,10 @@ VIEWS_CHECK_DIR   ?= $(HANDOFF_DIR)/check
 VIEWS_FAULT_DIR   ?= $(VIEWS_CHECK_DIR)/faults
 VIEWS_NETLIST     := $(HANDOFF_DIR)/lunette_dsk_nofill.v
 
+# A reset input and the clock of the other domain whose reset synchronizer it
+# clears, for the fault of a missing removal arc. Release 1.0 has none.
+VIEWS_REMOVAL_ARC ?=
+
 SDC_CHECK_DIR     ?= $(HANDOFF_DIR)/sdc_check
 SDC_FAULT_DIR     ?= $(SDC_CHECK_DIR)/faults
 SDC_CASES         := $(foreach mode,func shift capture,$(mode)_ss $(mode)_ff)
@@ -73,6 +77,17 @@ views_drop         = GROUP='$(3)' AFTER='$(4)' awk ' \
                        { print }' $(1) > $(2); \
                      if cmp -s $(1) $(2); then echo "$(2): no change made"; exit 1; fi
 
+# 1 Liberty view, 2 copy, 3 port, 4 related clock, 5 timing type: the copy
+# lacks that timing group of the port
+views_drop_arc     = PORT='pin("$(strip $(3))")' CLOCK='related_pin : "$(strip $(4))";' TYPE='timing_type : $(strip $(5));' awk ' \
+                       /^ *pin\(/ { inside = index($$0, ENVIRON["PORT"]) > 0 } \
+                       inside && !held && /^ *timing\(\) \{/ { held = 1; depth = 0; text = ""; clock = 0; type = 0 } \
+                       held { text = text $$0 "\n"; clock += index($$0, ENVIRON["CLOCK"]) > 0; \
+                              type += index($$0, ENVIRON["TYPE"]) > 0; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+                              if (depth <= 0) { held = 0; if (!clock || !type) printf "%s", text }; next } \
+                       { print }' $(1) > $(2); \
+                     if cmp -s $(1) $(2); then echo "$(2): no change made"; exit 1; fi
+
 views-fault: $(VIEWS_DIR)/lunette_dsk_ss.lib $(VIEWS_DIR)/lunette_dsk_ff.lib \
              $(VIEWS_CHECK_DIR)/flat_ss.rpt $(VIEWS_CHECK_DIR)/flat_ff.rpt
 	mkdir -p $(VIEWS_FAULT_DIR)
@@ -97,6 +112,12 @@ views-fault: $(VIEWS_DIR)/lunette_dsk_ss.lib $(VIEWS_DIR)/lunette_dsk_ff.lib \
 	$(call views_fails,python3 flow/check_views.py compare --flat $(VIEWS_CHECK_DIR)/flat_ss.rpt \
 	    --view $(VIEWS_FAULT_DIR)/garbled.rpt --table $(VIEWS_FAULT_DIR)/garbled_table.rpt, \
 	    $(VIEWS_FAULT_DIR)/garbled.log,^check_views: FAIL .*unread line)
+
+	# Removal arc of a reset input into the other clock domain removed
+	$(if $(VIEWS_REMOVAL_ARC),$(call views_drop_arc,$(VIEWS_DIR)/lunette_dsk_ff.lib,$(VIEWS_FAULT_DIR)/no_removal.lib, \
+	    $(word 1,$(VIEWS_REMOVAL_ARC)),$(word 2,$(VIEWS_REMOVAL_ARC)),hold_rising))
+	$(if $(VIEWS_REMOVAL_ARC),$(call views_fails,$(call views_compare,ff,$(VIEWS_FAULT_DIR)/no_removal.lib,$(VIEWS_FAULT_DIR)/no_removal), \
+	    $(VIEWS_FAULT_DIR)/no_removal.log,^FAIL missing arc $(word 1,$(VIEWS_REMOVAL_ARC)) $(word 2,$(VIEWS_REMOVAL_ARC)) hold_rise))
 
 	@echo "views-fault: PASS, the check failed on every faulty view"
 
