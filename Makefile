@@ -382,7 +382,10 @@ SIGNOFF_JOBS   ?= 4
 .PHONY: ci ci-model ci-docs ci-function ci-early pin-check
 
 ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check eco1-feed-check pin-check lock-mutant-proof \
-    arm-mutant-confined eco1-clear-handshake eco1-clear-case
+    arm-mutant-confined eco1-clear-proof eco1-clear-case
+
+# The targets of ci run one at a time, so the proofs may take six jobs
+ci: FORMAL_THREADS := 6
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py

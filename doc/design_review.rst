@@ -234,16 +234,15 @@ the form of the findings.
        edges per host edge, which ``tb/lunette_dsk_clear_tb.sv`` replays.
        Release 1.1: a new handshake (specification, section 3.6) with a
        one-bit-in-flight phase and a reset of either side that resets both
-       halves, whose handshake properties are proved with the ratio free.
-       Its pointer properties are not yet proved with the ratio free, so the
-       bound of 5 to 1 stands.
+       halves, whose handshake and pointer properties are proved with the
+       ratio free, so release 1.1 sets no bound on the ratio.
      - Release 1.0: ``make clear-proof`` and five fault entries of the
        signoff configuration; ``make clear-proof-free-ratio`` and
        ``make clear-case-release-1.0`` fail and stay listed misses.
-       Release 1.1: ``make eco1-clear-handshake`` (pass), ``make
-       eco1-clear-case`` (pass), eight fault entries of the ECO
-       configuration, and ``make eco1-clear-proof``, whose pointer task is
-       undecided (runs of the record of 2026-12-24 on the clear).
+       Release 1.1: ``make eco1-clear-proof`` (pass, run
+       clear-1.1-pointers), ``make eco1-clear-case`` (pass), eight fault
+       entries of the ECO configuration and ``make
+       eco1-clear-pointer-fault``.
    * - W3
      - The flow's constraints cut the path from ``scan_en`` to ``scan_out``
        inside ``scan_clk``. A change of ``scan_en`` reaches each
@@ -296,9 +295,9 @@ with the run or test that covers each.
      - high
      - Every property of section 3.6 is proved with both edge caps free, and
        each task has its own time-out from a measured run.
-     - ``make eco1-clear-proof``: handshake and short-reset tasks pass (117 s
-       and 107 s). The pointer task was undecided after 7200 s of PDR and is
-       open.
+     - ``make eco1-clear-proof``: handshake and short-reset tasks pass by
+       PDR (154 s and 140 s), and each of the 31 pointer tasks passes by
+       induction within 14 s (run clear-1.1-pointers).
    * - E2
      - The proof, the own check and all five fault entries name the frozen
        RTL, so the ECO would prove the release 1.0 handshake again, and a

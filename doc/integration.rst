@@ -545,7 +545,7 @@ In release 1.0 the FIFO clear is proved only while ``line_clk`` and
 section 3.6). With release 1.0 the top must hold ``line_rst_n`` and
 ``host_rst_n`` until both clocks run at their frequency, and must not let
 either clock run slow or stop while the other runs and a reset or a clear can
-occur. Section 10 gives what release 1.1 changes.
+occur. Release 1.1 drops this bound (section 10).
 
 ``ring_node_id`` is a static strap. The top ties it to a constant that differs
 from every other node on the same ring, and the two instances on the chip get
@@ -1073,9 +1073,19 @@ the top sees are listed below.
        unchanged in their own domain, and they must be free of glitches. The
        minimum lengths of section 4 are unchanged.
    * - Clock ratio
-     - The handshake properties of the clear are proved with the ratio free.
-       The pointer properties are not yet proved with the ratio free, so the
-       bound of 5 to 1 in section 4 still stands for release 1.1.
+     - The clear's handshake and pointer properties are proved with the
+       ratio free in both directions. The bound of 5 to 1 in section 4 is
+       dropped: either clock may run slow or stop while the other runs, also
+       while a reset or a clear can occur, PLL lock and relock included.
+       Each reset must still last the minimum length of section 4 in cycles
+       of its own clock.
+   * - Words after a line cause
+     - A host side that has not seen a clear still delivers up to three
+       words from before the cause. The 10 ns of "Lunette-DSK interface",
+       section 3, count 2 line cycles and 8 host cycles at the nominal
+       clocks. In release 1.1 the bound holds in those cycles, so a host
+       clock that stops after the cause delays the fall of ``host_valid`` by
+       the length of the stop (run ``clear_stall`` of the bench).
    * - Scan
      - The 16 registers of the new clear have an asynchronous reset and are
        not on the scan chains, beside the 18 flops of the clock controllers.

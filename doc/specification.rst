@@ -702,26 +702,44 @@ left out. The properties below hold in every state after start-up.
    * - ``host_view_behind``, ``line_view_ahead``
      - The host never sees more words than are written, and the line side
        never sees more free space than there is.
+   * - ``host_write_value_fresh``, ``line_read_value_fresh``
+     - While a side is not busy, no value that its synchronized pointer held
+       before a clear that changed the pointer is still in its synchronizer.
 
 With the ratio free, the line side can write up to the full depth between
 two host edges, so at the host's resume the write pointer is bounded by the
 depth (128), where release 1.0 used a bound of 31 words that held only for a
-bounded ratio. ``make eco1-clear-handshake`` proves the handshake properties
-by PDR, once with resets of the minimum length and once with resets of one
-cycle, and passes (117 s and 107 s on 2026-12-24). ``make eco1-clear-proof``
-adds the pointer properties, proved by PDR with the handshake properties
-assumed. That task has not ended within its time-out (runs of 3600 s and
-7200 s on 2026-12-24, the second also with the lemmas left out), so the
-pointer properties are not proved with the ratio free, and an undecided task
-counts as a failure.
+bounded ratio. ``make eco1-clear-handshake`` proves the handshake properties by PDR, once
+with resets of the minimum length and once with resets of one cycle.
+``make eco1-clear-proof`` adds the pointer properties, which are proved by
+induction over one step of the global clock, with the handshake properties
+assumed. Lemmas make them inductive, and are proved with them:
+
+* Each pointer and its synchronized copies form a chain, oldest copy first,
+  that spans at most the depth. A copy in flight counts with the code before
+  the latest step, and a copy joins the chain once enough far edges have
+  passed since the last clear of its pointer or reset of its synchronizer.
+* While either side runs, the read chain, the read pointer, the write chain
+  and the write pointer form one chain that spans at most the depth.
+* The phase registers of the clear and their copies form a ring, newest
+  first. Each copy holds the line phase or the one before it, and once a
+  copy holds the older phase, every copy after it does. The far edges since
+  each pointer's last clear follow from the place of CLEARED in the ring.
+* A pointer is fresh from its clear until its first step, and a fresh
+  pointer and its settled copies are zero.
+
+Each pointer property is proved by a task of its own, in which the other
+pointer properties are assumed in the first step only, so the tasks together
+prove that all hold at once. Every task passes, with the clock ratio free and
+each crossing bit free to arrive late (run clear-1.1-pointers). The proof was
+seen to fail on a write that ignores the full flag.
 
 Release 1.0 used a request and acknowledge with a hold of 4 line cycles and a
 settle of 3 host cycles, and reset each half with its own reset only. Its
 proof failed with the ratio free, because a reset aborted a handshake in
 flight, so release 1.0 bounds the clock ratio at 5 to 1 whenever a reset or a
-clear can occur. The handshake of release 1.1 is built to remove that bound,
-which stands until its pointer properties are also proved with the ratio
-free ("Lunette-DSK integration notes", section 10).
+clear can occur. Release 1.1 sets no bound on the ratio, and either clock may
+stop while the other runs ("Lunette-DSK integration notes", section 10).
 
 3.7 Deskew controller and read decision
 ---------------------------------------

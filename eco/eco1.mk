@@ -98,17 +98,41 @@ eco1_proof = mkdir -p $(ECO1_PROOF_DIR) && \
 eco1-clear-handshake: $(ECO1_DESCRIPTION)
 	@$(call eco1_proof,handshake,handshake short_reset)
 
+# Every task of the proof: the two handshake tasks and one task for each
+# pointer property
+ECO1_PROOF_TASKS    = $(shell sed -n '/^\[tasks\]/,/^\[options\]/s/^\([a-z_]*\).*/\1/p' $(ECO1_SRC)/formal/clear_proof.sby)
+
 eco1-clear-proof: $(ECO1_DESCRIPTION)
-	@$(call eco1_proof,clear,handshake short_reset pointers)
+	@test -n "$(ECO1_PROOF_TASKS)" || { echo "eco1-clear-proof: no tasks in the proof"; exit 1; }
+	@$(call eco1_proof,clear,$(ECO1_PROOF_TASKS))
 
 # One handshake property alone (PROPERTY), for the fault entries. With all
 # of them the proof reports whichever failing property it reaches first,
 # which was seen to vary from run to run.
 eco1-clear-rule: $(ECO1_DESCRIPTION)
 	@test -n "$(PROPERTY)" || { echo "eco1-clear-rule: PROPERTY is not set"; exit 1; }
-	sed -e 's|^handshake: delete @pointers @values$$|&\nhandshake: select -assert-count 1 lunette_dsk_clear_harness/$(PROPERTY)\nhandshake: select -set others @handshake lunette_dsk_clear_harness/$(PROPERTY) %d\nhandshake: delete @others|' \
+	sed -e 's|^handshake: delete @pointers$$|&\nhandshake: select -assert-count 1 lunette_dsk_clear_harness/$(PROPERTY)\nhandshake: select -set others @handshake lunette_dsk_clear_harness/$(PROPERTY) %d\nhandshake: delete @others|' \
 	    $(ECO1_SRC)/formal/clear_proof.sby > $(ECO1_SRC)/formal/clear_rule.sby
 	@$(call eco1_proof,rule,handshake,clear_rule)
+
+# The pointer tasks on a copy whose writes ignore the full flag. The check
+# passes only if the overflow task fails.
+ECO1_POINTER_FAULT := $(ECO1)/pointer_fault
+
+eco1-clear-pointer-fault: $(ECO1_DESCRIPTION)
+	rm -rf $(ECO1_POINTER_FAULT) && mkdir -p $(ECO1_POINTER_FAULT) && cp -r $(ECO1_SRC) $(ECO1_POINTER_FAULT)/src
+	sed -i 's/^  assign write_accept = wr_en & ~full & ~clear_busy;$$/  assign write_accept = wr_en \& ~clear_busy;/' \
+	    $(ECO1_POINTER_FAULT)/src/rtl/lunette_dsk_fifo.sv
+	! cmp -s $(ECO1_SRC)/rtl/lunette_dsk_fifo.sv $(ECO1_POINTER_FAULT)/src/rtl/lunette_dsk_fifo.sv
+	( cd $(ECO1_POINTER_FAULT)/src && timeout 1800 sby -f --prefix $(abspath $(ECO1_POINTER_FAULT))/proof \
+	    formal/clear_proof.sby pointer_no_overflow ) > $(ECO1_POINTER_FAULT)/proof.log 2>&1; \
+	grep -E "failed assertion|DONE" $(ECO1_POINTER_FAULT)/proof.log; \
+	if grep -q "DONE (PASS" $(ECO1_POINTER_FAULT)/proof.log || \
+	   ! grep -q "failed assertion lunette_dsk_clear_harness.no_overflow" $(ECO1_POINTER_FAULT)/proof.log; then \
+	    echo "eco1-clear-pointer-fault: FAIL, the proof did not fail on the fault"; exit 1; fi
+	@echo "eco1-clear-pointer-fault: PASS, the proof failed on the fault"
+
+.PHONY: eco1-clear-pointer-fault
 
 # -----------------------------------------------------------------------------
 # Counterexample bench of the clear

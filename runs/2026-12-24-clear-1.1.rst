@@ -6,7 +6,9 @@ Release 1.0 bounds the clock ratio at 5 to 1 because its clear handshake
 fails the proof with the ratio free (runs clear-proof-4 and -5, and the two
 changes recorded in the proof record of 2026-12-23). These runs find the
 failure in simulation, try three further handshakes, and prove the fourth,
-which release 1.1 carries as a functional ECO (``eco/eco1.patch``).
+which release 1.1 carries as a functional ECO (``eco/eco1.patch``). Its
+pointer properties were first left undecided by PDR and were then proved by
+induction with lemmas (run clear-1.1-pointers, section 5).
 
 1 The failing case
 ==================
@@ -135,3 +137,91 @@ small local models of the three kit cells that the RTL instantiates, and each
 ended in ``BENCH PASS``, with a throughput of 503.9 Gb/s and a latency of 11
 host cycles as in release 1.0. This is not the sign-off's bench check, which
 runs in the ECO configuration.
+
+5 Pointer properties with the ratio free
+========================================
+
+PDR did not decide the pointer task: it ran out of time at 3600 s and at
+7200 s (also with the lemmas left out), and again when the task was split
+into the write side, the read side and the properties alone (no frame
+converged after 1270 s). The lemmas of release 1.0 bounded each synchronizer
+stage's lag behind its pointer by 129 words, which holds with a bounded ratio
+but is not inductive with the ratio free. One-step induction gave a
+counterexample to it at once: two stages 129 words behind, one clock edge of
+each side, and a lag of 130.
+
+The harness now states the invariant that the pointer logic keeps (section
+3.6 of the specification lists the lemmas). Each pointer with its
+synchronized copies is a chain that spans at most the depth, in which a copy
+in flight counts with the code before the pointer's latest step, and a copy
+joins the chain only after enough far edges since the last clear of its
+pointer. The two chains and the two pointers form one chain while either side
+runs. Which copies have settled follows from the ring of the clear's phase
+registers, and a pointer is zero with its settled copies from its clear until
+its first step. The failed attempts on the way were read from their
+counterexamples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Lemma set
+     - Induction counterexample
+   * - Chain with the arrived code as it is
+     - the free late bit shows the new code in one step and the old in the
+       next, so the chain grew by one word with no edge
+   * - Chains and ring chain, no fresh pointers
+     - the host resumes with the read stages 128 words behind a zero read
+       pointer
+   * - Ring of phases without the reset synchronizers' order
+     - a reset synchronizer whose second stage is set and first is not
+   * - Ring without the clearing cycle
+     - the line side leaves REQUEST on its clearing cycle while the host copy
+       still shows IDLE
+   * - Ring chain as one property
+     - proved, but its induction took 188 s and 852 s in two runs, against
+       7 to 14 s for its three parts
+
+Proving all properties in one induction did not end within 20 minutes. Each
+property is therefore a task of its own. The other pointer properties are
+assumed in the first step only (``chformal -delay 1``), so the tasks
+together prove that all hold at once. This was seen to matter: with two
+copies of one property that is not inductive, the task of the first failed
+its induction. The handshake properties are assumed in both steps, since the
+handshake tasks prove them.
+
+The run clear-1.1-pointers is ``make eco1-clear-proof FORMAL_THREADS=6`` on
+the patched copy, on 2026-12-24:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Task
+     - Engine
+     - Result
+     - Time
+   * - ``handshake``
+     - PDR
+     - PASS
+     - 154 s
+   * - ``short_reset``
+     - PDR
+     - PASS
+     - 140 s
+   * - 31 ``pointer_*`` tasks
+     - induction, one step
+     - PASS
+     - 3 to 14 s each
+   * - Whole proof
+     -
+     - PASS
+     - 2 min 52 s
+
+Each pointer task has a time-out of 300 s and the handshake tasks 900 s.
+``make eco1-clear-pointer-fault`` writes a copy whose writes ignore the full
+flag and runs ``pointer_no_overflow`` on it, which fails
+(``failed assertion lunette_dsk_clear_harness.no_overflow``). The value
+properties (``host_write_value_fresh``, ``line_read_value_fresh``) were left
+out of every earlier task and are now pointer tasks. With the pointer
+properties proved, release 1.1 drops the bound of 5 to 1.

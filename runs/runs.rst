@@ -262,3 +262,9 @@ the ECO layout, which the ECO stage made from the rebuilt layout of release
 1.0 (see the ECO record). It failed only two fault entries, whose text was
 corrected after the run.
 
+
+Clear-1.1-pointers is the whole proof of the release 1.1 clear
+(``make eco1-clear-proof``), whose pointer properties pass by induction with
+the clock ratio free (see the record of the clear at any clock ratio).
+Views-1.1 is the timing view check of release 1.1 after its flat run was
+changed to time recovery and removal against every clock (see its record).
