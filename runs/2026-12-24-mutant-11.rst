@@ -75,3 +75,35 @@ stopped for more than 130 line cycles during a clear would exercise it. That
 is outside the clocking of release 1.0, and no such test has been written.
 Mutant 11 therefore stays a survivor, now proved confined to the arm for 130
 cycles and argued beyond that.
+
+3 Killed in release 1.1
+=======================
+
+Release 1.1 proves its clear with the clock ratio free, so ``host_clk`` may
+stop during a clear. The ECO's second bench has a run for it,
+``clear_stall`` (in ``eco/eco1.patch``), which uses the ports alone. After a
+host reset of the minimum 16 cycles, ``host_clk`` stops, the next cluster
+arms, and three host cycles with the line idle let the host see every lane's
+first words. The clock then stops again while an overflow starts a clear
+that the host does not see and lanes 0 and 1 exchange their numbers and
+relock with the arm down. On resume the host must still deliver the three
+words from before the clear with the numbers of their own arm, and the next
+arm must deliver with the new numbers.
+
+With the default seed, ``line_clk`` at 0.8889 ns and ``host_clk`` at 1.0 ns,
+the first stop lasts 172.21 ns (194 line cycles, no clear in progress) and
+the second 792.68 ns (892 line cycles, 858 of them after the overflow). The
+unmutated RTL passes the run, and the mutant fails it on the bench's own
+check of the run start (``lanes do not carry one marker instance``). The
+sign-off's mutant check of the ECO configuration (``signoff run
+signoff/lunette_dsk_eco1.toml --only mutants`` on 2026-12-24) reports:
+
+.. code-block:: text
+
+   11,all,caught,lunette_dsk_tb.test=clear_stall,"...lunette_dsk_arm.sv:97: u_arm.stop stuck at 0 in '~stop', in the logic of u_arm.start"
+
+The run is outside the clocking of release 1.0, so mutant 11 stays a
+survivor of the release 1.0 bench, as section 2 states. Within release 1.0's
+rules no run was found that exposes it: a host reset held for 1300 and for
+3500 host cycles during an exchange of lane numbers makes the arm's copies
+differ, but both copies load the same numbers before any read starts.

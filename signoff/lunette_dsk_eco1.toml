@@ -130,15 +130,17 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # -----------------------------------------------------------------------------
-# Skew beyond the demapper's rule
+# Skew beyond the demapper's rule, and a host clock stop in a clear
 # -----------------------------------------------------------------------------
 
 # The bench already holds the twelve runs that the design description allows,
-# so the skew runs go in as a second bench of the same top
+# so these runs go in as a second bench of the same top. The clock stop run is
+# within the free clock ratio of release 1.1 only.
 [[extra_bench]]
 top      = "lunette_dsk_tb"
 files    = ["build/eco1/src/tb/lunette_dsk_tb.sv"]
-plusargs = ["+test=skew_limit", "+test=skew_check", "+test=skew_overflow", "+test=skew_gap", "+test=skew_split"]
+plusargs = ["+test=skew_limit", "+test=skew_check", "+test=skew_overflow", "+test=skew_gap", "+test=skew_split",
+            "+test=clear_stall"]
 
 # -----------------------------------------------------------------------------
 # Hand-off views
