@@ -225,3 +225,25 @@ flag and runs ``pointer_no_overflow`` on it, which fails
 properties (``host_write_value_fresh``, ``line_read_value_fresh``) were left
 out of every earlier task and are now pointer tasks. With the pointer
 properties proved, release 1.1 drops the bound of 5 to 1.
+
+6 Mutants of the new clear
+==========================
+
+The sign-off's mutant check of the ECO configuration (``--only mutants`` on
+2026-12-24, default draw) leaves two survivors of the control group, 101 and
+102. Mutant 102 (``found`` inverted in the lane 0 bad count) is the one that
+``make lock-mutant-proof`` proves equivalent at the lock tracker's ports.
+Mutant 101 removes the reset of ``line_pending_q`` in the clear:
+
+.. code-block:: text
+
+   101,control,survived,,...lunette_dsk_fifo_clear.sv:136: u_fifo_clear.line_pending_q is never reset
+
+No bench run fails on it. The handshake task of the clear's proof, run by
+hand on a copy with the same change (``line_pending_q`` moved to a register
+without reset), fails at step 54 on ``pointers_cleared``,
+``line_read_pointer_fresh`` and ``line_resumes_at_zero``. Its trace was not
+read in detail. The mutant is therefore not equivalent and is caught
+by the proof, but it remains a survivor of the bench, and no bench run that
+kills it has been written. The mutant check still passes (all 96.7%,
+control 85.0% by the design's own bench alone).

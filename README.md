@@ -87,14 +87,17 @@ count. The skew runs of the second bench catch the second; the third is
 proved equivalent at the lock tracker's ports (`make lock-mutant-proof`); the
 first is proved not equivalent at the arm's ports but confined to the arm
 for 130 cycles (`make arm-mutant-confined`, `runs/2026-12-24-mutant-11.rst`),
-and no test of the bench reaches it. The release bars hold by the design's
+and no test within release 1.0's clocking reaches it. The release 1.1 bench
+kills it with a run that stops `host_clk` during a clear (`clear_stall`). In
+release 1.1, mutant 101 (no reset of the clear's line pending flag)
+survives the bench; the clear's proof fails on it, and no bench run kills it
+(`runs/2026-12-24-clear-1.1.rst`, section 6). The release bars hold by the design's
 own bench alone (29 of 30 and 18 of 20).
 
-Open in release 1.1 (section below): the pointer properties of the new clear
-are not yet proved with the ratio free, so the 5 to 1 bound still stands;
-the view check fails on two arcs of the reset inputs; no whole sign-off of
-both configurations from a clean checkout has run, so there is no release
-1.1.
+Open in release 1.1 (section below): no whole sign-off of both
+configurations from a clean checkout with `--record` and then `--release`
+has run since the pointer proof, the bench and the view check changed, so
+there is no release 1.1 yet.
 
 ## Release
 
@@ -132,10 +135,15 @@ release 1.0 layout (`eco/eco1.patch`, applied by make to a copy in
 `build/eco1/src`; specification section 3.6; integration notes section 10).
 The reason is the failing free-ratio proof of release 1.0 and its
 counterexample replayed by the bench of the clear
-(`runs/2026-12-24-clear-1.1.rst`). The new handshake's properties pass with
-the clock ratio free and with resets of one cycle (`make
-eco1-clear-handshake`, 117 s and 107 s), and eight deliberate faults each fail
-them. The ECO stage (`make eco1-layout`, `runs/2026-12-24-eco1.rst`) added 74
+(`runs/2026-12-24-clear-1.1.rst`). Every property of the new clear, its
+handshake and its pointers, passes with the clock ratio free in both
+directions and each crossing bit free to arrive late (`make
+eco1-clear-proof`, run clear-1.1-pointers: two handshake tasks by PDR and 31
+pointer tasks by one-step induction, 2 min 52 s in all). Eight deliberate
+faults each fail the handshake tasks, and writes that ignore the full flag
+fail the pointer tasks (`make eco1-clear-pointer-fault`). Release 1.1
+therefore drops the 5 to 1 bound, and either clock may stop while the other
+runs (integration notes, section 10). The ECO stage (`make eco1-layout`, `runs/2026-12-24-eco1.rst`) added 74
 cells and removed 78, rerouted 155 nets and moved or resized no cell; setup
 and hold stay at +22.0 ps and +13.5 ps in the stage's own reports, and the
 LEF's 1186 pins equal those of release 1.0. `make signoff` rebuilds and signs
@@ -153,12 +161,12 @@ the property it names, and `--only faults` then passed 8 of 8. Further DRC
 draws checked all 44 windows that the ECO touched; the 18 windows that no
 draw of release 1.0 checked stayed unchecked (`runs/2026-12-24-eco1.rst`).
 
-Release 1.1 is not made: the pointer properties of the clear are undecided
-after 7200 s of PDR, so the 5 to 1 bound stands; the view check fails on two
-arcs of the reset inputs that the views have and flat timing does not; the
-whole ECO configuration has not run again since the fault entries changed;
-and no clean-checkout run of both configurations with `--record` and
-`--release` has been made.
+Since eco1-full-2, the view check times recovery and removal against every
+clock and passes on the release 1.1 views (`make eco1-views-check`, 4588
+arcs at each corner, `runs/2026-12-24-views-1.1.rst`), and the ECO's bench
+has a run that stops `host_clk` during a clear (`clear_stall`). Release 1.1
+is not made until a clean checkout passes `make signoff
+SIGNOFF_FLAGS=--record` and then `--release` with both configurations.
 
 ## Building and testing
 
