@@ -239,11 +239,31 @@ Mutant 101 removes the reset of ``line_pending_q`` in the clear:
 
    101,control,survived,,...lunette_dsk_fifo_clear.sv:136: u_fifo_clear.line_pending_q is never reset
 
-No bench run fails on it. The handshake task of the clear's proof, run by
-hand on a copy with the same change (``line_pending_q`` moved to a register
-without reset), fails at step 54 on ``pointers_cleared``,
-``line_read_pointer_fresh`` and ``line_resumes_at_zero``. Its trace was not
-read in detail. The mutant is therefore not equivalent and is caught
-by the proof, but it remains a survivor of the bench, and no bench run that
-kills it has been written. The mutant check still passes (all 96.7%,
-control 85.0% by the design's own bench alone).
+No run of the bench as it stood failed on it. The handshake task of the
+clear's proof, run by hand on a copy with the same change (``line_pending_q``
+moved to a register without reset), fails at step 54 on
+``pointers_cleared``, ``line_read_pointer_fresh`` and
+``line_resumes_at_zero``.
+
+Any reset of the clear holds the line phase at IDLE, and with pending high
+the next state logic clears pending at the next edge, so the mutant leaves
+every reset with pending low, whatever its start. The clear then starts only
+when the host's request (reset to 1) has crossed, and ``clear_busy`` is low
+for two line cycles after the release, in which the arm can rise and a lane
+can write. The only lasting effect at the ports is the overflow flag of a
+lane whose FIFO is full. The run ``reset_full`` of the ECO's second bench
+fills the earliest lane's FIFO with ``host_clk`` stopped, clears the flags by
+a snapshot, applies a host reset of 16 cycles while ``host_clk`` is stopped,
+and places the release so that the next common word raises its marker flag
+in that window. The snapshot after the reset must show no overflow. The
+run is within the clocking of release 1.1 only. The mutant check of the ECO
+configuration (``--only design,bench,mutants`` on 2026-12-24) then reports:
+
+.. code-block:: text
+
+   101,control,caught,lunette_dsk_tb.test=reset_full,...lunette_dsk_fifo_clear.sv:136: u_fifo_clear.line_pending_q is never reset
+
+Mutant 102 is the only survivor left. The run depends on one line cycle: it
+fails on its own if the release misses the planned time by more than 10 ps.
+A write in the same window into a FIFO that is not full is erased by the
+clear and shows at no port, so no run checks it.

@@ -134,13 +134,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # -----------------------------------------------------------------------------
 
 # The bench already holds the twelve runs that the design description allows,
-# so these runs go in as a second bench of the same top. The clock stop run is
-# within the free clock ratio of release 1.1 only.
+# so these runs go in as a second bench of the same top. The clock stop runs are
+# within the clocking of release 1.1 only.
 [[extra_bench]]
 top      = "lunette_dsk_tb"
 files    = ["build/eco1/src/tb/lunette_dsk_tb.sv"]
 plusargs = ["+test=skew_limit", "+test=skew_check", "+test=skew_overflow", "+test=skew_gap", "+test=skew_split",
-            "+test=clear_stall"]
+            "+test=clear_stall", "+test=reset_full"]
 
 # -----------------------------------------------------------------------------
 # Hand-off views

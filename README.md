@@ -89,9 +89,9 @@ first is proved not equivalent at the arm's ports but confined to the arm
 for 130 cycles (`make arm-mutant-confined`, `runs/2026-12-24-mutant-11.rst`),
 and no test within release 1.0's clocking reaches it. The release 1.1 bench
 kills it with a run that stops `host_clk` during a clear (`clear_stall`). In
-release 1.1, mutant 101 (no reset of the clear's line pending flag)
-survives the bench; the clear's proof fails on it, and no bench run kills it
-(`runs/2026-12-24-clear-1.1.rst`, section 6). The release bars hold by the design's
+release 1.1, mutant 101 of its draw (no reset of the clear's line pending
+flag) is killed by the run `reset_full`, which resets the host side with its
+clock stopped and a FIFO full (`runs/2026-12-24-clear-1.1.rst`, section 6). The release bars hold by the design's
 own bench alone (29 of 30 and 18 of 20).
 
 Open in release 1.1 (section below): no whole sign-off of both
