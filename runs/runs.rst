@@ -268,3 +268,6 @@ Clear-1.1-pointers is the whole proof of the release 1.1 clear
 the clock ratio free (see the record of the clear at any clock ratio).
 Views-1.1 is the timing view check of release 1.1 after its flat run was
 changed to time recovery and removal against every clock (see its record).
+Record-1.1 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of f983a48 with an empty build folder. Both configurations passed, and it
+wrote ``runs/signoff.csv`` unchanged (see its record).

@@ -94,10 +94,9 @@ flag) is killed by the run `reset_full`, which resets the host side with its
 clock stopped and a FIFO full (`runs/2026-12-24-clear-1.1.rst`, section 6). The release bars hold by the design's
 own bench alone (29 of 30 and 18 of 20).
 
-Open in release 1.1 (section below): no whole sign-off of both
-configurations from a clean checkout with `--record` and then `--release`
-has run since the pointer proof, the bench and the view check changed, so
-there is no release 1.1 yet.
+Open in release 1.1 (section below): the release run of both
+configurations (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout)
+has not been made, so there is no release 1.1 yet.
 
 ## Release
 
@@ -164,9 +163,18 @@ draw of release 1.0 checked stayed unchecked (`runs/2026-12-24-eco1.rst`).
 Since eco1-full-2, the view check times recovery and removal against every
 clock and passes on the release 1.1 views (`make eco1-views-check`, 4588
 arcs at each corner, `runs/2026-12-24-views-1.1.rst`), and the ECO's bench
-has a run that stops `host_clk` during a clear (`clear_stall`). Release 1.1
-is not made until a clean checkout passes `make signoff
-SIGNOFF_FLAGS=--record` and then `--release` with both configurations.
+has runs that stop `host_clk` during a clear (`clear_stall`) and reset the
+host side with its clock stopped (`reset_full`).
+
+Run record-1.1, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit f983a48 with an empty build folder (131 minutes), ended in `SIGNOFF
+PASS lunette_dsk: 30 passed` and `SIGNOFF PASS lunette_dsk_eco1: 31 passed;
+not applicable: antenna, levels, record`, with frozen applicable and passing
+and every own check passing. It wrote `runs/signoff.csv` unchanged, and the
+rebuilt release 1.0 DEF kept its recorded checksum
+(`runs/2026-12-24-record-1.1.rst`). Commit a8bdda9 added only the bench run
+`reset_full` after it, on which no recorded figure depends. Release 1.1 is
+made once `make signoff SIGNOFF_FLAGS=--release` passes on a clean checkout.
 
 ## Building and testing
 
