@@ -130,3 +130,32 @@ $(ECO1_FLOW)/final/slack_%.rpt: $(ECO1_FINAL) flow/eco1_modes.tcl
 $(ECO1_FIGURES): $(ECO1_FINAL) flow/eco1_figures.py
 	python3 flow/eco1_figures.py --start $(ECO1_START_DEF) --final $(ECO1_FINAL:.odb=.def) --out $@.tmp
 	mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+
+# The routed ECO layout as the flow's routed picture stage draws it, and a map
+# of the cells that the ECO added and removed. Neither is an input of the
+# sign-off; eco1-readme-picture reduces them for the README.
+ECO1_PICTURE   := $(ECO1_FLOW)/final/$(ECO1_DESIGN)_routed.png
+ECO1_MAP       := $(ECO1_FLOW)/final/$(ECO1_DESIGN)_eco_map.svg
+
+.PHONY: eco1-picture eco1-readme-picture
+
+eco1-picture: $(ECO1_PICTURE) $(ECO1_MAP)
+
+$(ECO1_PICTURE): $(ECO1_FINAL) flow/routed_picture.tcl
+	DEF_FILE=$(ECO1_FINAL:.odb=.def) PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/routed_picture.tcl > $(@D)/picture.log 2>&1 \
+	    || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+$(ECO1_MAP): $(ECO1_FIGURES) flow/eco1_map.py
+	python3 flow/eco1_map.py --start $(ECO1_START_DEF) --final $(ECO1_FINAL:.odb=.def) --figures $(ECO1_FIGURES) \
+	    --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	    --title '$(ECO1_DESIGN) release 1.1: cells that the ECO added and removed' --out $@.tmp
+	mv $@.tmp $@
+
+eco1-readme-picture: $(ECO1_PICTURE) $(ECO1_MAP)
+	convert $(ECO1_PICTURE) -colors 16 -strip doc/images/$(ECO1_DESIGN)_eco1_routed.png
+	convert $(ECO1_MAP) -depth 8 -colors 32 -strip doc/images/$(ECO1_DESIGN)_eco1_map.png
