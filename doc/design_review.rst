@@ -306,7 +306,8 @@ with the run or test that covers each.
      - The ECO configuration's proofs, own checks and faults read the patched
        copy (``build/eco1/src``), and each fault patch is planted there.
      - The faults check of ``signoff/lunette_dsk_eco1.toml`` (8 of 8 with
-       ``--only faults`` after run eco1-full-2).
+       ``--only faults`` after run eco1-full-2, and in runs record-1.1 and
+       release-1.1).
    * - E3
      - The rebuilt release 1.0 database cannot be compared byte for byte with
        run release-1, whose DEF is gone and whose checksum was never
@@ -314,7 +315,8 @@ with the run or test that covers each.
      - medium
      - The rebuild is compared with the committed record and views, and the
        rebuilt DEF's checksum is recorded.
-     - The ECO run record of 2026-12-24 (DEF checksum ffe71040...).
+     - The ECO run record of 2026-12-24 (DEF checksum ffe71040...); runs
+       record-1.1 and release-1.1 rebuilt a DEF of the same checksum.
    * - E4
      - A configuration of another name might fail the lock check.
      - not a fault

@@ -222,6 +222,16 @@ measures them has run.
      -
      - 0
      - 8,808
+   * - release-1.1
+     - 1a6e98f
+     - ECO, whole sign-off, release
+     - 12
+     - +31.0
+     - 0
+     - +12.9
+     -
+     - 0
+     - 8,808
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -271,3 +281,6 @@ changed to time recovery and removal against every clock (see its record).
 Record-1.1 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
 of f983a48 with an empty build folder. Both configurations passed, and it
 wrote ``runs/signoff.csv`` unchanged (see its record).
+Release-1.1 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of 1a6e98f with an empty build folder; both configurations passed at the
+release bars, and its row gives the ECO configuration (see its record).

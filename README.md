@@ -14,44 +14,51 @@ fast domain for scan test.
 The picture shows the routed block of runs full-4 and release-1 (lane bands
 west, SRAM rows north and south with the FIFO logic and deskew controller between them,
 crossbar east), drawn by the flow's routed picture stage and reduced to 16
-colours by `make readme-picture`.
+colours by `make readme-picture`. Release 1.1 is a functional ECO on this
+layout; its pictures are in the release 1.1 section below.
 
 ## Targets and results
 
 The table gives each target of the specification against its measured figure
-and the run that gave it. The installed `signoff` command is the tool that
-signs the block off. Run release-1 is `make signoff SIGNOFF_FLAGS=--release`
-on a clean checkout of commit 8aaa348 with an empty build folder. It ended in
-`SIGNOFF PASS lunette_dsk: 31 passed; not applicable: frozen, antenna,
-levels`, and every own check of `make signoff` passed. Its figures equal
-those of `runs/signoff.csv` and of run full-4 (`make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 178fabc), which the
-integration notes name. `signoff/pending` is empty.
+in the release run of each release. The installed `signoff` command is the
+tool that signs the block off. Run release-1 is `make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit 8aaa348 with an empty
+build folder. It ended in `SIGNOFF PASS lunette_dsk: 31 passed; not
+applicable: frozen, antenna, levels`, and every own check of `make signoff`
+passed. Its figures equal those of `runs/signoff.csv` and of run full-4
+(`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+178fabc), which the integration notes name. Run release-1.1 is the same
+command on a clean checkout of commit 1a6e98f with an empty build folder. It
+rebuilt and signed off release 1.0 again with the same verdict and figures,
+then the ECO configuration, which ended in `SIGNOFF PASS lunette_dsk_eco1: 32
+passed; not applicable: antenna, levels`, and every own check of both
+configurations passed (`runs/2026-12-25-release-1.1.rst`).
+`signoff/pending` is empty.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f |
 |---|---|---|---|
-| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | release-1, 8aaa348 |
-| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | release-1, 8aaa348 |
-| Port budgets, slew, capacitance, clock checks | the specification's | met | release-1, 8aaa348 |
-| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | release-1, 8aaa348 |
-| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | release-1, 8aaa348 |
-| SLVT share | 25% at most | 6.21% | release-1, 8aaa348 |
-| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | release-1, 8aaa348 |
-| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | release-1, 8aaa348 |
-| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | release-1, 8aaa348 |
-| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | release-1, 8aaa348 |
-| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | release-1, 8aaa348 |
-| Power, line-rate workload | estimate | 129.6 mW | release-1, 8aaa348 |
-| Routing, DRC and LVS | no marker, stock classes only | clean | release-1, 8aaa348 |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass | release-1, 8aaa348 |
-| Line and branch coverage | 90% each | 99.4% and 98.2% | release-1, 8aaa348 |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | release-1, 8aaa348 |
-| Planted faults | each caught | 5 of 5 | release-1, 8aaa348 |
-| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | release-1, 8aaa348 |
-| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | release-1, 8aaa348 |
-| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | release-1, 8aaa348 |
-| Scan shift through every chain | 16 chains | 16 pass | release-1, 8aaa348 |
-| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | release-1, 8aaa348 |
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst |
+| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | met |
+| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps |
+| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps |
+| SLVT share | 25% at most | 6.21% | 6.21% |
+| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) |
+| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) |
+| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | 503.9 Gb/s |
+| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | 11 host cycles |
+| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% |
+| Power, line-rate workload | estimate | 129.6 mW | 129.6 mW |
+| Routing, DRC and LVS | no marker, stock classes only | clean | clean |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | pass |
+| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) |
+| Planted faults | each caught | 5 of 5 | 8 of 8 |
+| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks |
+| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF |
+| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps |
+| Scan shift through every chain | 16 chains | 16 pass | 16 pass |
+| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 The integration notes (`doc/integration.rst`) carry the pins, port budgets,
@@ -70,7 +77,10 @@ synthesis to GDS with the power grid and the top's feed model, a repair stage
 on the routed block, and the hand-off views (`make handoff`: GDS, LEF,
 Liberty at SS and FF, netlists, SPEF, stand-alone SDC of each mode and
 corner), with the timing views checked against flat timing and the SDC
-checked against the block's own constraints (W4).
+checked against the block's own constraints (W4). Release 1.1 (section
+below): the FIFO clear proved with the clock ratio free, as a functional ECO
+on the release 1.0 layout with its own sign-off configuration, views and
+release run.
 
 Open in release 1.0: the clear handshake fails its proof at a clock ratio of
 6 to 1 or more (`make clear-proof-free-ratio` fails, and the bench of the
@@ -88,15 +98,25 @@ proved equivalent at the lock tracker's ports (`make lock-mutant-proof`); the
 first is proved not equivalent at the arm's ports but confined to the arm
 for 130 cycles (`make arm-mutant-confined`, `runs/2026-12-24-mutant-11.rst`),
 and no test within release 1.0's clocking reaches it. The release 1.1 bench
-kills it with a run that stops `host_clk` during a clear (`clear_stall`). In
-release 1.1, mutant 101 of its draw (no reset of the clear's line pending
-flag) is killed by the run `reset_full`, which resets the host side with its
-clock stopped and a FIFO full (`runs/2026-12-24-clear-1.1.rst`, section 6). The release bars hold by the design's
-own bench alone (29 of 30 and 18 of 20).
+kills it with a run that stops `host_clk` during a clear (`clear_stall`).
+The release bars hold by the design's own bench alone (29 of 30 and 18 of
+20).
 
-Open in release 1.1 (section below): the release run of both
-configurations (`make signoff SIGNOFF_FLAGS=--release` on a clean checkout)
-has not been made, so there is no release 1.1 yet.
+Open in release 1.1: at the release bars, which count the design's own
+bench alone, mutants 11 and 101 survive in the ECO configuration beside 90
+and 102 (29 of 30 and 17 of 20, above the bars); only the runs
+`clear_stall` and `reset_full` of its second bench kill them. `reset_full`
+resets the host side with its clock stopped and a FIFO full
+(`runs/2026-12-24-clear-1.1.rst`, section 6). It rests on one line cycle and fails on its own if the release misses its
+planned time by more than 10 ps, and a write in that cycle into a FIFO that
+is not full is erased by the clear and checked by no run. 18 of the die's
+216 DRC windows were in none of the 28 draws on either layout, and no own
+DRC of them was run (`runs/2026-12-24-eco1.rst`, section 5). In the same 44
+windows of the default draw, the ECO layout shows two stock rule classes
+that release 1.0's does not, V1.S.4 (32 markers) and LIG.SDT.S.8 (16), all
+inside the 16 new `DFFASRHQNx1` flops; the sign-off does not judge them, and
+where they come from was not examined. The worst setup slack, +31.0 ps,
+equals that of release 1.0; its path was not read again in 1.1.
 
 ## Release
 
@@ -127,54 +147,78 @@ layout, 24 further DRC draws of the sign-off (seeds 1 to 24) passed, and
 with the default draw they checked 198 of the die's 216 windows; 18 windows
 were in no draw.
 
-### Release 1.1 (not made)
+### Release 1.1
 
-Release 1.1 replaces the FIFO clear handshake by a functional ECO on the
-release 1.0 layout (`eco/eco1.patch`, applied by make to a copy in
-`build/eco1/src`; specification section 3.6; integration notes section 10).
-The reason is the failing free-ratio proof of release 1.0 and its
-counterexample replayed by the bench of the clear
-(`runs/2026-12-24-clear-1.1.rst`). Every property of the new clear, its
-handshake and its pointers, passes with the clock ratio free in both
-directions and each crossing bit free to arrive late (`make
-eco1-clear-proof`, run clear-1.1-pointers: two handshake tasks by PDR and 31
-pointer tasks by one-step induction, 2 min 52 s in all). Eight deliberate
-faults each fail the handshake tasks, and writes that ignore the full flag
-fail the pointer tasks (`make eco1-clear-pointer-fault`). Release 1.1
-therefore drops the 5 to 1 bound, and either clock may stop while the other
-runs (integration notes, section 10). The ECO stage (`make eco1-layout`, `runs/2026-12-24-eco1.rst`) added 74
-cells and removed 78, rerouted 155 nets and moved or resized no cell; setup
-and hold stay at +22.0 ps and +13.5 ps in the stage's own reports, and the
-LEF's 1186 pins equal those of release 1.0. `make signoff` rebuilds and signs
-off release 1.0 and then the ECO (`signoff/lunette_dsk_eco1.toml`), and
-release 1.0 alone stays buildable with `make layout handoff`.
+Release 1.1 is commit 1a6e98f. It rests on the whole run release-1.1, `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an
+empty build folder (2026-12-25, 139 minutes), whose verdict lines are
 
-The whole run eco1-full-2 of the ECO configuration (`signoff run
-signoff/lunette_dsk_eco1.toml --record`, on the working tree of commit
-66a2075) ended in `SIGNOFF FAIL lunette_dsk_eco1 (not signed off): 30
-passed; failed: faults`, and wrote the ECO's rows of `runs/signoff.csv`.
-Setup (+31.0 ps), hold (+12.9 ps), drop (0.58%) and power (129.6 mW) equal
-release-1's. The faults failed only because two fault entries named a
-property other than the one the proof reported first; each entry now proves
-the property it names, and `--only faults` then passed 8 of 8. Further DRC
-draws checked all 44 windows that the ECO touched; the 18 windows that no
-draw of release 1.0 checked stayed unchecked (`runs/2026-12-24-eco1.rst`).
+    SIGNOFF PASS lunette_dsk: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS lunette_dsk_eco1: 32 passed; not applicable: antenna, levels
 
-Since eco1-full-2, the view check times recovery and removal against every
-clock and passes on the release 1.1 views (`make eco1-views-check`, 4588
-arcs at each corner, `runs/2026-12-24-views-1.1.rst`), and the ECO's bench
-has runs that stop `host_clk` during a clear (`clear_stall`) and reset the
-host side with its clock stopped (`reset_full`).
+In the ECO configuration the frozen check applied and passed, all 8 planted
+faults of the clear were caught, and the record check found its 19 main
+figures equal to `runs/signoff.csv`, which run record-1.1 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of f983a48) wrote unchanged.
+Every own check of both configurations passed, among them the clear's proof
+with the ratio free (33 tasks), the view check (4588 arcs at each corner),
+the SDC check, the bench of the clear and the pin check. The rebuilt release
+1.0 DEF has the checksum that the ECO run record gives, and the ECO layout,
+LEF and Liberty views equal those of run record-1.1 and `views/1.1`
+(`runs/2026-12-25-release-1.1.rst`). Commits after 1a6e98f change only
+documents, run records and the pictures below.
 
-Run record-1.1, `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit f983a48 with an empty build folder (131 minutes), ended in `SIGNOFF
-PASS lunette_dsk: 30 passed` and `SIGNOFF PASS lunette_dsk_eco1: 31 passed;
-not applicable: antenna, levels, record`, with frozen applicable and passing
-and every own check passing. It wrote `runs/signoff.csv` unchanged, and the
-rebuilt release 1.0 DEF kept its recorded checksum
-(`runs/2026-12-24-record-1.1.rst`). Commit a8bdda9 added only the bench run
-`reset_full` after it, on which no recorded figure depends. Release 1.1 is
-made once `make signoff SIGNOFF_FLAGS=--release` passes on a clean checkout.
+![Release 1.1: cells that the ECO added and removed](doc/images/lunette_dsk_eco1_map.png)
+
+![Release 1.1 routed layout](doc/images/lunette_dsk_eco1_routed.png)
+
+The map shows the cells that the ECO added (red) and the places of those it
+removed (blue) over the density of the logic cells, with the SRAMs in blue;
+the second picture is the routed ECO layout as the flow's routed picture
+stage draws it. Both were drawn from the build folder of run release-1.1 by
+`make eco1-readme-picture`.
+
+What changed from release 1.0:
+
+- The FIFO clear handshake (`u_fifo_clear`) is replaced by a functional ECO
+  on the release 1.0 layout (`eco/eco1.patch`, applied by make to a copy in
+  `build/eco1/src`; specification section 3.6; integration notes section
+  10). The reason is the failing free-ratio proof of release 1.0 and its
+  counterexample replayed by the bench of the clear
+  (`runs/2026-12-24-clear-1.1.rst`).
+- Every property of the new clear, its handshake and its pointers, passes
+  with the clock ratio free in both directions and each crossing bit free to
+  arrive late (`make eco1-clear-proof`: two handshake tasks by PDR and 31
+  pointer tasks by one-step induction). Eight planted faults each fail the
+  handshake tasks, and writes that ignore the full flag fail the pointer
+  tasks (`make eco1-clear-pointer-fault`). The 5 to 1 bound of release 1.0
+  is dropped, and either clock may stop while the other runs.
+- The ECO stage (`make eco1-layout`, `runs/2026-12-24-eco1.rst`) added 74
+  cells and removed 78, moved or resized none, and rerouted 226 nets by the
+  sign-off's count (155 rerouted and 71 removed by the stage's own). Pins,
+  pin order, outline, the placement of every other cell and the clock tree
+  are kept (frozen check), and the LEF's 1186 pins equal those of release
+  1.0.
+- Against release 1.0 in run release-1.1: setup +31.0 ps (unchanged), hold
+  +12.9 ps (12.856 ps against 12.892 ps), drop 0.58% (unchanged), power
+  129.63 mW against 129.62 mW, `host_clk` skew at SS 39.4 ps against 38.0 ps.
+- The 16 registers of the new clear have an asynchronous reset and are not
+  on the scan chains (integration notes, section 10). Each of `line_rst_n`
+  and `host_rst_n` has setup and hold arcs against both clocks in the views.
+
+`make signoff` rebuilds and signs off release 1.0 and then the ECO
+(`signoff/lunette_dsk_eco1.toml`). Release 1.0 alone stays buildable with
+`make layout handoff`, whose stages take no input from `eco/`; `make
+eco1-src`, then `make eco1-layout eco1-handoff`, builds release 1.1 on top
+of it.
+
+How release 1.1 came about: the whole run eco1-full-2 of the ECO
+configuration (on the working tree of commit 66a2075) failed only its faults
+check, because two fault entries named a property other than the one the
+proof reported first; each entry now proves the property it names. The view
+check was then changed to time recovery and removal against every clock
+(`runs/2026-12-24-views-1.1.rst`), and the ECO's second bench gained the
+runs `clear_stall` and `reset_full`, which kill mutants 11 and 101.
 
 ## Building and testing
 
