@@ -125,13 +125,25 @@ ports (``make lock-mutant-proof``); those runs do not count here. The bars
 are 85% and 70%, and both configurations pass them.
 
 The two stock rule classes that only the ECO configuration shows, V1.S.4
-(32 markers) and LIG.SDT.S.8 (16 markers), all lie inside the footprints of
-the 16 ``DFFASRHQNx1`` flops of the new clear, the only cells of that type in
-the block (found by comparing the marker boxes of the run's
-``violations.txt`` with the flops' places in the final DEF). The sign-off
-counts them among the rules that stock blocks break and does not judge them.
-Whether they come from the cell's own layout or from the wires into its
-pins was not examined.
+(32 markers) and LIG.SDT.S.8 (16 markers), come from the layout of the new
+``DFFASRHQNx1`` flops, the 16 asynchronous reset flops of the clear and the
+only cells of that type in the block. ``flow/drc_marker_cells.py`` (run on
+this run's ECO GDS and ``violations.txt`` after the run) reports:
+
+.. code-block:: text
+
+   V1.S.4: 32 of 32 markers touch shapes of DFFASRHQNx1_ASAP7_75t_R
+   LIG.SDT.S.8: 16 of 16 markers touch shapes of DFFASRHQNx1_ASAP7_75t_R
+
+No shape of the router's wires or vias touches them; the kit's cell has M2
+and V1 shapes of its own. A comparison of the marker boxes with the flops'
+places in the final DEF, made by hand and not committed, put every marker
+wholly inside one flop's footprint, two V1.S.4 markers and one LIG.SDT.S.8
+marker in each of the 16 flops. The sign-off counts them among the rules
+that stock blocks break and does not judge them. The cell alone was not run
+through the deck. The script fails on a marker that touches no shape of its
+layers and on a rule without markers (both seen once: a marker placed at
+(0.5, 0.5) um, and the release 1.0 markers, which have no V1.S.4).
 
 3 Own checks
 ============

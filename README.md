@@ -113,9 +113,10 @@ is not full is erased by the clear and checked by no run. 18 of the die's
 216 DRC windows were in none of the 28 draws on either layout, and no own
 DRC of them was run (`runs/2026-12-24-eco1.rst`, section 5). In the same 44
 windows of the default draw, the ECO layout shows two stock rule classes
-that release 1.0's does not, V1.S.4 (32 markers) and LIG.SDT.S.8 (16), all
-inside the 16 new `DFFASRHQNx1` flops; the sign-off does not judge them, and
-where they come from was not examined. The worst setup slack, +31.0 ps,
+that release 1.0's does not, V1.S.4 (32 markers) and LIG.SDT.S.8 (16). They
+lie inside the 16 new `DFFASRHQNx1` flops and touch only the shapes of that
+kit cell's own layout (`flow/drc_marker_cells.py`); the sign-off does not
+judge them, and the cell alone was not run through the deck. The worst setup slack, +31.0 ps,
 equals that of release 1.0; its path was not read again in 1.1.
 
 ## Release
