@@ -178,8 +178,7 @@ draws on release 1.0 covered them, so they were drawn again on the ECO
 layout (``signoff run signoff/lunette_dsk_eco1.toml --only drc --seed N -j 3
 --out ...``), with seeds 25, 26 and 27 in search of the 18 windows that no
 draw of release 1.0 checked. Every draw passed (``PASS drc 3 of 3``, 11 to
-14 minutes each). With the default draw of eco1-full-2, all 44 ECO windows
-were checked. The 18 windows stayed unchecked:
+14 minutes each). These 18 windows stayed unchecked:
 
 .. code-block:: text
 
@@ -187,5 +186,13 @@ were checked. The 18 windows stayed unchecked:
    15,0 15,11 16,0 16,1 16,11
 
 They are in none of the 28 draws so far (seeds 1 to 27 and the default), on
-either layout. With 44 of 216 windows a draw, that is unlikely by chance, so
-the sample seems never to take them. No own DRC of these windows was run.
+either layout. No own DRC of these windows was run.
+
+Correction. An earlier text of this section said that all 44 ECO windows
+were checked. That was wrong. Five of the 44 windows are among the 18 above
+(10,0, 10,1, 11,0, 13,0 and 13,1); 10,1 and 13,0 hold the added buffers
+``eco1_load_slew15485`` and ``eco1_load_slew15482``, and the other three hold
+rerouted wires. The draws checked 39 of the 44 ECO windows. The window map of
+``flow/drc_window_map.py`` showed it, set beside ``flow/eco1_windows.py`` on
+the DEFs of run release-1.1. Seeds 6 and 7 on the ECO layout also read the
+DEF of run eco1-1 (checksum d7af8172...), not that of eco1-full-2.

@@ -203,11 +203,14 @@ section 2), with these differences for release 1.1:
    * - drc
      - The deck ran on 44 of the die's 216 windows. 44,726 markers lie in 15
        rules that stock blocks break too and are not judged.
-     - The 44 windows that hold an ECO cell or rerouted net were each
-       checked by the further draws of the ECO run record. The DEF that
-       those draws read has the checksum of this run's ECO DEF (its build
-       folder was kept, and the file dates from before the first draw). 18
-       windows of the die were in no draw of either layout.
+     - 39 of the 44 windows that hold an ECO cell or rerouted net were
+       checked by the further draws of the ECO run record, most of which
+       read a DEF of this run's ECO checksum (seeds 6 and 7 read the DEF of
+       run eco1-1). The other five (10,0, 10,1, 11,0, 13,0 and 13,1, two of
+       them with added buffers) are among the 18 windows of the die that were
+       in no draw of either layout. An earlier text of this row said all 44
+       were checked; the window map of ``flow/drc_window_map.py`` showed
+       otherwise.
    * - rtl
      - 1,538 of 30,906 compare points rest on 20,000 random cycles and are
        not proved.

@@ -284,3 +284,6 @@ wrote ``runs/signoff.csv`` unchanged (see its record).
 Release-1.1 is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 of 1a6e98f with an empty build folder; both configurations passed at the
 release bars, and its row gives the ECO configuration (see its record).
+The DRC window map sets each window's signal wire in the routed DEFs of
+release-1.1 beside the 39 DRC run folders made so far; it is an analysis of
+earlier runs, not a run (see its record).

@@ -111,7 +111,9 @@ resets the host side with its clock stopped and a FIFO full
 planned time by more than 10 ps, and a write in that cycle into a FIFO that
 is not full is erased by the clear and checked by no run. 18 of the die's
 216 DRC windows were in none of the 28 draws on either layout, and no own
-DRC of them was run (`runs/2026-12-24-eco1.rst`, section 5). In the same 44
+DRC of them was run (`runs/2026-12-24-eco1.rst`, section 5). Five of them hold
+ECO cells or rerouted wires of release 1.1, so 39 of its 44 ECO windows were
+checked, not all 44 as its records first said (`runs/2026-12-25-drc-window-map.rst`). In the same 44
 windows of the default draw, the ECO layout shows two stock rule classes
 that release 1.0's does not, V1.S.4 (32 markers) and LIG.SDT.S.8 (16). They
 lie inside the 16 new `DFFASRHQNx1` flops and touch only the shapes of that
