@@ -111,6 +111,51 @@ scan-shift: $(GATESIM_CELLS)
 	$(call gatesim_pass,scan_shift_tb,$(SCAN_DIR)/shift.log,$(GATESIM_MACROS) $(SCAN_NETLIST) +chains=$(SCAN_CHAINS))
 
 # -----------------------------------------------------------------------------
+# Scan capture
+# -----------------------------------------------------------------------------
+
+SCAN_CAPTURE_DIR      ?= $(OWN_DIR)/scan_capture
+SCAN_CAPTURE_LAYOUT   ?= $(SCAN_LAYOUT)
+SCAN_CAPTURE_CHAINS   ?= $(SCAN_CHAINS)
+SCAN_CAPTURE_VERILOG  ?=
+SCAN_CAPTURE_PATTERNS ?= 64
+SCAN_CAPTURE_SEED     ?= 1
+SCAN_CAPTURE_UNKNOWN  ?= 1
+SCAN_CAPTURE_SHADOW   ?= 1024
+SCAN_CAPTURE_ASIDE    := u_line_occ. u_host_occ.
+SCAN_CAPTURE_WATCH    := u_fifo_clear.
+SCAN_CAPTURE_NETLIST  := $(SCAN_CAPTURE_DIR)/lunette_dsk.v
+
+.PHONY: scan-capture scan-capture-fault
+
+# SCAN_CAPTURE_VERILOG takes a netlist in place of the layout's. With
+# SCAN_CAPTURE_UNKNOWN=0 the registers outside the chains keep what shift left
+# in them, and the bench then gives no verdict. The macro shadow must have
+# exactly SCAN_CAPTURE_SHADOW registers on every release.
+scan-capture: $(GATESIM_CELLS)
+	@$(call own_input,$(SCAN_CAPTURE_CHAINS))
+	mkdir -p $(SCAN_CAPTURE_DIR)
+ifeq ($(SCAN_CAPTURE_VERILOG),)
+	@$(call own_input,$(SCAN_CAPTURE_LAYOUT))
+	printf '%s\n' 'read_db $(SCAN_CAPTURE_LAYOUT)' \
+	    'write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $(SCAN_CAPTURE_NETLIST)' > $(SCAN_CAPTURE_DIR)/netlist.tcl
+	$(call own_layout,$(SCAN_CAPTURE_DIR)/netlist.tcl,$(SCAN_CAPTURE_DIR)/netlist.log) \
+	    || { tail -n 20 $(SCAN_CAPTURE_DIR)/netlist.log; exit 1; }
+else
+	@$(call own_input,$(SCAN_CAPTURE_VERILOG))
+	cp $(SCAN_CAPTURE_VERILOG) $(SCAN_CAPTURE_NETLIST)
+endif
+	python3 flow/scan_registers.py --netlist $(SCAN_CAPTURE_NETLIST) --cells $(GATESIM_CELLS) \
+	    --chains $(SCAN_CAPTURE_CHAINS) --aside $(SCAN_CAPTURE_ASIDE) --watch $(SCAN_CAPTURE_WATCH) \
+	    --order $(SCAN_CAPTURE_DIR)/order.txt --include $(SCAN_CAPTURE_DIR)/scan_registers.svh \
+	    > $(SCAN_CAPTURE_DIR)/registers.log 2>&1 || { cat $(SCAN_CAPTURE_DIR)/registers.log; exit 1; }
+	cat $(SCAN_CAPTURE_DIR)/registers.log
+	$(call gatesim_pass,scan_capture_tb,$(SCAN_CAPTURE_DIR)/capture.log,+incdir+$(SCAN_CAPTURE_DIR) \
+	    $(GATESIM_MACROS) $(SCAN_CAPTURE_NETLIST) +chains=$(SCAN_CAPTURE_CHAINS) +order=$(SCAN_CAPTURE_DIR)/order.txt \
+	    +patterns=$(SCAN_CAPTURE_PATTERNS) +seed=$(SCAN_CAPTURE_SEED) +unknown=$(SCAN_CAPTURE_UNKNOWN) \
+	    +shadow=$(SCAN_CAPTURE_SHADOW))
+
+# -----------------------------------------------------------------------------
 # Faulty inputs
 # -----------------------------------------------------------------------------
 
@@ -167,6 +212,34 @@ check-faults: $(GATESIM_CELLS)
 	$(call gatesim_changed,$(FAULT_DIR)/scan/good/lunette_dsk.v,$(FAULT_DIR)/scan/tied.v)
 	$(call gatesim_fail,scan_shift_tb,$(FAULT_DIR)/scan/tied.log,$(GATESIM_MACROS) $(FAULT_DIR)/scan/tied.v +chains=$(SCAN_CHAINS))
 	@echo "check-faults: PASS, every check failed on its faulty input"
+
+# -----------------------------------------------------------------------------
+# Faulty inputs of the scan capture
+# -----------------------------------------------------------------------------
+
+CAPTURE_FAULTS    ?= $(FAULT_DIR)/capture
+CAPTURE_GOOD      := $(CAPTURE_FAULTS)/good/lunette_dsk.v
+CAPTURE_SHORT      = $(shell expr $(SCAN_CAPTURE_SHADOW) - 1)
+
+# An open D pin, a shadow count one short and a broken chain must each fail
+scan-capture-fault: $(GATESIM_CELLS)
+	mkdir -p $(CAPTURE_FAULTS)
+	$(MAKE) --no-print-directory scan-capture SCAN_CAPTURE_DIR=$(CAPTURE_FAULTS)/good
+
+	awk -v name='\\u_arm.gap_q[4]$$_DFFE_PP_' 'index($$0, " " name " ") { inside = 1 } \
+	     inside && sub(/\.D\([^)]*\)/, ".D()") { inside = 0 } { print }' $(CAPTURE_GOOD) > $(CAPTURE_FAULTS)/open_d.v
+	$(call gatesim_changed,$(CAPTURE_GOOD),$(CAPTURE_FAULTS)/open_d.v)
+	$(call own_fails,$(MAKE) --no-print-directory scan-capture SCAN_CAPTURE_VERILOG=$(CAPTURE_FAULTS)/open_d.v \
+	    SCAN_CAPTURE_DIR=$(CAPTURE_FAULTS)/open_d,$(CAPTURE_FAULTS)/open_d.log,^  u_arm\.gap_q +1 +[0-9]+$$)
+
+	$(call own_fails,$(MAKE) --no-print-directory scan-capture SCAN_CAPTURE_VERILOG=$(CAPTURE_GOOD) SCAN_CAPTURE_SHADOW=$(CAPTURE_SHORT) \
+	    SCAN_CAPTURE_DIR=$(CAPTURE_FAULTS)/short,$(CAPTURE_FAULTS)/short.log,macro shadow of [0-9]+ registers. expected $(CAPTURE_SHORT)$$)
+
+	$(call scan_relink,$(CAPTURE_GOOD),$(CAPTURE_FAULTS)/broken.v,5000,1'b0)
+	$(call gatesim_changed,$(CAPTURE_GOOD),$(CAPTURE_FAULTS)/broken.v)
+	$(call own_fails,$(MAKE) --no-print-directory scan-capture SCAN_CAPTURE_VERILOG=$(CAPTURE_FAULTS)/broken.v \
+	    SCAN_CAPTURE_DIR=$(CAPTURE_FAULTS)/broken,$(CAPTURE_FAULTS)/broken.log,^scan_registers: chain [0-9]+: )
+	@echo "scan-capture-fault: PASS, the scan capture failed on each faulty input"
 
 # An include must not take the including Makefile's default target
 .DEFAULT_GOAL     := $(OWN_GOAL)
