@@ -373,6 +373,14 @@ include eco/eco1.mk
 -include eco/eco1_layout.mk
 
 # -----------------------------------------------------------------------------
+# Release 1.2 ECO
+# -----------------------------------------------------------------------------
+
+include eco/eco2.mk
+include eco/eco2_proof.mk
+-include eco/eco2_layout.mk
+
+# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 
@@ -381,8 +389,8 @@ SIGNOFF_JOBS   ?= 4
 
 .PHONY: ci ci-model ci-docs ci-function ci-early pin-check
 
-ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check eco1-feed-check pin-check lock-mutant-proof \
-    arm-mutant-confined eco1-clear-proof eco1-clear-case
+ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check eco1-feed-check eco2-feed-check pin-check \
+    lock-mutant-proof arm-mutant-confined eco2-clear-proof eco2-clear-case eco2-rtl-equivalence
 
 # The targets of ci run one at a time, so the proofs may take six jobs
 ci: FORMAL_THREADS := 6
@@ -400,11 +408,12 @@ ci-docs:
 pin-check:
 	python3 flow/pin_table.py --lef views/$(DESIGN).lef --notes doc/integration.rst
 
-# The RTL of release 1.0 is frozen, so coverage and mutants run on the ECO's
-# patched copy alone
-ci-function: $(ECO1_DESCRIPTION)
+# The RTL of releases 1.0 and 1.1 is frozen, so coverage and mutants run on
+# the newest release's patched copy alone
+ci-function: $(ECO1_DESCRIPTION) $(ECO2_DESCRIPTION)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci-function -j $(SIGNOFF_JOBS)
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-eco1 \
+	signoff run $(ECO1_CONFIG) --only lock --out build/signoff/ci-function-eco1 -j $(SIGNOFF_JOBS)
+	signoff run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-eco2 \
 	    -j $(SIGNOFF_JOBS)
 
 ci-early: $(PLACE)
@@ -415,11 +424,13 @@ ci-early: $(PLACE)
 # -----------------------------------------------------------------------------
 
 # From a clean checkout to the GDS, then the sign-off command and the
-# project's own checks, for release 1.0 and then for the ECO. Every check
-# runs, and the target fails if any failed. The checks are called through
-# OWN_MAKE, because make -n runs every recipe line that names MAKE itself,
-# and would start the whole sign-off.
-.PHONY: signoff
+# project's own checks. make signoff builds the databases of releases 1.0,
+# 1.1 and 1.2, checks that the first two equal their signed-off DEFs, and
+# signs off release 1.2. signoff-1.0 and signoff-1.1 sign off the earlier
+# releases. Every check runs, and the target fails if any failed. The checks
+# are called through OWN_MAKE, because make -n runs every recipe line that
+# names MAKE itself, and would start the whole sign-off.
+.PHONY: signoff signoff-1.0 signoff-1.1
 
 OWN_CHECKS    := occ-gatesim occ-gatesim-routed reset-xsim clock-report vt-check scan-shift views-check sdc-check clear-proof
 OWN_MAKE       = $(MAKE)
@@ -428,13 +439,23 @@ OWN_JOBS      ?= 4
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: layout handoff
+signoff: layout
+	status=0; \
+	$(OWN_MAKE) eco1-src || status=1; \
+	$(OWN_MAKE) -j $(OWN_JOBS) eco1-layout || status=1; \
+	$(OWN_MAKE) release-checksums || status=1; \
+	$(OWN_MAKE) eco2-signoff || status=1; \
+	exit $$status
+
+signoff-1.0: layout handoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(OWN_MAKE) -j $(OWN_JOBS) $$check || status=1; \
 	done; \
-	$(OWN_MAKE) eco1-signoff || status=1; \
 	exit $$status
+
+signoff-1.1: layout
+	$(OWN_MAKE) eco1-signoff
 
 FORCE:
