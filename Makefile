@@ -217,6 +217,7 @@ HANDOFF_FINAL ?= $(FINAL)
 HANDOFF_VIEWS ?= views
 HANDOFF_TITLE ?= $(DESIGN)
 HANDOFF_MAKE  ?= make handoff
+MODE_SDC_PREFIX ?= constraints/$(DESIGN)_
 HANDOFF_MODES := func shift capture
 HANDOFF_SDC   := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_ss.sdc $(HANDOFF_DIR)/$(DESIGN)_$(mode)_ff.sdc)
 HANDOFF_MODEL := $(HANDOFF_DIR)/model_func_ss.sdc $(HANDOFF_DIR)/model_func_ff.sdc
@@ -234,7 +235,7 @@ handoff: $(HANDOFF_FILES)
 # registers each clock reaches, and so the mean arrival in its budgets
 $(HANDOFF_DIR)/$(DESIGN)_%_ss.sdc $(HANDOFF_DIR)/$(DESIGN)_%_ff.sdc &: $(HANDOFF_FINAL) flow/corners.tcl flow/handoff_sdc.tcl $(SDC_FILES)
 	mkdir -p $(HANDOFF_DIR)
-	FINAL_DB=$(HANDOFF_FINAL) SPEF_FILE=$(HANDOFF_FINAL:.odb=.spef) HANDOFF_DIR=$(HANDOFF_DIR) MODE=$* \
+	FINAL_DB=$(HANDOFF_FINAL) SPEF_FILE=$(HANDOFF_FINAL:.odb=.spef) HANDOFF_DIR=$(HANDOFF_DIR) MODE=$* MODE_SDC=$(MODE_SDC_PREFIX)$*.sdc \
 	    $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/handoff_sdc_$*.log)
 
 # The timing views are written without the port drivers, which would count

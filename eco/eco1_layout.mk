@@ -123,7 +123,7 @@ $(ECO1_GDS): $(ECO1_STAMPS)/gds.hash
 # -----------------------------------------------------------------------------
 
 $(ECO1_FLOW)/final/slack_%.rpt: $(ECO1_FINAL) flow/eco1_modes.tcl
-	FINAL_DB=$(ECO1_FINAL) SPEF_FILE=$(ECO1_FINAL:.odb=.spef) MODE=$* REPORT=$@.tmp \
+	FINAL_DB=$(ECO1_FINAL) SPEF_FILE=$(ECO1_FINAL:.odb=.spef) MODE=$* MODE_SDC=constraints/$(ECO1_DESIGN)_$*.sdc REPORT=$@.tmp \
 	    $(call layout,flow/eco1_modes.tcl,$(@D)/modes_$*.log)
 	mv $@.tmp $@
 

@@ -48,10 +48,11 @@ ECO2_SIMULATION     = GATESIM_DIR=$(ECO2)/gatesim GATESIM_DESCRIPTION=$(ECO2_DES
                       GATESIM_NETLIST=$(ECO2_FLOW)/synth/$(DESIGN).v GATESIM_ROUTED_NETLIST=$(ECO2_FLOW)/final/$(DESIGN).v
 ECO2_LAYOUT_CHECK   = $(ECO2_SIMULATION) OWN_DIR=$(ECO2)/own OWN_FLOW=$(ECO2_FLOW) \
                       CLOCK_PARASITICS=$(ECO2_SIGNOFF)/parasitics SCAN_CHAINS=$(ECO2_SCAN_CHAINS) \
-                      VT_OUTLINE=$(BUILD)/floorplan/outline.rpt VT_FLOORPLAN=$(BUILD)/floorplan/$(DESIGN).def
+                      VT_OUTLINE=$(BUILD)/floorplan/outline.rpt VT_FLOORPLAN=$(BUILD)/floorplan/$(DESIGN).def \
+                      MODE_SDC_PREFIX=constraints/$(DESIGN)_eco2_
 ECO2_VIEWS          = HANDOFF_DIR=$(ECO2_FLOW)/handoff HANDOFF_FINAL=$(ECO2_FLOW)/final/$(DESIGN).odb \
                       HANDOFF_VIEWS=views/1.2 HANDOFF_TITLE='$(DESIGN) release 1.2' HANDOFF_MAKE='make eco2-handoff' \
-                      VIEWS_REMOVAL_ARC='host_rst_n line_clk'
+                      VIEWS_REMOVAL_ARC='host_rst_n line_clk' MODE_SDC_PREFIX=constraints/$(DESIGN)_eco2_
 
 # -----------------------------------------------------------------------------
 # Own checks

@@ -178,8 +178,11 @@ $(ECO2_FINAL_CHAINS): $(ECO2_FINAL) $(ECO2_CHAINS) flow/eco2_chains.tcl flow/eco
 # Timing by mode and figures
 # -----------------------------------------------------------------------------
 
-$(ECO2_FLOW)/final/slack_%.rpt: $(ECO2_FINAL) flow/eco1_modes.tcl
-	FINAL_DB=$(ECO2_FINAL) SPEF_FILE=$(ECO2_FINAL:.odb=.spef) MODE=$* REPORT=$@.tmp \
+# The sign-off modes of release 1.2 have constraints of their own
+ECO2_MODE_SDC  ?= constraints/$(ECO2_DESIGN)_eco2_
+
+$(ECO2_FLOW)/final/slack_%.rpt: $(ECO2_FINAL) flow/eco1_modes.tcl $(ECO2_SDC_FILES)
+	FINAL_DB=$(ECO2_FINAL) SPEF_FILE=$(ECO2_FINAL:.odb=.spef) MODE=$* MODE_SDC=$(ECO2_MODE_SDC)$*.sdc REPORT=$@.tmp \
 	    $(call layout,flow/eco1_modes.tcl,$(@D)/modes_$*.log)
 	mv $@.tmp $@
 

@@ -6,7 +6,7 @@ source flow/corners.tcl
 
 read_db $::env(FINAL_DB)
 set ::clock_tree_built 1
-read_sdc constraints/$::env(DESIGN)_$::env(MODE).sdc
+read_sdc $::env(MODE_SDC)
 source  $platform/setRC.tcl
 
 foreach corner {slow fast} {

@@ -20,6 +20,7 @@ VIEWS_NETLIST     := $(HANDOFF_DIR)/lunette_dsk_nofill.v
 VIEWS_REMOVAL_ARC ?=
 
 SDC_CHECK_DIR     ?= $(HANDOFF_DIR)/sdc_check
+MODE_SDC_PREFIX   ?= constraints/lunette_dsk_
 SDC_FAULT_DIR     ?= $(SDC_CHECK_DIR)/faults
 SDC_CASES         := $(foreach mode,func shift capture,$(mode)_ss $(mode)_ff)
 
@@ -136,7 +137,7 @@ sdc_budgets        = python3 flow/check_views.py budgets --platform $(PLATFORM_D
 
 $(SDC_CHECK_DIR)/block_%.rpt: $(VIEWS_NETLIST) $(HANDOFF_DIR)/lunette_dsk_ss.spef $(HANDOFF_DIR)/lunette_dsk_ff.spef \
                               $(wildcard constraints/*.sdc) flow/check_views.py flow/check_views.tcl
-	$(call sdc_budgets,$*,constraints/lunette_dsk_$(call sdc_mode,$*).sdc,$@)
+	$(call sdc_budgets,$*,$(MODE_SDC_PREFIX)$(call sdc_mode,$*).sdc,$@)
 
 $(SDC_CHECK_DIR)/sdc_%.rpt: $(HANDOFF_DIR)/lunette_dsk_%.sdc $(VIEWS_NETLIST) $(HANDOFF_DIR)/lunette_dsk_ss.spef \
                             $(HANDOFF_DIR)/lunette_dsk_ff.spef flow/check_views.py flow/check_views.tcl

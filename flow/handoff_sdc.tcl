@@ -6,11 +6,12 @@ source flow/corners.tcl
 
 set mode $::env(MODE)
 set out  $::env(HANDOFF_DIR)
+set sdc  $::env(MODE_SDC)
 
 # Constraints first, so that the parasitics read after them time the port loads
 read_db  $::env(FINAL_DB)
 set ::clock_tree_built 1
-read_sdc constraints/lunette_dsk_$mode.sdc
+read_sdc $sdc
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(SPEF_FILE)
 }
@@ -149,11 +150,11 @@ foreach {corner name kit} {slow ss SS fast ff FF} {
     set previous {}
     set text [open $out/lunette_dsk_${mode}_$name.sdc.tmp w]
     puts $text "# lunette_dsk_${mode}_$name.sdc : $mode mode constraints of the routed block at $kit"
-    puts $text "# Written by flow/handoff_sdc.tcl (make handoff) from constraints/lunette_dsk_$mode.sdc."
+    puts $text "# Written by flow/handoff_sdc.tcl (make handoff) from $sdc."
     puts $text "# Times in ps, loads in fF. The port budgets count from the clock at the port"
     puts $text "# and hold the block's mean clock arrival at $kit, so they serve this corner only."
     puts $text ""
-    expand constraints/lunette_dsk_$mode.sdc $text $corner
+    expand $sdc $text $corner
     close $text
     file rename -force $out/lunette_dsk_${mode}_$name.sdc.tmp $out/lunette_dsk_${mode}_$name.sdc
 }
