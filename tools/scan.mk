@@ -40,6 +40,7 @@ CLOCK_MODES       ?= func capture
 CLOCK_CORNERS     ?= slow fast
 CLOCK_PARASITICS  ?= build/signoff/lunette_dsk/parasitics
 CLOCK_SIGNED      ?= $(OWN_FLOW)/final/lunette_dsk.odb
+MODE_SDC_PREFIX   ?= constraints/lunette_dsk_
 CLOCK_FLOW_SPEF   ?= $(dir $(CLOCK_LAYOUT))lunette_dsk.spef
 
 # The sign-off extracts the final layout, so its parasitics serve only for
@@ -58,7 +59,7 @@ clock-report:
 	        if [ ! -f $$spef ] || [ $$spef -ot $(CLOCK_LAYOUT) ]; then spef=; fi; \
 	        rm -f $$session.rpt; \
 	        PLATFORM_DIR=$(PLATFORM_DIR) CLOCK_LAYOUT=$(CLOCK_LAYOUT) CLOCK_SPEF=$$spef \
-	        CLOCK_SDC=constraints/lunette_dsk_$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	        CLOCK_SDC=$(MODE_SDC_PREFIX)$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	        CLOCK_REPORT=$$session.rpt $(call own_layout,flow/clock_report.tcl,$$session.log); \
 	        result=$$?; \
 	        if [ ! -f $$session.rpt ]; then tail -n 20 $$session.log; echo "$$session: no report"; status=1; \
