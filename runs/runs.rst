@@ -232,6 +232,26 @@ measures them has run.
      -
      - 0
      - 8,808
+   * - eco2-2
+     - 7635ad5
+     - ECO 1.2, final (flow timing)
+     - 12
+     - +20.4 host
+     - 0
+     - +12.9
+     -
+     - 0
+     - 8,813
+   * - trial-1.2
+     - 7635ad5
+     - ECO 1.2, whole sign-off
+     - 12
+     - +26.0
+     - 0
+     - +12.8
+     -
+     - 0
+     - 8,813
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -287,3 +307,10 @@ release bars, and its row gives the ECO configuration (see its record).
 The DRC window map sets each window's signal wire in the routed DEFs of
 release-1.1 beside the 39 DRC run folders made so far; it is an analysis of
 earlier runs, not a run (see its record).
+Eco2-2 is the release 1.2 ECO stage (``make eco2-layout``) on the rebuilt
+release 1.1 database, after eco2-1 had left two patch inputs on the reset
+ports' nets. Trial-1.2 is the whole sign-off command on the eco2-2 layout in
+the session's build folder, not from a clean checkout; it failed only the
+record check, for want of a record run (see the ECO 1.2 record). The scan
+capture runs capture-1.0, capture-1.1, capture-1.1-no-unknown and
+capture-1.2 are simulations, not flow runs (see their record).
