@@ -269,7 +269,23 @@ the form of the findings.
        checks, each seen to fail on planted faults (``make views-fault``,
        ``make sdc-fault``).
 
-2 Release 1.1 plan review
+   * - W5
+     - The 16 registers of the FIFO clear handshake assert their reset
+       asynchronously, through a reset synchronizer on each clock, where the
+       requirements make every reset synchronous because the scan flops have
+       no reset pin.
+     - medium
+     - Open, a departure from the requirements. The handshake of release 1.0
+       and the two changes recorded in its proof record failed the
+       free-ratio proof with synchronous resets, so releases 1.1 and 1.2 keep
+       the asynchronous assertion. Release 1.2 puts the 16 registers on the
+       scan chains through scan multiplexers, and in test mode drives their
+       reset pins from the reset ports.
+     - Runs clear-proof-4 and -5 (the failing synchronous designs), ``make
+       eco2-clear-proof`` and the scan capture runs capture-1.1 and
+       capture-1.2.
+
+3 Release 1.1 plan review
 =========================
 
 The plan for release 1.1, the FIFO clear redesigned to hold at any clock
@@ -332,3 +348,65 @@ with the run or test that covers each.
      - ``.ci/run`` on a clean clone of commit 66a2075 with an empty home
        folder: 20 min 30 s.
 
+4 Release 1.2 plan review
+=========================
+
+The plan for release 1.2, every register of the FIFO clear on the scan
+chains as a functional ECO on the release 1.1 layout, with a scan capture
+simulation as its failing check, was reviewed by reading it against the
+requirements, the release 1.1 clear, the tester protocol, the ECO and proof
+records and the sign-off configuration. The findings are listed below with the
+run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The SRAMs keep their words and read register outside every chain, and
+       the crossbar register takes the selected lanes' read data at every
+       host edge, so a four-state capture leaves up to 1,024 host registers
+       unknown on every release and the check could never pass.
+     - high
+     - The macros are modelled as a pattern generator with no initialization
+       sees them, and the registers that are unknown only through their read
+       data form a shadow, counted apart. It must be exactly 1,024 on every
+       release, and any other unknown fails. The integration notes state it.
+     - Runs capture-1.0, capture-1.1 and capture-1.2 (shadow 1,024 in each);
+       ``make scan-capture-fault`` (a shadow one short fails).
+   * - S2
+     - Unknowns set once are cleared by shift and by a reset, so with random
+       reset levels the first resets-low pattern makes the clear known and
+       release 1.1 would pass.
+     - high
+     - Every register that no chain loads is set unknown after each load and
+       before the capture, resets-high and resets-low patterns are separate
+       classes, and release 1.1 must fail with the clear's registers named in
+       every resets-high pattern.
+     - Runs capture-1.1 (32 of 32 resets-high patterns fail) and
+       capture-1.1-no-unknown (pattern 0 alone fails);
+       ``make scan-capture-release-1.1``.
+   * - S3
+     - With the clear's reset pins held inactive in test mode, no pattern can
+       detect a stuck-inactive fault on the ports' AND, the gating or the 16
+       reset pins.
+     - medium
+     - In test mode each reset synchronizer passes the ports' combined reset
+       to the reset pins, the tester holds both resets high through shift,
+       and the capture mode times the ports' paths to those pins.
+     - Run capture-1.2: all 32 resets-low patterns leave the clear in its
+       reset state.
+   * - S4
+     - The plan adds a third configuration to CI with no measured CI time
+       behind its 20 minutes.
+     - medium, in part
+     - The release 1.2 proof and clear bench replace those of 1.1, and
+       release 1.1 keeps only the lock check. The claim that CI already ran
+       over its budget did not hold: the last landings took about 16 minutes.
+     - ``.ci/run`` on a clean clone with an empty home folder: commit b718cfd
+       before the change, 15 min 54 s; CI_AFTER.

@@ -734,6 +734,24 @@ Shift runs on ``scan_clk`` at 100 MHz at every register, so one load and
 unload takes 636 ``scan_clk`` cycles, set by the host chains. The chains
 invert, because ASAP7 scan flops have only an inverted output.
 
+Release 1.1 took the 16 registers of its new FIFO clear off the chains, and
+release 1.2 puts them back, each through a scan multiplexer in front of its
+data input (section 11). In release 1.2 every register of the block but the
+18 flops of the clock controllers is on a chain again, and the longest chain
+holds 637 flops.
+
+The eight SRAMs are on no chain, so their words and read registers are
+unknown to pattern generation. The crossbar register (``u_crossbar.crossbar_q``,
+512 flops) takes the read data of the selected lanes at every ``host_clk``
+edge without an enable, and the output register (``u_crossbar.host_data_q``,
+512 flops) takes the crossbar register at the next edge. Every capture
+therefore leaves these 1,024 flops unknown, and the chains alone do not test
+the read data path from the SRAM outputs through the crossbar selection to
+the output register. That logic needs a functional or memory test at the top.
+The scan capture simulation counts these 1,024 registers as the SRAMs'
+shadow on every release, and fails if the count differs or if any other
+register unloads unknown (runs capture-1.0, capture-1.1 and capture-1.2).
+
 The tester protocol is given in "Lunette-DSK interface", section 9. A pattern
 runs as listed below. ``test_mode`` stays 1 from the first pattern to the
 last, and ``scan_en`` changes only while ``scan_clk`` is low.
@@ -750,10 +768,15 @@ last, and ``scan_en`` changes only while ``scan_clk`` is low.
        PLL clock.
    * - 2
      - At least one ``scan_clk`` period (10 ns) later, raise ``scan_en`` and
-       shift for 636 rising ``scan_clk`` edges. The unload of the previous
-       pattern comes out on ``scan_out`` at the same time.
+       shift for 636 rising ``scan_clk`` edges (637 in release 1.2). The
+       unload of the previous pattern comes out on ``scan_out`` at the same
+       time. In release 1.2 ``line_rst_n`` and ``host_rst_n`` must be high
+       through the shift.
    * - 3
-     - Lower ``scan_en``. The first rising ``scan_clk`` edge after it is the
+     - Lower ``scan_en``. A pattern may then set ``line_rst_n`` or
+       ``host_rst_n`` before the trigger edge and hold it through both
+       pulses (release 1.2, section 11). The first rising ``scan_clk`` edge
+       after ``scan_en`` falls is the
        capture trigger of both fast controllers and the ring domain's capture
        edge.
    * - 4
@@ -1099,3 +1122,50 @@ the top sees are listed below.
        at each corner. Release 1.0 stays buildable with ``make layout
        handoff``.
 
+
+11 Release 1.2
+==============
+
+Release 1.2 puts the 16 registers of the FIFO clear handshake back on the
+scan chains by a functional ECO on the release 1.1 layout ("Lunette-DSK
+specification", section 3.6). In the functional mode the block behaves
+exactly as release 1.1. The ports, the pin places, the outline, the placement
+of every other cell and the clock tree are those of release 1.1, and the LEF's
+pins equal those of release 1.0 (``make eco2-pin-check``). The changes that
+the top sees are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 1.2
+   * - Scan chains
+     - The 7 line registers of the clear go on chain 11 (619 flops) and the
+       9 host registers on chains 12 and 13, balanced to 636 and 637 flops
+       with chain 14 at 636. The host domain holds 1,909 flops on three
+       chains, and the longest chain is 637 flops, so one load and unload
+       takes 637 ``scan_clk`` cycles, 6.37 us at 100 MHz. No chain changes
+       its first or last register, and every register but the 18 flops of
+       the clock controllers is on a chain.
+   * - Resets in test mode
+     - While ``test_mode`` is 1, the reset pins of the clear follow the AND
+       of ``line_rst_n`` and ``host_rst_n`` directly, past the reset
+       synchronizers. The tester must hold both resets high through every
+       shift. A pattern may set either low after ``scan_en`` falls and
+       before the trigger edge, and must hold it through both capture
+       pulses; it then resets both halves of the clear ("Lunette-DSK
+       interface", section 9).
+   * - Functional mode
+     - Unchanged from release 1.1. An equivalence proof of the whole block,
+       with ``test_mode`` and ``scan_en`` at 0, shows the release 1.2 RTL
+       equal to that of release 1.1 (``make eco2-rtl-equivalence``). After
+       test mode all three resets must be applied before functional use, as
+       before.
+   * - Logic the chains do not test
+     - The 1,024 flops of the SRAMs' shadow, as on every release (section 7).
+   * - Hand-off views
+     - ``make eco2-handoff`` writes the release 1.2 views from the ECO
+       layout, and the LEF and Liberty views are kept in ``views/1.2``.
+       Release 1.0 stays buildable with ``make layout handoff`` and release
+       1.1 with ``make eco1-layout eco1-handoff``.

@@ -180,7 +180,11 @@ Each budget is the input or output delay outside the block, counted from the
 mean clock arrival at the block's registers. Minimum input and output delays
 are 0 ns. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is
 loaded with 10 fF. In ``shift`` the budgets of the functional ports are
-referred to ``scan_clk``. The clocks are described in "Lunette-DSK
+referred to ``scan_clk``. From release 1.2 on, ``line_rst_n`` and
+``host_rst_n`` are also timed in ``capture`` against the other fast clock with
+a delay of 0 ns, because in test mode each reaches the reset pins of both
+halves of the FIFO clear, and in ``shift`` they are held at 1. The clocks are
+described in "Lunette-DSK
 specification", section 2.1, and the insertion delay of the fast clocks, which
 the top balances against the demapper and the deframer, in section 6.
 
@@ -705,6 +709,12 @@ is listed below.
    * - Clear cause during a clear in progress
      - The cause joins the clear and is not counted as a further restart. The
        arm rises only after the clear has finished.
+   * - Line word in the cycle of a clear cause, or while a clear is in
+       progress
+     - The word is not delivered. A word written before the write pointers
+       are zeroed is discarded with the FIFO's contents, and a common word
+       that meets the clear does not raise the arm, so the next read starts
+       on a later marker.
    * - Skew check failing while a clear from the line side starts
      - One clear results.
    * - Line and host reset overlapping
@@ -750,6 +760,15 @@ must keep to the protocol below.
    between domains are not captured, and pattern generation masks them.
 #. ``scan_out`` is 0 while ``scan_en`` is 0, and ``scan_in`` is ignored outside
    ``shift``.
+#. ``line_rst_n`` and ``host_rst_n`` are held high through every shift. In
+   test mode the reset pins of the FIFO clear follow ``line_rst_n`` AND
+   ``host_rst_n`` directly, past both reset synchronizers, so either reset
+   acts at once on both halves of the clear (release 1.2).
+#. A pattern may change ``line_rst_n`` or ``host_rst_n`` for its capture only
+   while ``scan_en`` is 0 and before the trigger edge. The new values must be
+   held until at least one ``scan_clk`` period after the trigger edge, so that
+   they are stable through both capture pulses, and both resets must be high
+   again before ``scan_en`` rises.
 #. The ring clock mux (``u_ring_clock_mux``) switches on ``test_mode`` at any
    phase of ``ring_clk``, so a ``ring_clk`` pulse can be cut when
    ``test_mode`` changes. On entry this does no harm, because the ring domain

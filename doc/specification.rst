@@ -625,10 +625,33 @@ registers and both synchronizers of the phase therefore restart from IDLE
 together, with no step of an earlier clear still in flight, and the
 handshake then runs a clear from its reset values (line pending and busy,
 host need, host request and host busy asserted). The pointers take no reset,
-so no pointer jumps while the far side uses it. The handshake's phase, busy,
-pending and need registers are the block's only registers with an
-asynchronous reset. They are not on the scan chains ("Lunette-DSK
-integration notes", section 7).
+so no pointer jumps while the far side uses it. The handshake's 16
+registers (the phase, pending, clearing, busy, need, request, pointer-clear
+and restart registers and both stages of each reset synchronizer) are the
+block's only registers with an asynchronous reset.
+
+In test mode (``test_mode`` at 1) each reset synchronizer passes the
+combined reset straight to its output, so the reset pins of both halves
+follow ``line_rst_n`` and ``host_rst_n`` directly and a scan pattern sets
+them. The tester holds both resets high through every shift, and a pattern
+that sets one low before its capture resets both halves of the handshake.
+From release 1.2 on, every one of the 16 registers is on a scan chain of its
+own clock domain, through a scan multiplexer in front of its data input,
+because no ASAP7 scan flop has a reset pin ("Lunette-DSK integration notes",
+section 11). The scan capture simulation fails on release 1.1, whose
+registers of the handshake no chain loads, in every pattern that holds the
+resets high, and passes on release 1.2 (runs capture-1.1 and capture-1.2).
+With ``test_mode`` at 0 the handshake is that of release 1.1, as an
+equivalence proof of the whole block and the proof below show. The handshake
+holds only with ``test_mode`` at 0 throughout: with ``test_mode`` free the
+proof fails, so after test mode all resets must be applied ("Lunette-DSK
+interface", section 9).
+
+The asynchronous assertion departs from the requirements, which make every
+reset synchronous because the scan flops have no reset pin. It is kept
+because the handshake of release 1.0 and the two changes recorded in its
+proof record failed the free-ratio proof with synchronous resets (runs
+clear-proof-4 and -5).
 
 The ordering rules are listed below with what each guards. Each rule has a
 deliberate fault in the sign-off configuration of release 1.1, and the proof

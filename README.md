@@ -33,7 +33,8 @@ rebuilt and signed off release 1.0 again with the same verdict and figures,
 then the ECO configuration, which ended in `SIGNOFF PASS lunette_dsk_eco1: 32
 passed; not applicable: antenna, levels`, and every own check of both
 configurations passed (`runs/2026-12-25-release-1.1.rst`).
-`signoff/pending` is empty.
+`signoff/pending` is empty. Release 1.2 gets its column with its release
+run; its figures so far are those of run trial-1.2 in the release 1.2 section.
 
 | Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f |
 |---|---|---|---|
@@ -80,7 +81,10 @@ corner), with the timing views checked against flat timing and the SDC
 checked against the block's own constraints (W4). Release 1.1 (section
 below): the FIFO clear proved with the clock ratio free, as a functional ECO
 on the release 1.0 layout with its own sign-off configuration, views and
-release run.
+release run. Release 1.2 (section below): the scan capture simulation with
+its runs on all three releases, the ECO that puts the clear's registers on
+the chains, its sign-off configuration, constraints, views and own checks,
+and the proofs that it equals release 1.1 in the functional mode.
 
 Open in release 1.0: the clear handshake fails its proof at a clock ratio of
 6 to 1 or more (`make clear-proof-free-ratio` fails, and the bench of the
@@ -120,6 +124,29 @@ lie inside the 16 new `DFFASRHQNx1` flops and touch only the shapes of that
 kit cell's own layout (`flow/drc_marker_cells.py`); the sign-off does not
 judge them, and the cell alone was not run through the deck. The worst setup slack, +31.0 ps,
 equals that of release 1.0; its path was not read again in 1.1.
+
+Open in release 1.2: it is not released. The record run (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout, then committing
+`runs/signoff.csv`) and the release run on a clean checkout of that commit
+have not been made, and `.ci/run` has not run them. The clear's registers
+keep the asynchronous assertion of their reset, a departure from the
+requirements, which make every reset synchronous because the scan flops have
+no reset pin; it is kept because the handshake of release 1.0 and the two
+changes of its proof record failed the free-ratio proof with synchronous
+resets (review table, W5). Synthesis mapped each test-mode bypass with a
+redundant term, so the reset ports keep a structural path past the
+synchronizers in `func` (+29.9 ps of setup); the two crossing entries for it
+are of the scheme that the sign-off takes on its reason alone. The run
+`clear_write` cannot tell a word that the clear erased from one never
+written, because both look the same at the ports; only `reset_full`, with a
+FIFO full, shows an erase, and its window bounds (offsets 7 and 28 from the
+release) are derived from the handshake, not stated in the specification.
+The scan capture simulation runs with zero delay, and its SRAM model is not
+a strict black box. The 1,024 registers of the SRAMs' shadow are not tested
+by the chains (integration notes, section 7). Five of the 30 DRC windows of
+the 1.2 ECO (10,0, 10,1, 11,0, 13,0 and 16,0) are among the 18 windows that
+no draw has taken. At the release bars mutants 11, 90, 101 and 102 survive
+the design's own bench, as in release 1.1.
 
 ## Release
 
@@ -209,8 +236,10 @@ What changed from release 1.0:
   on the scan chains (integration notes, section 10). Each of `line_rst_n`
   and `host_rst_n` has setup and hold arcs against both clocks in the views.
 
-`make signoff` rebuilds and signs off release 1.0 and then the ECO
-(`signoff/lunette_dsk_eco1.toml`). Release 1.0 alone stays buildable with
+Run release-1.1 was `make signoff` as it stood at 1a6e98f, which signed off
+release 1.0 and then the ECO (`signoff/lunette_dsk_eco1.toml`). Since release
+1.2, `make signoff-1.0` and `make signoff-1.1` sign off each of them in full
+with its own checks, as that run did. Release 1.0 alone stays buildable with
 `make layout handoff`, whose stages take no input from `eco/`; `make
 eco1-src`, then `make eco1-layout eco1-handoff`, builds release 1.1 on top
 of it.
@@ -223,6 +252,62 @@ check was then changed to time recovery and removal against every clock
 (`runs/2026-12-24-views-1.1.rst`), and the ECO's second bench gained the
 runs `clear_stall` and `reset_full`, which kill mutants 11 and 101.
 
+### Release 1.2, not yet released
+
+Release 1.2 puts the 16 registers of the FIFO clear back on the scan chains
+by a second functional ECO, on the release 1.1 layout (`eco/eco2.patch`,
+`make eco2-layout`, `signoff/lunette_dsk_eco2.toml`; specification section
+3.6; integration notes section 11). Its reason is the scan capture
+simulation (`make scan-capture`), which fails on the release 1.1 routed
+netlist in all 32 patterns that hold the resets high, with the clear's
+registers named, and passes on release 1.0 and 1.2
+(`runs/2026-12-25-scan-capture.rst`). No record or release run of release
+1.2 has been made. Run trial-1.2, the whole sign-off command on the ECO
+layout of this session's build folder (not a clean checkout), ended in
+
+    SIGNOFF FAIL lunette_dsk_eco2 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+failing only the record check, because no record run of the configuration
+has written its row to `runs/signoff.csv` yet. Every own check of release
+1.2 passed on the same layout (`runs/2026-12-25-eco2.rst`).
+
+![Release 1.2: cells that the ECO added and removed](doc/images/lunette_dsk_eco2_map.png)
+
+The map shows the cells that the ECO added (red) and removed (blue), drawn
+from the layout of run trial-1.2 by `make eco2-readme-picture`;
+`doc/images/lunette_dsk_eco2_routed.png` is the routed layout.
+
+What changes from release 1.1:
+
+- In test mode each reset synchronizer of the clear passes the ports'
+  combined reset straight to the reset pins, so a pattern sets them; a
+  resets-low capture resets both halves. The tester holds both resets high
+  through every shift (interface section 9).
+- Each of the 16 flops gets a scan multiplexer in front of its data input
+  and joins a chain of its own domain: line chain 11 holds 619 flops, the
+  host chains 636, 637 and 636 (1,909 flops), and the longest chain is 637
+  flops, 6.37 us of shift at 100 MHz. Every register but the 18 flops of the
+  clock controllers is on a chain.
+- With `test_mode` at 0 the block behaves as release 1.1: the whole-block
+  equivalence of the 1.2 RTL with the 1.1 RTL (`make eco2-rtl-equivalence`,
+  31,503 points), the clear's proof on the 1.2 sources (`make
+  eco2-clear-proof`, 33 tasks) and the eight faults of the clear, planted in
+  the 1.2 copy, each failing its property.
+- The ECO stage added 57 cells and removed 12, moved or resized none, and
+  rerouted 117 nets; pins, outline, the placement of every other cell and
+  the clock tree are kept (frozen check), and the LEF's 1186 pins equal those
+  of release 1.0. Against release 1.1: setup +26.0 ps against +31.0 ps (a
+  new path from `line_rst_n` through the bypass, section 4 of the ECO
+  record), hold +12.8 ps against +12.9 ps, drop 0.58% and power 129.63 mW
+  unchanged.
+- The bench gains the run `clear_write`, and `reset_full` now sweeps its
+  write over 41 offsets from the release, so it no longer rests on one line
+  cycle. The interface document states the fate of a word that meets a
+  clear (section 8).
+
+`make signoff` builds all three databases, checks the 1.0 and 1.1 DEFs
+against `eco/release_checksums.sha256`, and signs off release 1.2.
+
 ## Building and testing
 
 The test command is
@@ -230,16 +315,21 @@ The test command is
     make ci
 
 which runs the model tests, the document check, the sign-off's `lock`,
-`design` and `bench` checks on release 1.0 and those and `coverage` and
-`mutants` on the ECO's patched copy, the flow through global placement with
-its gate and floorplan check, the sign-off's early constraint check on the
-placed DEF, the equivalence proof of the placed netlist against the RTL, the
-feed point and pin table checks, the proof of the surviving lock tracker
-mutant, the confinement proof of the arm mutant, and the ECO's handshake
-proof and bench of the clear. `.ci/run` installs what it needs and calls it. `make signoff` rebuilds
-the block from a clean checkout to GDS and runs the whole sign-off and the
-project's own checks; it needs most of the machine's memory and takes over an
-hour.
+`design` and `bench` checks on release 1.0, `lock` on release 1.1, and
+`lock`, `design`, `bench`, `coverage` and `mutants` on the release 1.2
+patched copy, the flow through global placement with its gate and floorplan
+check, the sign-off's early constraint check on the placed DEF, the
+equivalence proof of the placed netlist against the RTL, the feed point and
+pin table checks, the proof of the surviving lock tracker mutant, the
+confinement proof of the arm mutant, and the release 1.2 proof of the clear,
+bench of the clear and equivalence of its RTL with release 1.1. `.ci/run`
+installs what it needs and calls it. `make signoff` builds the databases of
+releases 1.0, 1.1 and 1.2 from a clean checkout to GDS, checks the first two
+DEFs against the checksums of their release runs
+(`eco/release_checksums.sha256`), and runs the whole sign-off and the
+project's own checks of release 1.2; it needs most of the machine's memory
+and takes over two hours. `make signoff-1.0` and `make signoff-1.1` sign off
+the earlier releases.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 the team's synthesis, layout, simulation and equivalence tools, whose
@@ -251,7 +341,7 @@ content of its inputs changes.
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | RTL, one module per file, and the SRAM model |
-| `eco/` | release 1.1 ECO: source patch, fault patches, make rules |
+| `eco/` | release 1.1 and 1.2 ECOs: source patches, fault patches, make rules, release checksums |
 | `tb/`, `tests/` | testbench, gate-level benches, model tests and cases |
 | `model/` | reference model and case generator |
 | `constraints/` | SDC of each mode and of the flow |
