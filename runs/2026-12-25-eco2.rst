@@ -227,3 +227,20 @@ stage's repair used the block's flow constraints, which do not count the
 reset ports from the other fast clock; the sign-off's removal margins of the
 far-side paths (+37 ps and more) needed no repair. DRC draws of the ECO's
 windows are listed in section 6.
+
+6 DRC windows of the ECO
+========================
+
+``flow/eco1_windows.py`` on the 1.1 and 1.2 DEFs finds 30 windows that hold
+an added cell or a wire of a rerouted net. Seeds 1, 2, 3, 13, 14, 16 and 26,
+which took these windows on the layouts of releases 1.0 and 1.1, and the new
+seeds 29 and 30 were drawn on the eco2-2 layout (``signoff run
+signoff/lunette_dsk_eco2.toml --only drc --seed N -j 2 --out ...``, each in a
+folder of its own, two at a time beside run trial-1.2 and CI, 16 to 20
+minutes each). Every draw ended in ``PASS drc 3 of 3 items passed``, with
+43,086 to 46,533 stock markers that the sign-off does not judge.
+``flow/drc_window_map.py`` on the eco2-2 DEF with these nine draws and the
+default draw of trial-1.2 shows 25 of the 30 ECO windows drawn and 171 of the
+die's 216 windows in all. The other five ECO windows (10,0, 10,1, 11,0, 13,0
+and 16,0) are among the 18 windows that no draw has taken on any layout, and
+seeds 29 and 30 took none of the 18 either. No own DRC of them was run.

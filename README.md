@@ -143,9 +143,10 @@ FIFO full, shows an erase, and its window bounds (offsets 7 and 28 from the
 release) are derived from the handshake, not stated in the specification.
 The scan capture simulation runs with zero delay, and its SRAM model is not
 a strict black box. The 1,024 registers of the SRAMs' shadow are not tested
-by the chains (integration notes, section 7). Five of the 30 DRC windows of
-the 1.2 ECO (10,0, 10,1, 11,0, 13,0 and 16,0) are among the 18 windows that
-no draw has taken. At the release bars mutants 11, 90, 101 and 102 survive
+by the chains (integration notes, section 7). Nine further DRC draws passed and took 25 of the
+30 DRC windows of the 1.2 ECO; the other five (10,0, 10,1, 11,0, 13,0 and
+16,0) are among the 18 windows that no draw has taken, and no own DRC of them
+was run. At the release bars mutants 11, 90, 101 and 102 survive
 the design's own bench, as in release 1.1.
 
 ## Release
