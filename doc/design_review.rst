@@ -409,5 +409,6 @@ run or test that covers each.
        release 1.1 keeps only the lock check. The claim that CI already ran
        over its budget did not hold: the last landings took about 16 minutes.
      - ``.ci/run`` on a clean clone with an empty home folder: commit b718cfd
-       before the change, 15 min 54 s; commit c85a68f after it, 20 min 0 s, with
-       two DRC draws of the sign-off running beside it.
+       before the change, 15 min 54 s; after it, commit d5f665f alone on the
+       machine, 17 min 3 s (commit c85a68f, beside two DRC draws of the
+       sign-off, 20 min 0 s).
