@@ -252,6 +252,16 @@ measures them has run.
      -
      - 0
      - 8,813
+   * - record-1.2
+     - 1b5d64b
+     - ECO 1.2, whole sign-off, record
+     - 12
+     - +26.0
+     - 0
+     - +12.8
+     -
+     - 0
+     - 8,813
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -314,3 +324,6 @@ the session's build folder, not from a clean checkout; it failed only the
 record check, for want of a record run (see the ECO 1.2 record). The scan
 capture runs capture-1.0, capture-1.1, capture-1.1-no-unknown and
 capture-1.2 are simulations, not flow runs (see their record).
+Record-1.2 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
+1b5d64b with an empty build folder; it passed and wrote the release 1.2 rows
+of ``runs/signoff.csv`` (see its record).

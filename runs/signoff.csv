@@ -33,3 +33,20 @@ lunette_dsk_eco1,setup_slack_ns,0.030975
 lunette_dsk_eco1,synth_cells,50359
 lunette_dsk_eco1,timed_endpoints,61862
 lunette_dsk_eco1,wire_length_um,395649
+lunette_dsk_eco2,bench_latency_host_cycles,11
+lunette_dsk_eco2,bench_steady_from_ns,3084
+lunette_dsk_eco2,bench_steady_to_ns,5684
+lunette_dsk_eco2,bench_throughput_gbps,503.9
+lunette_dsk_eco2,cell_area_um2,8812.52
+lunette_dsk_eco2,core_area_um2,19297.6
+lunette_dsk_eco2,die_area_um2,19918.9
+lunette_dsk_eco2,excepted_endpoints,1598
+lunette_dsk_eco2,exceptions,29
+lunette_dsk_eco2,hold_slack_ns,0.012818
+lunette_dsk_eco2,max_delays_ns,0.8889
+lunette_dsk_eco2,period_ns,0.8889
+lunette_dsk_eco2,power_mw,129.626
+lunette_dsk_eco2,setup_slack_ns,0.025988
+lunette_dsk_eco2,synth_cells,50394
+lunette_dsk_eco2,timed_endpoints,61819
+lunette_dsk_eco2,wire_length_um,396121

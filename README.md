@@ -125,10 +125,11 @@ kit cell's own layout (`flow/drc_marker_cells.py`); the sign-off does not
 judge them, and the cell alone was not run through the deck. The worst setup slack, +31.0 ps,
 equals that of release 1.0; its path was not read again in 1.1.
 
-Open in release 1.2: it is not released. The record run (`make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout, then committing
-`runs/signoff.csv`) and the release run on a clean checkout of that commit
-have not been made, and `.ci/run` has not run them. The clear's registers
+Open in release 1.2: it is not released. Run record-1.2 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 1b5d64b) passed and wrote the
+release 1.2 rows of `runs/signoff.csv` (`runs/2026-12-25-record-1.2.rst`);
+the release run on a clean checkout of the commit that carries them has not
+been made, and `.ci/run` does not run either. The clear's registers
 keep the asynchronous assertion of their reset, a departure from the
 requirements, which make every reset synchronous because the scan flops have
 no reset pin; it is kept because the handshake of release 1.0 and the two
@@ -262,8 +263,12 @@ by a second functional ECO, on the release 1.1 layout (`eco/eco2.patch`,
 simulation (`make scan-capture`), which fails on the release 1.1 routed
 netlist in all 32 patterns that hold the resets high, with the clear's
 registers named, and passes on release 1.0 and 1.2
-(`runs/2026-12-25-scan-capture.rst`). No record or release run of release
-1.2 has been made. Run trial-1.2, the whole sign-off command on the ECO
+(`runs/2026-12-25-scan-capture.rst`). Run record-1.2, `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 1b5d64b with an empty build
+folder, ended in `SIGNOFF PASS lunette_dsk_eco2: 31 passed; not applicable:
+antenna, levels, record` with every own check passing, and wrote the 17
+release 1.2 figures to `runs/signoff.csv` (`runs/2026-12-25-record-1.2.rst`).
+No release run of release 1.2 has been made. Before it, run trial-1.2, the whole sign-off command on the ECO
 layout of this session's build folder (not a clean checkout), ended in
 
     SIGNOFF FAIL lunette_dsk_eco2 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
