@@ -119,7 +119,7 @@ are unchanged.
 Run trial-1.2 is ``signoff run signoff/lunette_dsk_eco2.toml -j 4`` on the
 eco2-2 layout in this session's build folder, with the working tree of
 commit 7635ad5; it is not a run from a clean checkout, and no record or
-release run of release 1.2 has been made. It took 49 minutes, beside two
+release run of release 1.2 had been made when it ran. It took 49 minutes, beside two
 DRC draws, and ended in
 
 .. code-block:: text
@@ -222,7 +222,8 @@ both bypasses, and the path still passes the two hold buffers of release 1.1.
 5 Not run or open
 =================
 
-The record and release runs of release 1.2 have not been made. The layout
+The record and release runs of release 1.2 were made after this record
+(runs record-1.2 and release-1.2, each with its own record). The layout
 stage's repair used the block's flow constraints, which do not count the
 reset ports from the other fast clock; the sign-off's removal margins of the
 far-side paths (+37 ps and more) needed no repair. DRC draws of the ECO's
@@ -244,3 +245,60 @@ default draw of trial-1.2 shows 25 of the 30 ECO windows drawn and 171 of the
 die's 216 windows in all. The other five ECO windows (10,0, 10,1, 11,0, 13,0
 and 16,0) are among the 18 windows that no draw has taken on any layout, and
 seeds 29 and 30 took none of the 18 either. No own DRC of them was run.
+
+Further draws on the layout of run record-1.2 (the same DEF, sha256
+767274cc...) then took those five windows. Seeds 31 to 85 were started one
+or two at a time, each with its own ``--out``, beside runs record-1.2 and
+release-1.2 (seeds 54, 56, 78, 80, 82 and 84 were not started). The sign-off
+writes its 44 window clips about 100 to 140 s into a draw, before the deck
+runs; a shell loop outside the repository mapped each draw's clips to their
+windows as ``flow/drc_windows.py`` does and stopped the draw before its deck
+ran if it took none of the five windows still undrawn. 40 draws were stopped
+so and judged nothing. Seeds 44 and 45 took 10,1, which seed 41 had already
+taken, and were stopped by hand while their decks ran. The seven draws that
+ran to the end all passed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 64
+
+   * - Seed
+     - Window of the five
+     - Result
+   * - 35
+     - 16,0
+     - ``PASS drc 3 of 3``, 44,988 stock markers in 15 rules
+   * - 38
+     - 16,0
+     - ``PASS drc 3 of 3``, 46,323 stock markers in 13 rules
+   * - 41
+     - 10,1
+     - ``PASS drc 3 of 3``, 45,509 stock markers in 14 rules
+   * - 42
+     - 10,1
+     - ``PASS drc 3 of 3``, 45,630 stock markers in 15 rules
+   * - 52
+     - 11,0
+     - ``PASS drc 3 of 3``, 47,206 stock markers in 14 rules
+   * - 76
+     - 13,0 and 10,1
+     - ``PASS drc 3 of 3``, 44,193 stock markers in 15 rules
+   * - 85
+     - 10,0 and 10,1
+     - ``PASS drc 3 of 3``, 43,951 stock markers in 15 rules
+
+``flow/drc_window_map.py`` on the record-1.2 DEF with the default draw of
+run record-1.2 and the 16 seeded draws (1, 2, 3, 13, 14, 16, 26, 29, 30, 35,
+38, 41, 42, 52, 76 and 85) finds 190 of the die's 216 windows drawn on the
+release 1.2 layout, and ``flow/eco1_windows.py`` between the record-1.2
+DEFs of releases 1.1 and 1.2 finds the same 30 ECO windows (57 changed cells,
+117 rerouted nets). Each of the 30 is in at least one passing draw, so every
+window that holds an ECO cell or a rerouted net of release 1.2 has been
+checked by the sign-off's deck. On this layout 26 windows are in none of
+these draws (median signal wire 609 um, against 2,070 um for the drawn
+windows); draws of the other layouts are not counted here. The sign-off does
+not say why a draw takes a window, and this record gives no reason either.
+Stopping draws by their windows chose which seeds were run to the end, by
+window alone: the 40 stopped draws ended before their decks ran, and the
+markers of seeds 44 and 45, stopped for a window already taken, were not
+read.
