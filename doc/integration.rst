@@ -1169,3 +1169,22 @@ the top sees are listed below.
        layout, and the LEF and Liberty views are kept in ``views/1.2``.
        Release 1.0 stays buildable with ``make layout handoff`` and release
        1.1 with ``make eco1-layout eco1-handoff``.
+   * - Timing arcs of the views
+     - The Liberty views of release 1.2 have the pins of release 1.1 and, on
+       each pin, the same kinds of arcs against the same clocks (a script
+       comparing pin, related pin and timing type in the SS views of
+       ``views/1.1`` and ``views/1.2``). ``line_rst_n`` and ``host_rst_n``
+       keep setup and hold arcs against both ``line_clk`` and ``host_clk``;
+       ``test_mode`` and ``scan_en`` have none, since the ``func``
+       constraints, from which the views are written, hold them at 0 by
+       case analysis, as each test mode holds them at its own values. Against flat timing of the
+       routed block the views are at most 0.41 ps optimistic at SS and
+       0.18 ps at FF over 4,590 arcs (run release-1.2). A top that
+       runs the test modes times the ports from the stand-alone SDC of each
+       mode.
+   * - Figures
+     - Setup +26.0 ps and hold +12.8 ps worst over the modes, static drop
+       0.58%, power 129.6 mW on the line-rate workload, 57,069 routed
+       instances without taps and fill (run release-1.2; README, targets
+       table). The worst setup path runs from ``line_rst_n`` through the
+       test-mode bypass into the line phase synchronizer in ``capture``.

@@ -58,7 +58,10 @@ after the run). The chain check of the final layout (``eco2-chains``) passed.
      excepted_endpoints=1598 max_delays_ns=0.8889
 
 The figures equal those of run trial-1.2 (setup +26.0 ps, hold +12.8 ps,
-power 129.63 mW). The DRC of the default draw ran on 44 of the die's 216
+power 129.63 mW). A record run counts the second bench as well: the mutants
+items read 30 of 30 and 19 of 20 (``clear_stall``, ``skew_check`` and
+``reset_full`` caught mutants 11, 90 and 101), and 102 survived both
+benches. The DRC of the default draw ran on 44 of the die's 216
 windows with 44,757 markers in the 15 stock rule classes, which the sign-off
 does not judge.
 

@@ -262,6 +262,16 @@ measures them has run.
      -
      - 0
      - 8,813
+   * - release-1.2
+     - 8b020db
+     - ECO 1.2, whole sign-off, release
+     - 12
+     - +26.0
+     - 0
+     - +12.8
+     -
+     - 0
+     - 8,813
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -327,3 +337,5 @@ capture-1.2 are simulations, not flow runs (see their record).
 Record-1.2 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
 1b5d64b with an empty build folder; it passed and wrote the release 1.2 rows
 of ``runs/signoff.csv`` (see its record).
+Release-1.2 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
+8b020db, which carries those rows; release 1.2 rests on it (see its record).

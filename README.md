@@ -32,34 +32,39 @@ command on a clean checkout of commit 1a6e98f with an empty build folder. It
 rebuilt and signed off release 1.0 again with the same verdict and figures,
 then the ECO configuration, which ended in `SIGNOFF PASS lunette_dsk_eco1: 32
 passed; not applicable: antenna, levels`, and every own check of both
-configurations passed (`runs/2026-12-25-release-1.1.rst`).
-`signoff/pending` is empty. Release 1.2 gets its column with its release
-run; its figures so far are those of run trial-1.2 in the release 1.2 section.
+configurations passed (`runs/2026-12-25-release-1.1.rst`). Run
+release-1.2 is the same command on a clean checkout of commit 8b020db with
+an empty build folder. It rebuilt releases 1.0 and 1.1, checked their DEFs
+against their checksums, and signed off release 1.2, which ended in
+`SIGNOFF PASS lunette_dsk_eco2: 32 passed; not applicable: antenna, levels`;
+every own check of release 1.2 passed (`runs/2026-12-25-release-1.2.rst`).
+`signoff/pending` is empty.
 
-| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f |
-|---|---|---|---|
-| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst |
-| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst |
-| Port budgets, slew, capacitance, clock checks | the specification's | met | met |
-| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps |
-| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps |
-| SLVT share | 25% at most | 6.21% | 6.21% |
-| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) |
-| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) |
-| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | 503.9 Gb/s |
-| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | 11 host cycles |
-| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% |
-| Power, line-rate workload | estimate | 129.6 mW | 129.6 mW |
-| Routing, DRC and LVS | no marker, stock classes only | clean | clean |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass | pass |
-| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) |
-| Planted faults | each caught | 5 of 5 | 8 of 8 |
-| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks |
-| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF |
-| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps |
-| Scan shift through every chain | 16 chains | 16 pass | 16 pass |
-| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch |
+| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db |
+|---|---|---|---|---|
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst | +26.0 ps worst |
+| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst | +12.8 ps worst |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | met | met |
+| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps |
+| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps |
+| SLVT share | 25% at most | 6.21% | 6.21% | 6.24% |
+| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) |
+| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) | 50,394 synthesized, 57,069 routed (taps and fill aside) |
+| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s |
+| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | 11 host cycles | 11 host cycles |
+| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% | 0.58% |
+| Power, line-rate workload | estimate | 129.6 mW | 129.6 mW | 129.6 mW |
+| Routing, DRC and LVS | no marker, stock classes only | clean | clean | clean |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | pass | pass |
+| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, record-1.2) |
+| Planted faults | each caught | 5 of 5 | 8 of 8 | 8 of 8 |
+| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks |
+| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.18 ps at FF |
+| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps |
+| Scan shift through every chain | 16 chains | 16 pass | 16 pass | 16 pass |
+| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch |
+| Scan capture, routed netlist, 64 patterns | no unknown but the SRAM shadow | pass, shadow 1,024 (capture-1.0) | fails all 32 resets-high patterns (capture-1.1) | pass, shadow 1,024 |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 The integration notes (`doc/integration.rst`) carry the pins, port budgets,
@@ -84,7 +89,8 @@ on the release 1.0 layout with its own sign-off configuration, views and
 release run. Release 1.2 (section below): the scan capture simulation with
 its runs on all three releases, the ECO that puts the clear's registers on
 the chains, its sign-off configuration, constraints, views and own checks,
-and the proofs that it equals release 1.1 in the functional mode.
+the proofs that it equals release 1.1 in the functional mode, and its record
+and release runs (record-1.2, release-1.2).
 
 Open in release 1.0: the clear handshake fails its proof at a clock ratio of
 6 to 1 or more (`make clear-proof-free-ratio` fails, and the bench of the
@@ -125,11 +131,7 @@ kit cell's own layout (`flow/drc_marker_cells.py`); the sign-off does not
 judge them, and the cell alone was not run through the deck. The worst setup slack, +31.0 ps,
 equals that of release 1.0; its path was not read again in 1.1.
 
-Open in release 1.2: it is not released. Run record-1.2 (`make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 1b5d64b) passed and wrote the
-release 1.2 rows of `runs/signoff.csv` (`runs/2026-12-25-record-1.2.rst`);
-the release run on a clean checkout of the commit that carries them has not
-been made, and `.ci/run` does not run either. The clear's registers
+Open in release 1.2: the clear's registers
 keep the asynchronous assertion of their reset, a departure from the
 requirements, which make every reset synchronous because the scan flops have
 no reset pin; it is kept because the handshake of release 1.0 and the two
@@ -144,11 +146,14 @@ FIFO full, shows an erase, and its window bounds (offsets 7 and 28 from the
 release) are derived from the handshake, not stated in the specification.
 The scan capture simulation runs with zero delay, and its SRAM model is not
 a strict black box. The 1,024 registers of the SRAMs' shadow are not tested
-by the chains (integration notes, section 7). Nine further DRC draws passed and took 25 of the
-30 DRC windows of the 1.2 ECO; the other five (10,0, 10,1, 11,0, 13,0 and
-16,0) are among the 18 windows that no draw has taken, and no own DRC of them
-was run. At the release bars mutants 11, 90, 101 and 102 survive
-the design's own bench, as in release 1.1.
+by the chains (integration notes, section 7). On the release 1.2 layout,
+the default draw of run record-1.2 and 16 seeded DRC draws passed and
+together took every one of the 30 windows that hold an ECO cell or a
+rerouted net; seven of the draws were chosen by their windows, after 40
+others were stopped before their decks ran (ECO 1.2 record, section 6). 26
+of the die's 216 windows are in none of the draws on that layout. At the
+release bars mutants 11, 90, 101 and 102 survive the design's own bench, as
+in release 1.1.
 
 ## Release
 
@@ -254,7 +259,26 @@ check was then changed to time recovery and removal against every clock
 (`runs/2026-12-24-views-1.1.rst`), and the ECO's second bench gained the
 runs `clear_stall` and `reset_full`, which kill mutants 11 and 101.
 
-### Release 1.2, not yet released
+### Release 1.2
+
+Release 1.2 is commit 8b020db. It rests on the whole run release-1.2, `make
+signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit with an
+empty build folder (2026-12-25, 70 minutes), whose verdict line is
+
+    SIGNOFF PASS lunette_dsk_eco2: 32 passed; not applicable: antenna, levels
+
+The frozen check applied and passed, all 8 planted faults of the clear were
+caught, and the record check found the 17 figures equal to
+`runs/signoff.csv`, which run record-1.2 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of 1b5d64b with an empty build
+folder, `runs/2026-12-25-record-1.2.rst`) wrote. The run checked the rebuilt
+release 1.0 and 1.1 DEFs against their checksums, and every own check of
+release 1.2 passed, among them the scan capture simulation, the scan shift
+through all 16 chains, the clear's proof with `test_mode` at 0 (33 tasks),
+the RTL equivalence with release 1.1, the view check, the SDC check and the
+pin check. The release 1.2 DEF, LEF and Liberty views equal those of run
+record-1.2 and `views/1.2` (`runs/2026-12-25-release-1.2.rst`). Commits
+after 8b020db change only documents and run records.
 
 Release 1.2 puts the 16 registers of the FIFO clear back on the scan chains
 by a second functional ECO, on the release 1.1 layout (`eco/eco2.patch`,
@@ -263,24 +287,16 @@ by a second functional ECO, on the release 1.1 layout (`eco/eco2.patch`,
 simulation (`make scan-capture`), which fails on the release 1.1 routed
 netlist in all 32 patterns that hold the resets high, with the clear's
 registers named, and passes on release 1.0 and 1.2
-(`runs/2026-12-25-scan-capture.rst`). Run record-1.2, `make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of 1b5d64b with an empty build
-folder, ended in `SIGNOFF PASS lunette_dsk_eco2: 31 passed; not applicable:
-antenna, levels, record` with every own check passing, and wrote the 17
-release 1.2 figures to `runs/signoff.csv` (`runs/2026-12-25-record-1.2.rst`).
-No release run of release 1.2 has been made. Before it, run trial-1.2, the whole sign-off command on the ECO
-layout of this session's build folder (not a clean checkout), ended in
-
-    SIGNOFF FAIL lunette_dsk_eco2 (not signed off): 31 passed; failed: record; not applicable: antenna, levels
-
-failing only the record check, because no record run of the configuration
-has written its row to `runs/signoff.csv` yet. Every own check of release
-1.2 passed on the same layout (`runs/2026-12-25-eco2.rst`).
+(`runs/2026-12-25-scan-capture.rst`). Before the record run, run trial-1.2,
+the whole sign-off command on the ECO layout of a session's build folder
+(not a clean checkout), failed only the record check, for want of a record
+run (`runs/2026-12-25-eco2.rst`).
 
 ![Release 1.2: cells that the ECO added and removed](doc/images/lunette_dsk_eco2_map.png)
 
 The map shows the cells that the ECO added (red) and removed (blue), drawn
-from the layout of run trial-1.2 by `make eco2-readme-picture`;
+by `make eco2-readme-picture` from the layout of run trial-1.2, whose final
+DEF has the checksum of release-1.2;
 `doc/images/lunette_dsk_eco2_routed.png` is the routed layout.
 
 What changes from release 1.1:
@@ -300,7 +316,8 @@ What changes from release 1.1:
   eco2-clear-proof`, 33 tasks) and the eight faults of the clear, planted in
   the 1.2 copy, each failing its property.
 - The ECO stage added 57 cells and removed 12, moved or resized none, and
-  rerouted 117 nets; pins, outline, the placement of every other cell and
+  rerouted 117 nets by its own count (129 by the sign-off's, which counts
+  the 12 removed nets too); pins, outline, the placement of every other cell and
   the clock tree are kept (frozen check), and the LEF's 1186 pins equal those
   of release 1.0. Against release 1.1: setup +26.0 ps against +31.0 ps (a
   new path from `line_rst_n` through the bypass, section 4 of the ECO
@@ -312,7 +329,14 @@ What changes from release 1.1:
   clear (section 8).
 
 `make signoff` builds all three databases, checks the 1.0 and 1.1 DEFs
-against `eco/release_checksums.sha256`, and signs off release 1.2.
+against `eco/release_checksums.sha256`, and signs off release 1.2 with its
+own checks; with an empty build folder it took 81 minutes in run record-1.2
+and 70 minutes in run release-1.2. `make signoff-1.0` and `make signoff-1.1`
+sign off releases 1.0 and 1.1 in full with their own checks, as runs
+release-1 and release-1.1 did. Each release stays buildable on its own:
+`make layout handoff` for 1.0; then `make eco1-src`, `make eco1-layout
+eco1-handoff` for 1.1; then `make eco2-src`, `make eco2-layout eco2-handoff`
+for 1.2.
 
 ## Building and testing
 
@@ -334,7 +358,7 @@ releases 1.0, 1.1 and 1.2 from a clean checkout to GDS, checks the first two
 DEFs against the checksums of their release runs
 (`eco/release_checksums.sha256`), and runs the whole sign-off and the
 project's own checks of release 1.2; it needs most of the machine's memory
-and takes over two hours. `make signoff-1.0` and `make signoff-1.1` sign off
+and took 81 minutes in run record-1.2. `make signoff-1.0` and `make signoff-1.1` sign off
 the earlier releases.
 
 The project needs the installed `signoff` command, which is its sign-off, and
