@@ -15,7 +15,8 @@ The picture shows the routed block of runs full-4 and release-1 (lane bands
 west, SRAM rows north and south with the FIFO logic and deskew controller between them,
 crossbar east), drawn by the flow's routed picture stage and reduced to 16
 colours by `make readme-picture`. Release 1.1 is a functional ECO on this
-layout; its pictures are in the release 1.1 section below.
+layout and release 1.2 one on that of 1.1; their pictures are in their
+sections below.
 
 ## Targets and results
 
