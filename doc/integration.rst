@@ -540,13 +540,6 @@ The lanes start to search only after the ring has delivered the line
 configuration, so ``ring_rst_n`` must have been released for the block to
 start. After test mode all three resets must be applied (section 7).
 
-In release 1.0 the FIFO clear is proved only while ``line_clk`` and
-``host_clk`` stay within a ratio of 5 to 1 ("Lunette-DSK specification",
-section 3.6). With release 1.0 the top must hold ``line_rst_n`` and
-``host_rst_n`` until both clocks run at their frequency, and must not let
-either clock run slow or stop while the other runs and a reset or a clear can
-occur. Release 1.1 drops this bound (section 10).
-
 ``ring_node_id`` is a static strap. The top ties it to a constant that differs
 from every other node on the same ring, and the two instances on the chip get
 different numbers when they share a ring. It must not change while
@@ -763,7 +756,9 @@ last, and ``scan_en`` changes only while ``scan_clk`` is low.
    * - Step
      - Action
    * - 1
-     - Raise ``test_mode`` with ``scan_en`` at 0, once before the first
+     - After power-up, ``scan_clk`` gives at least one rising edge while
+       ``test_mode`` is 0, at least 10 ns before ``test_mode`` first rises.
+       Raise ``test_mode`` with ``scan_en`` at 0, once before the first
        pattern. Each clock controller closes its gate within 3 periods of its
        PLL clock.
    * - 2
@@ -1097,9 +1092,9 @@ the top sees are listed below.
        minimum lengths of section 4 are unchanged.
    * - Clock ratio
      - The clear's handshake and pointer properties are proved with the
-       ratio free in both directions. The bound of 5 to 1 in section 4 is
-       dropped: either clock may run slow or stop while the other runs, also
-       while a reset or a clear can occur, PLL lock and relock included.
+       ratio free in both directions, so the ratio has no bound: either clock
+       may run slow or stop while the other runs, also while a reset or a
+       clear can occur, PLL lock and relock included.
        Each reset must still last the minimum length of section 4 in cycles
        of its own clock.
    * - Words after a line cause

@@ -270,8 +270,9 @@ reference.
 2.3 Demapper rules
 ------------------
 
-The demapper must meet the rules below, under which no FIFO overflows
-("Lunette-DSK specification", section 4.2).
+The demapper must meet the rules below, under which no FIFO overflows once
+the host configuration has been loaded ("Lunette-DSK specification", section
+4.2).
 
 * All eight ``line_valid`` bits are equal in every cycle.
 * In every window of N consecutive ``line_clk`` cycles, each lane carries at
@@ -529,7 +530,7 @@ act as given in "Lunette-DSK specification", section 3.3. ``LANE_MAP`` is used
 only while ``MAP_OVERRIDE`` is set. ``STATUS[7:0]`` and ``STATUS[8]`` pass
 two-flop synchronizers into the ring domain and lag by up to three ring cycles.
 ``STATUS[8]`` is 1 while the common read runs, and ``STATUS[9]`` is 1 while
-either pending flag is set or a transfer is in flight.
+either pending flag is set or a transfer's handshake has not returned to idle.
 
 6 Configuration behaviour
 =========================
@@ -540,8 +541,9 @@ loads the values that the live registers held when its transfer started, as
 described in "Lunette-DSK specification", section 3.10. A write made during a
 transfer reaches the fast domain in the next transfer, so the last values
 written always arrive. A write reaches a fast domain that is out of reset
-within 20 ring cycles, and ``STATUS[9]`` reads 0 once every write has been
-loaded into both domains.
+within 20 ring cycles. ``STATUS[9]`` reads 0 once every write has been loaded
+into both domains and both handshakes are idle, within 20 ring cycles of the
+last write while both fast domains are out of reset.
 
 A change spread over several registers, such as a new pattern written as
 ``PATTERN_LO`` and then ``PATTERN_HI``, can reach a domain in more than one
@@ -618,9 +620,10 @@ does not change. The fields are counted as below.
      - line reset
    * - ``SNAP_EVENTS[15:0]``
      - host
-     - Restarts, that is FIFO clears that the host side enters outside its own
-       reset, whatever their cause. A cause that joins a clear in progress is
-       not counted again.
+     - Restarts, that is FIFO clears started by an overflow, a lock loss or
+       the skew check. A clear started by ``line_rst_n`` or ``host_rst_n`` is
+       not counted, and a cause that joins a clear in progress is not counted
+       again.
      - 16 bits
      - saturates at 0xFFFF
      - host reset
@@ -706,9 +709,11 @@ is listed below.
      - Every overflow flag is set, and one clear results.
    * - Lock loss of several lanes in one cycle
      - The lock loss count rises by the number of lanes.
-   * - Clear cause during a clear in progress
-     - The cause joins the clear and is not counted as a further restart. The
-       arm rises only after the clear has finished.
+   * - Clear cause after the line side has stopped writing for a clear and
+       before it resumes
+     - The cause joins the clear and is not counted as a further restart. A
+       cause after the line side resumes starts the next clear. The arm rises
+       only after the clear has finished.
    * - Line word in the cycle of a clear cause, or while a clear is in
        progress
      - The word is not delivered. A word written before the write pointers
@@ -737,7 +742,9 @@ is listed below.
 The modes are defined in "Lunette-DSK specification", section 2.5. The tester
 must keep to the protocol below.
 
-#. ``line_clk`` and ``host_clk`` run in every mode.
+#. ``line_clk`` and ``host_clk`` run in every mode. After power-up,
+   ``scan_clk`` gives at least one rising edge while ``test_mode`` is 0, at
+   least 10 ns before ``test_mode`` first rises.
 #. ``scan_en`` is 0 whenever ``test_mode`` is 0.
 #. ``test_mode`` changes only while ``scan_en`` is 0.
 #. ``scan_en`` rises no earlier than one ``scan_clk`` period (10 ns) after

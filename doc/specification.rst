@@ -213,7 +213,9 @@ A reset of one domain alone has the effects below.
        and ``host_valid`` stays low until the common read starts again. The
        host counters are cleared. The host configuration returns to its reset
        values and is reloaded from the ring, and the common read does not start
-       until that reload has arrived.
+       until that reload has arrived. The arm can rise before then, so while
+       the ring holds the reload back the earliest lanes can overflow, which
+       ``SNAP_OVERFLOW`` and the restart count show.
    * - ``ring_rst_n``
      - Every ring register returns to its reset value and the snapshot
        registers read 0. The pending flags are set, so the fast domains receive
@@ -807,9 +809,9 @@ once it is idle. A clear runs as follows:
 
 The host resumes first and the line side after it, so the host resumes with
 both pointers at zero, and the line side with the read pointer and its
-synchronized copies at zero. A cause that arrives while the write pointers
-may still be in use (IDLE or RELEASE) starts the next clear. One that arrives
-after they were zeroed joins the clear in progress.
+synchronized copies at zero. A cause that arrives in IDLE or RELEASE starts
+the next clear. One that arrives in REQUEST or CLEARED joins the clear in
+progress.
 
 A reset of either side resets both halves of the handshake at once.
 ``line_rst_n`` and ``host_rst_n`` are combined, and each half has a reset
@@ -1096,8 +1098,10 @@ trigger. A trigger register on ``scan_clk`` passes it through a two-flop
 synchronizer on the raw PLL clock to a 2-bit pulse counter and a capture-enable
 register, both on the raw PLL clock. The gate then passes exactly two PLL pulses
 (launch and capture) and stays closed until ``scan_en`` rises. The controller's
-own registers are not scanned and have no functional reset. They clear while
-``test_mode`` is 0 or ``scan_en`` is 1.
+own registers are not scanned and have no functional reset. The two trigger
+registers on ``scan_clk`` clear at a rising ``scan_clk`` edge while
+``test_mode`` is 0 or ``scan_en`` is 1, and the registers on the PLL clock
+clear while ``test_mode`` is 0 or ``scan_en`` is 1.
 
 The test enable of the controller's own gate is tied to 0 rather than to
 ``scan_en``. With ``scan_en`` on it the gate would pass the PLL clock throughout
@@ -1538,96 +1542,76 @@ chain is checked by the project's scan shift simulation.
 ===================
 
 The block is done when the sign-off passes at both corners in all three modes
-and the project's own checks pass. Every target is listed below with its
-limit, the check that measures it and the latest figure. Sign-off figures come
-from the whole sign-off run full-1 on the routed layout of commit 8f02ffc.
-Testbench figures come from the bench at commit d31652f.
+and the project's own checks pass. Every target is listed below with its limit
+and the check that measures it. The measured figures of each release are
+listed with its release run in the table of targets and results of the
+project's README.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 22 18
+   :widths: 36 38 26
 
    * - Target
      - Limit
      - Checked by
-     - Measured
    * - Sign-off at SS and FF in ``func``, ``shift`` and ``capture``
      - pass
      - full sign-off run
-     - not passed in a whole run yet (run full-1 missed the static drop)
    * - Setup and hold of ``line_clk``
      - 0.8889 ns, 27 ps setup and 8 ps hold uncertainty
      - sign-off timing
-     - setup and hold met in every mode and corner
    * - Setup and hold of ``host_clk``
      - 1.000 ns, 30 ps and 8 ps
      - sign-off timing
-     - setup and hold met in every mode and corner
    * - Setup and hold of ``ring_clk``
      - 4.000 ns, 120 ps and 8 ps
      - sign-off timing
-     - setup and hold met in every mode and corner
    * - Corners
      - SS 0.63 V 100 C with 5% OCV, hold also at FF
      - sign-off timing
-     - timed at SS and FF with max and min RC
    * - West inputs, east outputs
      - 400 ps input and output delay
      - sign-off port budgets
-     - met
    * - Ring ports
      - 2.0 ns each way
      - sign-off port budgets
-     - met
    * - Skew within ``line_clk`` and within ``host_clk``
      - 80 ps in ``func`` and ``capture``
      - insertion and skew script
-     - 35.7 ps and 31.3 ps at SS
    * - Insertion delay, through the controller
      - 350 ps
      - insertion and skew script
-     - 261.9 ps and 255.8 ps at SS
    * - SLVT share
      - 25% of instances
      - SLVT count script
-     - 15.7%
    * - Latency, most-delayed lane's word to the east output, FIFOs empty
      - 14 host cycles
      - testbench run ``latency``
-     - 11 host cycles
    * - Throughput
      - 478.7 Gb/s
      - testbench run ``workload``
-     - 503.9 Gb/s (504 Gb/s offered)
    * - Static IR drop per rail, 6 mW per SRAM
      - 2.5%, of which the block 1.0%
      - sign-off power grid
-     - 0.54% on the worse rail (run grid-1)
    * - Signal routing layers
      - M1 to M7
      - sign-off routing
-     - M2 to M7, no marker
    * - Starting utilization and aspect
      - 54%, 1.6:1
      - floorplan check in CI
-     - 54.00%, 1.60:1
    * - Size
      - about 50,000 placed instances, 100,000 cells at most
      - sizing record, sign-off size check
-     - 51,768 placed, 57,041 routed (taps and fill aside)
    * - Clock controllers, gate level
      - two pulses per capture, none in ``shift``, no glitch at the entry to
        test mode or between ``shift`` and ``capture``
      - testbench run ``occ``
-     - two pulses per capture, none in shift, no glitch
    * - Scan chains
      - shift through every chain
      - scan shift simulation
-     - 16 chains shift correctly
    * - Control outputs after reset
      - no unknown value
      - four-state simulation
-     - none unknown
 
 11 Limitations
 ==============
@@ -1653,11 +1637,6 @@ The block has the known limitations below.
    * - ``LANE_MAP`` contents
      - A ``LANE_MAP`` that is not a permutation is used as written (lanes that
        share a logical number are ORed) and is not reported.
-   * - Clock ratio during a clear
-     - The clear is proved for at most 5 ``line_clk`` edges per ``host_clk``
-       edge and the reverse. At 6 or more, a line reset while a clear ends can
-       let the host read from a write pointer from before the clear (section
-       3.6).
 
 11.1 Skew beyond the demapper's rule
 ------------------------------------
