@@ -389,6 +389,9 @@ lane word and its valid, and the valid is loaded as ``line_valid[i]`` AND
 keeps the previous valid word beside it, and the two form the 128-bit window W
 (current word in bits 127 to 64, previous word in bits 63 to 0). A stream word
 at bit offset k is W[k+63:k] (see "Lunette-DSK interface", section 2.1).
+After a line reset the first valid word only becomes the previous word, and
+the first valid window is formed with the second, so no window or shifted word
+joins a word from before the reset with one after it.
 
 A two-stage barrel shifter aligns the stream. Stage 1 selects by offset bits
 [5:3] in steps of 8 bits and is registered, and stage 2 selects by offset bits

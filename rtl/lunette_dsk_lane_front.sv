@@ -35,6 +35,7 @@ module lunette_dsk_lane_front
   logic [WORD_BITS-1:0] current_q;
   logic [WORD_BITS-1:0] previous_q;
   logic                 current_valid_q;
+  logic                 previous_valid_q;
   logic                 reset_n_q;
 
   always_ff @(posedge clk) begin
@@ -49,10 +50,22 @@ module lunette_dsk_lane_front
     end
   end
 
+  // The previous word keeps no reset and still holds the last word taken
+  // before a reset. A window is therefore valid only once the reset has been
+  // followed by a valid word, so no window joins words from both sides of it.
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      previous_valid_q <= 1'b0;
+    end
+    else if (current_valid_q) begin
+      previous_valid_q <= 1'b1;
+    end
+  end
+
   assign lane_rst_n      = reset_n_q;
   assign window_current  = current_q;
   assign window_previous = previous_q;
-  assign window_valid    = current_valid_q;
+  assign window_valid    = current_valid_q & previous_valid_q;
 
   // ---------------------------------------------------------------------------
   // Shift by whole bytes
@@ -67,11 +80,11 @@ module lunette_dsk_lane_front
   assign coarse_start = {1'b0, offset[5:3], 3'b000};
 
   always_ff @(posedge clk) begin
-    coarse_valid_q <= current_valid_q;
+    coarse_valid_q <= window_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (current_valid_q) begin
+    if (window_valid) begin
       coarse_q <= window[coarse_start +: COARSE_BITS];
     end
   end
