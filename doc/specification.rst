@@ -474,8 +474,9 @@ while the lane is in reset and in the cycle after the line domain writes its
 configuration registers (at the line reset and at every configuration load,
 section 3.10). It therefore equals the pattern register of the previous cycle
 in every cycle after a line reset, and no window is compared with an unknown
-pattern. The lock tracker's copies of the marker period and the counts load
-in the same cycles.
+pattern. The lock tracker's copies of the counts load in the same cycles, and
+it takes the marker period only where a dwell or a prediction starts (section
+3.3).
 
 3.3 Lock tracker
 ----------------
@@ -547,9 +548,11 @@ word. The lock flag leaves a register on its way to the other domains.
 A new pattern, threshold or count is used from the line edge at which the line
 domain loads it, and the counts are compared as at least the effective value,
 so a lowered count takes effect at the next marker. A new ``MARKER_PERIOD`` is
-used from the next predicted common word, and in SEARCH from the next dwell. A
-load does not change the state, so a change that makes the markers bad leads to
-a lock loss after ``UNLOCK_COUNT`` markers.
+used from the next predicted common word, and in SEARCH from the next dwell.
+The prediction and the dwell under way end at the old period, so a shorter
+period never leaves a count past its end. A load does not change the state,
+so a change that makes the markers bad leads to a lock loss after
+``UNLOCK_COUNT`` markers.
 
 A lane whose markers arrive without error and whose lane words pass the tag
 check enters LOCK within SEARCH_GROUPS x (P+1) + (``LOCK_COUNT`` - 1) x P + 2
@@ -699,14 +702,14 @@ valid pattern. A gap between C and L therefore moves every step by the length
 of the gap and changes nothing else.
 
 In the fifth case a new ``MARKER_PERIOD`` is loaded while the lane is locked.
-The line domain writes it at the end of some cycle n, and the tracker's copy
-loads at the end of cycle n+1. The flag for cycle n+2 is computed from the new
-period already, so the tracker asks for exactly the window that its position
-comparison takes as the predicted common word, from the first cycle in which
-that comparison uses the new period. The rule of this section, that a new
-period is used from the next predicted common word, is unchanged. A pattern or
-threshold load while locked changes only the values compared, and the flag
-does not depend on them.
+The position counter keeps the end that it took when its count started, at
+the candidate's find or at the previous predicted common word, and takes the
+new period in the cycle in which the next predicted common word enters. A
+dwell takes the period in the cycle of its first valid word. The flag is
+computed from the same end as the position comparison, so the tracker asks
+for exactly the window that the comparison takes as the predicted common
+word, before and after the load. A pattern or threshold load while locked
+changes only the values compared, and the flag does not depend on them.
 
 3.4 Common arm
 --------------

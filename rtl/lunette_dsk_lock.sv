@@ -51,11 +51,10 @@ module lunette_dsk_lock
   // Configuration
   // ---------------------------------------------------------------------------
 
-  // The copies load in the cycle after the line domain writes its
+  // The count copies load in the cycle after the line domain writes its
   // configuration, and throughout a lane reset, so each trails its register
   // by exactly one cycle.
   logic [15:0] period_last;
-  logic [15:0] period_last_q;
   logic [3:0]  lock_target_q;
   logic [3:0]  unlock_target_q;
 
@@ -64,7 +63,6 @@ module lunette_dsk_lock
 
   always_ff @(posedge clk) begin
     if (!rst_n || cfg_update) begin
-      period_last_q   <= period_last;
       lock_target_q   <= (cfg_lock_count == 4'd0) ? 4'd1 : cfg_lock_count;
       unlock_target_q <= (cfg_unlock_count == 4'd0) ? 4'd1 : cfg_unlock_count;
     end
@@ -267,7 +265,9 @@ module lunette_dsk_lock
 
   // The dwell counter restarts at all ones, so that one dwell spans the
   // marker period plus one word and holds a whole marker wherever it falls.
+  // Its end is the count end below.
   logic [15:0]           dwell_q;
+  logic [15:0]           count_last_q;
   logic [GROUP_BITS-1:0] group_q;
   logic [GROUP_BITS-1:0] next_group;
 
@@ -285,7 +285,7 @@ module lunette_dsk_lock
       dwell_q <= '1;
     end
     else if (!tracking && window_valid) begin
-      if (dwell_q == period_last_q) begin
+      if (dwell_q == count_last_q) begin
         group_q <= next_group;
         dwell_q <= '1;
       end
@@ -334,6 +334,27 @@ module lunette_dsk_lock
   assign marker_flag = marker_stage1_q;
 
   // ---------------------------------------------------------------------------
+  // Count end
+  // ---------------------------------------------------------------------------
+
+  // The last value of the count under way, the dwell in SEARCH and the
+  // position otherwise. A new period is taken only when a count starts, so a
+  // shorter one never leaves a count past its end. A dwell starts with its
+  // first valid word, which can follow the load that ends a lane reset.
+  // It also loads in reset, so that it holds a period from the first cycle
+  // after a reset. Without that, the evaluate proof of the look-ahead's drop
+  // term must learn a bound on its start value and takes three times as long.
+  logic count_start;
+
+  assign count_start = ~rst_n | (tracking ? marker_stage0 : (found | (dwell_q == '1)));
+
+  always_ff @(posedge clk) begin
+    if (count_start) begin
+      count_last_q <= period_last;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Evaluate flag
   // ---------------------------------------------------------------------------
 
@@ -354,10 +375,10 @@ module lunette_dsk_lock
 
   assign tracking_next = rst_n & cfg_loaded & ((tracking & ~dropped) | found);
 
-  // Equals tracking and position_q == period_last_q in the next cycle
+  // Equals tracking and position_q == count_last_q in the next cycle
   assign marker_ahead_next = rst_n & cfg_loaded & tracking & ~dropped &
-                             (window_valid ? ~marker_stage0 & (position_q + 16'd1 == period_last)
-                                           : (position_q == period_last));
+                             (window_valid ? ~marker_stage0 & (position_q + 16'd1 == count_last_q)
+                                           : (position_q == count_last_q));
 
   assign lane_stage0     = window_valid & lane_ahead_q;
   assign lane_ahead_next = tracking_next & (marker_stage0 | (lane_ahead_q & ~window_valid));
