@@ -81,6 +81,7 @@ module lunette_dsk_lock_miter
           u_mutant.candidate_group_q == u_tracker.candidate_group_q &&
           u_mutant.candidate_index_q == u_tracker.candidate_index_q &&
           u_mutant.common_good_q     == u_tracker.common_good_q &&
+          u_mutant.count_last_q      == u_tracker.count_last_q &&
           u_mutant.dwell_q           == u_tracker.dwell_q &&
           u_mutant.evaluate_q        == u_tracker.evaluate_q &&
           u_mutant.good_count_q      == u_tracker.good_count_q &&
@@ -97,7 +98,6 @@ module lunette_dsk_lock_miter
           u_mutant.marker_stage3_q   == u_tracker.marker_stage3_q &&
           u_mutant.offset_q          == u_tracker.offset_q &&
           u_mutant.pending_q         == u_tracker.pending_q &&
-          u_mutant.period_last_q     == u_tracker.period_last_q &&
           u_mutant.position_q        == u_tracker.position_q &&
           u_mutant.select_q          == u_tracker.select_q &&
           u_mutant.state_q           == u_tracker.state_q &&
@@ -118,6 +118,7 @@ module lunette_dsk_lock_miter
           u_mutant.candidate_group_q == u_tracker.candidate_group_q &&
           u_mutant.candidate_index_q == u_tracker.candidate_index_q &&
           u_mutant.common_good_q     == u_tracker.common_good_q &&
+          u_mutant.count_last_q      == u_tracker.count_last_q &&
           u_mutant.dwell_q           == u_tracker.dwell_q &&
           u_mutant.evaluate_q        == u_tracker.evaluate_q &&
           u_mutant.good_count_q      == u_tracker.good_count_q &&
@@ -134,7 +135,6 @@ module lunette_dsk_lock_miter
           u_mutant.marker_stage3_q   == u_tracker.marker_stage3_q &&
           u_mutant.offset_q          == u_tracker.offset_q &&
           u_mutant.pending_q         == u_tracker.pending_q &&
-          u_mutant.period_last_q     == u_tracker.period_last_q &&
           u_mutant.position_q        == u_tracker.position_q &&
           u_mutant.select_q          == u_tracker.select_q &&
           u_mutant.state_q           == u_tracker.state_q &&
