@@ -3,7 +3,6 @@
   "files": [
     "rtl/lunette_dsk_pkg.sv",
     "rtl/lunette_dsk_sync.sv",
-    "rtl/lunette_dsk_reset_mux.sv",
     "rtl/lunette_dsk_reset_sync.sv",
     "rtl/lunette_dsk_clock_gate.sv",
     "rtl/lunette_dsk_clock_mux.sv",

@@ -5,11 +5,14 @@
 [tasks]
 handshake
 short_reset
+settled
 pointer_occupancy_in_range pointer
 pointer_host_view_behind pointer
 pointer_line_view_ahead pointer
 pointer_no_underflow pointer
 pointer_no_overflow pointer
+pointer_no_overwrite pointer
+pointer_line_frees_after_read pointer
 pointer_host_write_value_fresh pointer
 pointer_line_read_value_fresh pointer
 pointer_write_arrived_in_order pointer
@@ -19,17 +22,15 @@ pointer_read_chain pointer
 pointer_ring_read_first pointer
 pointer_ring_write_next pointer
 pointer_ring_within_depth pointer
-pointer_line_copies_settled pointer
-pointer_host_copies_settled pointer
 pointer_write_fresh pointer
 pointer_read_fresh pointer
-pointer_phase_ring pointer
-pointer_reset_syncs_ordered pointer
-pointer_copies_settling pointer
-pointer_fifo_resets_busy pointer
 pointer_value_edges_ahead pointer
 pointer_host_flags_behind pointer
 pointer_known_after_start pointer
+pointer_read_after_start pointer
+pointer_host_zeroing pointer
+pointer_line_zeroing pointer
+pointer_power_up_clear pointer
 pointer_reset_copies_agree pointer
 pointer_pointer_clear_while_busy pointer
 pointer_clear_registers_agree pointer
@@ -39,20 +40,23 @@ pointer_host_run_bounded pointer
 
 [options]
 # The time-out of every task counts from the start of the run, also while
-# the task waits for a job slot, so the pointer tasks take the same limit as
-# the handshake tasks.
+# the task waits for a job slot, so every task takes the same limit, just
+# under the wall time of the make target.
 handshake: mode prove
-handshake: timeout 600
+handshake: timeout 3300
 short_reset: mode prove
-short_reset: timeout 600
+short_reset: timeout 3300
+settled: mode prove
+settled: timeout 3300
 pointer: mode prove
 pointer: depth 1
-pointer: timeout 600
+pointer: timeout 3300
 multiclock on
 
 [engines]
 handshake: abc pdr
 short_reset: abc pdr
+settled: abc pdr
 pointer: smtbmc yices
 
 [script]
@@ -62,12 +66,13 @@ read_verilog -formal -sv lunette_dsk_formal_models.sv
 # leave the clock ratio free in both directions. The short reset task repeats
 # the handshake properties with resets of one cycle.
 read_slang --blackboxed-module lunette_dsk_sram \
-    lunette_dsk_pkg.sv lunette_dsk_sync.sv lunette_dsk_reset_mux.sv lunette_dsk_reset_sync.sv \
+    lunette_dsk_pkg.sv lunette_dsk_sync.sv lunette_dsk_reset_sync.sv \
     fakeregfile_128x64.sv lunette_dsk_sram.sv \
     lunette_dsk_fifo.sv lunette_dsk_fifo_clear.sv lunette_dsk_clear_harness.sv \
     --top lunette_dsk_clear_harness \
     -G LINE_EDGES_PER_HOST=0 -G HOST_EDGES_PER_LINE=0 \
 handshake: -G RESET_CYCLES=16
+settled: -G RESET_CYCLES=16
 pointer: -G RESET_CYCLES=16
 short_reset: -G RESET_CYCLES=1
 delete t:lunette_dsk_sram
@@ -84,6 +89,10 @@ connect -unset u_fifo.u_write_pointer_sync.d
 connect -set u_fifo.u_write_pointer_sync.d write_arrived
 connect -unset u_fifo.u_read_pointer_sync.d
 connect -set u_fifo.u_read_pointer_sync.d read_arrived
+connect -unset u_clear.u_line_reset_sync.partner_taken
+connect -set u_clear.u_line_reset_sync.partner_taken host_taken_arrived
+connect -unset u_clear.u_host_reset_sync.partner_taken
+connect -set u_clear.u_host_reset_sync.partner_taken line_taken_arrived
 cd ..
 
 hierarchy -check -top lunette_dsk_clear_harness
@@ -98,25 +107,31 @@ select -set handshake lunette_dsk_clear_harness/late_arrival_wired \
     lunette_dsk_clear_harness/line_resumes_at_zero lunette_dsk_clear_harness/host_resumes_at_zero
 select -assert-count 10 @handshake
 select -set pointers lunette_dsk_clear_harness/occupancy_in_range lunette_dsk_clear_harness/host_view_behind lunette_dsk_clear_harness/line_view_ahead \
-    lunette_dsk_clear_harness/no_underflow lunette_dsk_clear_harness/no_overflow lunette_dsk_clear_harness/host_write_value_fresh \
+    lunette_dsk_clear_harness/no_underflow lunette_dsk_clear_harness/no_overflow lunette_dsk_clear_harness/no_overwrite \
+    lunette_dsk_clear_harness/line_frees_after_read lunette_dsk_clear_harness/host_write_value_fresh \
     lunette_dsk_clear_harness/line_read_value_fresh lunette_dsk_clear_harness/write_arrived_in_order lunette_dsk_clear_harness/read_arrived_in_order \
     lunette_dsk_clear_harness/write_chain lunette_dsk_clear_harness/read_chain lunette_dsk_clear_harness/ring_read_first \
-    lunette_dsk_clear_harness/ring_write_next lunette_dsk_clear_harness/ring_within_depth lunette_dsk_clear_harness/line_copies_settled \
-    lunette_dsk_clear_harness/host_copies_settled lunette_dsk_clear_harness/write_fresh lunette_dsk_clear_harness/read_fresh \
-    lunette_dsk_clear_harness/phase_ring lunette_dsk_clear_harness/reset_syncs_ordered lunette_dsk_clear_harness/copies_settling \
-    lunette_dsk_clear_harness/fifo_resets_busy lunette_dsk_clear_harness/value_edges_ahead lunette_dsk_clear_harness/host_flags_behind \
-    lunette_dsk_clear_harness/known_after_start lunette_dsk_clear_harness/reset_copies_agree lunette_dsk_clear_harness/pointer_clear_while_busy \
+    lunette_dsk_clear_harness/ring_write_next lunette_dsk_clear_harness/ring_within_depth \
+    lunette_dsk_clear_harness/write_fresh lunette_dsk_clear_harness/read_fresh \
+    lunette_dsk_clear_harness/value_edges_ahead lunette_dsk_clear_harness/host_flags_behind \
+    lunette_dsk_clear_harness/known_after_start lunette_dsk_clear_harness/read_after_start \
+    lunette_dsk_clear_harness/power_up_clear lunette_dsk_clear_harness/host_zeroing \
+    lunette_dsk_clear_harness/line_zeroing lunette_dsk_clear_harness/reset_copies_agree lunette_dsk_clear_harness/pointer_clear_while_busy \
     lunette_dsk_clear_harness/clear_registers_agree lunette_dsk_clear_harness/reset_edges_in_range lunette_dsk_clear_harness/line_run_bounded \
     lunette_dsk_clear_harness/host_run_bounded
 select -assert-count 31 @pointers
-handshake: delete @pointers
-short_reset: delete @pointers
+select -set settled lunette_dsk_clear_harness/line_copies_settled lunette_dsk_clear_harness/host_copies_settled
+select -assert-count 2 @settled
+handshake: delete @pointers @settled
+short_reset: delete @pointers @settled
+settled: delete @pointers
+settled: chformal -assert2assume @handshake
 
 # Each pointer task proves one property by induction over one step of the
 # global clock. The handshake properties, which the handshake task proves,
 # hold in both steps. The other pointer properties are assumed in the first
 # step only, so the tasks together prove that all of them hold at once.
-pointer: chformal -assert2assume @handshake
+pointer: chformal -assert2assume @handshake @settled
 --pycode-begin--
 if "pointer" in tags:
     output("select -set target lunette_dsk_clear_harness/" + task[len("pointer_"):])
@@ -129,7 +144,6 @@ if "pointer" in tags:
 [files]
 rtl/lunette_dsk_pkg.sv
 rtl/lunette_dsk_sync.sv
-rtl/lunette_dsk_reset_mux.sv
 rtl/lunette_dsk_reset_sync.sv
 macros/fakeregfile_128x64.sv
 rtl/lunette_dsk_sram.sv

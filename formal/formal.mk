@@ -11,16 +11,18 @@ FORMAL_ROOT    ?= .
 FORMAL_SOURCES := $(addprefix $(FORMAL_ROOT)/, \
                     formal/clear_proof.sby formal/lunette_dsk_clear_harness.sv \
                     formal/lunette_dsk_formal_models.sv rtl/lunette_dsk_pkg.sv rtl/lunette_dsk_sync.sv \
-                    rtl/lunette_dsk_reset_mux.sv rtl/lunette_dsk_reset_sync.sv rtl/lunette_dsk_sram.sv rtl/lunette_dsk_fifo.sv rtl/lunette_dsk_fifo_clear.sv \
+                    rtl/lunette_dsk_reset_sync.sv rtl/lunette_dsk_sram.sv rtl/lunette_dsk_fifo.sv rtl/lunette_dsk_fifo_clear.sv \
                     macros/fakeregfile_128x64.sv)
 
 .PHONY: clear-proof clear-handshake clear-rule clear-pointer-fault clear-case
 
 # The harness holds test_mode low, so the proof covers the functional mode.
 # Every task must end in a pass, and a time-out, an undecided task or a hung
-# run fails. The handshake tasks prove their properties by PDR; the pointer
-# tasks prove the rest by induction and assume the handshake properties.
-CLEAR_PROOF_WALL ?= 900
+# run fails. The handshake and settled tasks prove their properties by PDR;
+# the pointer tasks prove the rest by induction and assume those properties.
+# The three PDR tasks ran side by side in 17 minutes (run clear-reset-1),
+# so the wall time leaves room for two jobs and a slower machine.
+CLEAR_PROOF_WALL ?= 3600
 
 clear_proof = mkdir -p $(FORMAL) && \
     status=0; \
@@ -48,7 +50,7 @@ clear-handshake: $(FORMAL_SOURCES)
 clear-rule: $(FORMAL_SOURCES)
 	@test -n "$(PROPERTY)" || { echo "clear-rule: PROPERTY is not set"; exit 1; }
 	mkdir -p $(FORMAL)
-	sed -e 's|^handshake: delete @pointers$$|&\nhandshake: select -assert-count 1 lunette_dsk_clear_harness/$(PROPERTY)\nhandshake: select -set others @handshake lunette_dsk_clear_harness/$(PROPERTY) %d\nhandshake: delete @others|' \
+	sed -e 's|^handshake: delete @pointers @settled$$|&\nhandshake: select -assert-count 1 lunette_dsk_clear_harness/$(PROPERTY)\nhandshake: select -set others @handshake lunette_dsk_clear_harness/$(PROPERTY) %d\nhandshake: delete @others|' \
 	    $(FORMAL_ROOT)/formal/clear_proof.sby > $(FORMAL_ROOT)/formal/clear_rule.sby
 	@$(call clear_proof,rule,handshake,clear_rule)
 
@@ -79,16 +81,13 @@ clear-pointer-fault: $(FORMAL_SOURCES)
 # free-ratio proof and a sweep of clock ratios
 CLEAR_CASE         := $(FORMAL)/clear_case
 CLEAR_CASE_TESTS   := counterexample ratio_sweep
-CLEAR_CASE_UNITS   := $(addprefix rtl/,lunette_dsk_pkg.sv lunette_dsk_sync.sv lunette_dsk_reset_mux.sv lunette_dsk_reset_sync.sv lunette_dsk_sram.sv \
+CLEAR_CASE_UNITS   := $(addprefix rtl/,lunette_dsk_pkg.sv lunette_dsk_sync.sv lunette_dsk_reset_sync.sv lunette_dsk_sram.sv \
                       lunette_dsk_fifo.sv lunette_dsk_fifo_clear.sv)
-
-# The reset bypass is built from kit cells, whose models the platform gives
-CLEAR_CASE_CELLS   := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 clear-case: $(CLEAR_CASE_UNITS) macros/fakeregfile_128x64.sv tb/lunette_dsk_clear_tb.sv
 	rm -rf $(CLEAR_CASE) && mkdir -p $(CLEAR_CASE)
 	verilator --binary --timing -Wno-fatal -j 2 --top-module lunette_dsk_clear_tb --Mdir $(CLEAR_CASE)/obj \
-	    -o lunette_dsk_clear_tb $^ $(CLEAR_CASE_CELLS) > $(CLEAR_CASE)/build.log 2>&1 \
+	    -o lunette_dsk_clear_tb $^ > $(CLEAR_CASE)/build.log 2>&1 \
 	    || { tail -n 20 $(CLEAR_CASE)/build.log; exit 1; }
 	@status=0; \
 	for test in $(CLEAR_CASE_TESTS); do \

@@ -134,6 +134,24 @@ module lunette_dsk_clear_harness
     .pending ()
   );
 
+  // Each half's taken flag, into the other half's reset synchronizer
+  logic line_taken_arrived;
+  logic host_taken_arrived;
+
+  lunette_dsk_late_level u_line_taken_late (
+    .clk     (host_clk),
+    .d       (u_clear.u_line_reset_sync.stage2_q),
+    .arrived (line_taken_arrived),
+    .pending ()
+  );
+
+  lunette_dsk_late_level u_host_taken_late (
+    .clk     (line_clk),
+    .d       (u_clear.u_host_reset_sync.stage2_q),
+    .arrived (host_taken_arrived),
+    .pending ()
+  );
+
   // Write pointer, line to host
   logic       write_pending;
   logic       write_stepped;
@@ -141,6 +159,7 @@ module lunette_dsk_clear_harness
   logic       write_stale;
   logic       write_value_stale;
   logic [1:0] write_value_edges;
+  logic [1:0] write_far_reset_edges;
 
   lunette_dsk_late_gray u_write_late (
     .near_clk    (line_clk),
@@ -154,7 +173,8 @@ module lunette_dsk_clear_harness
     .edges       (write_edges),
     .stale       (write_stale),
     .value_edges (write_value_edges),
-    .value_stale (write_value_stale)
+    .value_stale (write_value_stale),
+    .reset_edges (write_far_reset_edges)
   );
 
   // Read pointer, host to line
@@ -170,40 +190,41 @@ module lunette_dsk_clear_harness
     .clear       (host_pointer_clear),
     .far_clk     (line_clk),
     .far_reset_n (u_fifo.line_reset_n_q),
-    .d           (u_fifo.read_gray_q),
+    .d           (u_fifo.freed_gray_q),
     .arrived     (read_arrived),
     .pending     (read_pending),
     .stepped     (read_stepped),
     .edges       (read_edges),
     .stale       (read_stale),
     .value_edges (read_value_edges),
-    .value_stale (read_value_stale)
+    .value_stale (read_value_stale),
+    .reset_edges ()
   );
 
   // ===========================================================================
   // Resets
   // ===========================================================================
 
-  // Both resets are held at power-up until each side has taken two edges of
-  // its own clock, which puts every register of both sides into its reset
+  // Both resets are held at power-up until each side has taken three edges
+  // of its own clock, which puts every register of both sides into its reset
   // value before either side runs
   logic [1:0] line_reset_edges_q = '0;
   logic [1:0] host_reset_edges_q = '0;
   logic       started;
 
   always_ff @(posedge line_clk) begin
-    if (line_reset_edges_q != 2'd2) begin
+    if (line_reset_edges_q != 2'd3) begin
       line_reset_edges_q <= line_reset_edges_q + 1'b1;
     end
   end
 
   always_ff @(posedge host_clk) begin
-    if (host_reset_edges_q != 2'd2) begin
+    if (host_reset_edges_q != 2'd3) begin
       host_reset_edges_q <= host_reset_edges_q + 1'b1;
     end
   end
 
-  assign started = (line_reset_edges_q == 2'd2) && (host_reset_edges_q == 2'd2);
+  assign started = (line_reset_edges_q == 2'd3) && (host_reset_edges_q == 2'd3);
 
   // Every later reset lasts at least RESET_CYCLES cycles of its own clock
   logic [4:0] line_reset_length_q = '0;
@@ -263,12 +284,14 @@ module lunette_dsk_clear_harness
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] read_done;
   logic [POINTER_BITS-1:0] occupancy;
   logic [POINTER_BITS-1:0] host_view;
   logic [POINTER_BITS:0]   line_view;
 
   assign write_pointer = u_fifo.write_pointer_q;
   assign read_pointer  = u_fifo.read_pointer_q;
+  assign read_done     = read_pointer - POINTER_BITS'(u_fifo.read_enable_q);
   assign occupancy     = write_pointer - read_pointer;
   assign host_view     = to_binary(u_fifo.write_gray_host) - read_pointer;
 
@@ -311,13 +334,13 @@ module lunette_dsk_clear_harness
   logic [POINTER_BITS-1:0] read_arrived_oldest;
 
   assign write_arrived_oldest = write_pointer - POINTER_BITS'(write_pending);
-  assign read_arrived_oldest  = read_pointer - POINTER_BITS'(read_pending);
+  assign read_arrived_oldest  = read_done - POINTER_BITS'(read_pending);
 
   assign write_gap_arrived = write_edges != 2'd0 ? write_pointer - write_arrived_oldest : '0;
   assign write_gap_first   = write_edges >= 2'd2 ? write_arrived_oldest - to_binary(u_fifo.u_write_pointer_sync.stage1_q) : '0;
   assign write_gap_second  = write_edges == 2'd3 ? to_binary(u_fifo.u_write_pointer_sync.stage1_q) -
                                                    to_binary(u_fifo.u_write_pointer_sync.stage2_q) : '0;
-  assign read_gap_arrived  = read_edges != 2'd0 ? read_pointer - read_arrived_oldest : '0;
+  assign read_gap_arrived  = read_edges != 2'd0 ? read_done - read_arrived_oldest : '0;
   assign read_gap_first    = read_edges >= 2'd2 ? read_arrived_oldest - to_binary(u_fifo.u_read_pointer_sync.stage1_q) : '0;
   assign read_gap_second   = read_edges == 2'd3 ? to_binary(u_fifo.u_read_pointer_sync.stage1_q) -
                                                   to_binary(u_fifo.u_read_pointer_sync.stage2_q) : '0;
@@ -327,7 +350,7 @@ module lunette_dsk_clear_harness
                         write_edges == 2'd1 ? write_arrived_oldest : write_pointer;
   assign read_oldest = read_edges == 2'd3 ? to_binary(u_fifo.u_read_pointer_sync.stage2_q) :
                        read_edges == 2'd2 ? to_binary(u_fifo.u_read_pointer_sync.stage1_q) :
-                       read_edges == 2'd1 ? read_arrived_oldest : read_pointer;
+                       read_edges == 2'd1 ? read_arrived_oldest : read_done;
   assign ring_read     = read_pointer - read_oldest;
   assign ring_write    = write_oldest - read_oldest;
   assign ring_top      = write_pointer - read_oldest;
@@ -335,63 +358,13 @@ module lunette_dsk_clear_harness
   assign write_span = 10'(write_gap_arrived) + 10'(write_gap_first) + 10'(write_gap_second);
   assign read_span  = 10'(read_gap_arrived) + 10'(read_gap_first) + 10'(read_gap_second);
 
-  // Phase ring of the clear, newest first. Each copy holds the line phase or
-  // the one before it, and once a copy holds the older phase every copy
-  // after it does. A copy that its side's reset still overrides is left out.
-  function automatic logic [1:0] phase_before(input logic [1:0] phase);
-    case (phase)
-      2'b00:   return 2'b10;
-      2'b01:   return 2'b00;
-      2'b11:   return 2'b01;
-      default: return 2'b11;
-    endcase
-  endfunction
-
-  logic [1:0] ring_phase;
-  logic [1:0] ring_before;
-  logic [7:0] ring_valid;
-  logic [7:0] ring_older;
-  logic [7:0] ring_known;
-  logic [1:0] ring_copy [8];
-  logic       phase_ring_ok;
-
-  assign ring_phase  = u_clear.line_phase_q;
-  assign ring_before = phase_before(ring_phase);
-
-  assign ring_copy[0] = ring_phase;
-  assign ring_copy[1] = ring_phase ^ line_phase_pending;
-  assign ring_copy[2] = u_clear.u_line_phase_sync.stage1_q;
-  assign ring_copy[3] = u_clear.u_line_phase_sync.stage2_q;
-  assign ring_copy[4] = u_clear.host_phase_q;
-  assign ring_copy[5] = u_clear.host_phase_q ^ host_phase_pending;
-  assign ring_copy[6] = u_clear.u_host_phase_sync.stage1_q;
-  assign ring_copy[7] = u_clear.u_host_phase_sync.stage2_q;
-
-  assign ring_valid = {{2{u_clear.line_reset_n || u_clear.u_line_reset_sync.stage1_q}}, u_clear.line_reset_n, 1'b1,
-                       {2{u_clear.host_reset_n || u_clear.u_host_reset_sync.stage1_q}}, u_clear.host_reset_n, 1'b1};
-
-  always_comb begin
-    phase_ring_ok = 1'b1;
-    for (int copy = 0; copy < 8; copy++) begin
-      ring_known[copy] = ring_copy[copy] == ring_phase || ring_copy[copy] == ring_before;
-      ring_older[copy] = ring_copy[copy] != ring_phase;
-      if (ring_valid[copy] && !ring_known[copy]) begin
-        phase_ring_ok = 1'b0;
-      end
-      for (int later = copy + 1; later < 8; later++) begin
-        if (ring_valid[copy] && ring_valid[later] && ring_older[copy] && !ring_older[later]) begin
-          phase_ring_ok = 1'b0;
-        end
-      end
-    end
-  end
-
-  // A pointer is fresh from its clear until its first step
+  // A pointer is fresh from its clear until its first step. A pointer clear
+  // counts only once the power-up reset has reached the clear's registers.
   logic write_fresh_q = 1'b0;
   logic read_fresh_q  = 1'b0;
 
   always_ff @(posedge line_clk) begin
-    if (line_pointer_clear) begin
+    if (line_pointer_clear && line_reset_edges_q == 2'd3) begin
       write_fresh_q <= 1'b1;
     end else if (u_fifo.write_accept) begin
       write_fresh_q <= 1'b0;
@@ -399,7 +372,7 @@ module lunette_dsk_clear_harness
   end
 
   always_ff @(posedge host_clk) begin
-    if (host_pointer_clear) begin
+    if (host_pointer_clear && host_reset_edges_q == 2'd3) begin
       read_fresh_q <= 1'b1;
     end else if (read_next) begin
       read_fresh_q <= 1'b0;
@@ -440,7 +413,9 @@ module lunette_dsk_clear_harness
                                 u_clear.u_host_phase_sync.d == host_phase_arrived &&
                                 u_clear.u_host_request_sync.d == host_request_arrived &&
                                 u_fifo.u_write_pointer_sync.d == write_arrived &&
-                                u_fifo.u_read_pointer_sync.d == read_arrived);
+                                u_fifo.u_read_pointer_sync.d == read_arrived &&
+                                u_clear.u_line_reset_sync.partner_taken == host_taken_arrived &&
+                                u_clear.u_host_reset_sync.partner_taken == line_taken_arrived);
 
     if (started) begin
 
@@ -450,7 +425,8 @@ module lunette_dsk_clear_harness
       end
       if (read_known_q) begin
         read_gray_coherent: assert (u_fifo.read_gray_q == to_gray(read_pointer) &&
-                                    u_fifo.read_gray_next_q == to_gray(read_pointer + 1'b1));
+                                    u_fifo.read_gray_next_q == to_gray(read_pointer + 1'b1) &&
+                                    u_fifo.freed_gray_q == to_gray(read_done));
       end
 
       // No pointer from before the clear
@@ -490,7 +466,7 @@ module lunette_dsk_clear_harness
                                       u_fifo.u_write_pointer_sync.stage2_q == '0);
       end
       if (host_resumes) begin
-        host_resumes_at_zero: assert (read_pointer == '0 && u_fifo.read_gray_q == '0 &&
+        host_resumes_at_zero: assert (read_pointer == '0 && u_fifo.read_gray_q == '0 && u_fifo.freed_gray_q == '0 &&
                                       u_fifo.read_gray_next_q == to_gray(POINTER_BITS'(1)) &&
                                       write_pointer <= POINTER_BITS'(FIFO_DEPTH) &&
                                       u_fifo.u_write_pointer_sync.stage1_q == '0 &&
@@ -507,64 +483,70 @@ module lunette_dsk_clear_harness
   always_comb begin
     if (!started) begin
       known_after_start: assert (!write_known_q && !read_known_q);
+    end else begin
+      read_after_start: assert (!u_fifo.read_enable_q || (write_known_q && read_known_q));
     end
 
     // Lemmas: bounded clock ratio
     line_run_bounded: assert (LINE_EDGES_PER_HOST == 0 || line_run <= 3'(LINE_EDGES_PER_HOST));
     host_run_bounded: assert (HOST_EDGES_PER_LINE == 0 || host_run <= 3'(HOST_EDGES_PER_LINE));
 
-    // Lemma: the start-up counters stop at two edges, with the reset
+    // Lemma: the start-up counters stop at three edges, with the reset
     // registers low until then
-    reset_edges_in_range: assert (line_reset_edges_q != 2'd3 && host_reset_edges_q != 2'd3 &&
-                                  (line_reset_edges_q == '0 || started || !u_fifo.line_reset_n_q) &&
+    reset_edges_in_range: assert ((line_reset_edges_q == '0 || started || !u_fifo.line_reset_n_q) &&
                                   (host_reset_edges_q == '0 || started || !u_fifo.host_reset_n_q));
+
+    // Lemma: the power-up reset passes the clear's reset synchronizers and
+    // reaches its registers at the third edge of each side
+    if (!started) begin
+      power_up_clear: assert ((line_reset_edges_q == '0 || !u_clear.u_line_reset_sync.stage3_q) &&
+                              (line_reset_edges_q < 2'd2 || !u_clear.u_line_reset_sync.stage4_q) &&
+                              (line_reset_edges_q != 2'd3 ||
+                               (u_clear.line_phase_q == 2'b00 && u_clear.line_pending_q && !u_clear.line_clearing_q &&
+                                u_clear.line_busy_q)) &&
+                              (host_reset_edges_q == '0 || !u_clear.u_host_reset_sync.stage3_q) &&
+                              (host_reset_edges_q < 2'd2 || !u_fifo.read_enable_q) &&
+                              (host_reset_edges_q < 2'd2 || !u_clear.u_host_reset_sync.stage4_q) &&
+                              (host_reset_edges_q != 2'd3 ||
+                               (u_clear.host_phase_q == 2'b00 && u_clear.host_busy_q && !u_clear.host_pointer_clear_q)));
+    end
 
     // Lemma: a pointer is zeroed only while its own side is busy, once the
     // power-up reset has reached the clear
-    pointer_clear_while_busy: assert ((!line_reset_edges_q[1] || !line_pointer_clear || clear_busy) &&
-                                      (!host_reset_edges_q[1] || !host_pointer_clear || host_clear_busy));
+    pointer_clear_while_busy: assert ((line_reset_edges_q != 2'd3 || !line_pointer_clear || clear_busy) &&
+                                      (host_reset_edges_q != 2'd3 || !host_pointer_clear || host_clear_busy));
 
     // Lemma: the busy registers of the clear follow its phases
-    clear_registers_agree: assert ((!line_reset_edges_q[1] ||
+    clear_registers_agree: assert ((line_reset_edges_q != 2'd3 ||
                                     ((!u_clear.line_clearing_q || u_clear.line_phase_q == 2'b01) &&
                                      u_clear.line_busy_q == (u_clear.line_pending_q || u_clear.line_phase_q[0]))) &&
-                                   (!host_reset_edges_q[1] ||
+                                   (host_reset_edges_q != 2'd3 ||
                                     (u_clear.host_pointer_clear_q == (u_clear.host_phase_q == 2'b01) &&
                                      (u_clear.host_phase_q != 2'b01 || u_clear.host_busy_q))));
+
+    // Lemmas: from the host's entry into a clear of its own to its resume,
+    // the read pointer is being zeroed or fresh, and the write pointer is
+    // fresh while the line side shows CLEARED
+    host_zeroing: assert (host_reset_edges_q != 2'd3 || !u_clear.host_busy_q || u_clear.host_need_q ||
+                          read_fresh_q || host_pointer_clear);
+    line_zeroing: assert (line_reset_edges_q != 2'd3 || u_clear.line_phase_q != 2'b11 || write_fresh_q);
 
     // Lemma: copies of a reset register agree after one edge
     reset_copies_agree: assert (host_reset_edges_q == '0 || (deskew_reset_n_q == u_fifo.host_reset_n_q &&
                                                              read_enable_q == u_fifo.read_enable_q));
 
-    // Lemmas: phase ring of the clear, and reset synchronizers that release
-    // in order
-    phase_ring: assert (phase_ring_ok && ((u_clear.line_reset_n && !u_clear.line_clearing_q) || (ring_older & ring_valid) == '0));
-    reset_syncs_ordered: assert ((!u_clear.line_reset_n || u_clear.u_line_reset_sync.stage1_q) &&
-                                 (!u_clear.host_reset_n || u_clear.u_host_reset_sync.stage1_q));
-
-    // Lemmas: far edges since the latest clear of each pointer, counted
-    // along the ring, and the FIFO's own reset registers inside the clear's
-    // reset
-    copies_settling: assert ((u_clear.line_phase_q != 2'b11 || u_clear.u_host_phase_sync.stage1_q != 2'b11 || read_edges >= 2'd1) &&
-                             (u_clear.line_phase_q != 2'b11 || u_clear.u_host_phase_sync.stage2_q != 2'b11 || read_edges >= 2'd2) &&
-                             (u_clear.line_phase_q != 2'b11 || u_clear.u_line_phase_sync.stage1_q != 2'b11 || write_edges >= 2'd1) &&
-                             (u_clear.line_phase_q != 2'b11 || u_clear.u_line_phase_sync.stage2_q != 2'b11 || write_edges >= 2'd2) &&
-                             (u_clear.line_phase_q != 2'b11 || u_clear.host_phase_q != 2'b11 || write_edges == 2'd3) &&
-                             (!(u_clear.line_phase_q == 2'b10 || (u_clear.line_phase_q == 2'b00 && !u_clear.line_pending_q)) ||
-                              (read_edges == 2'd3 && write_edges == 2'd3)));
-    fifo_resets_busy: assert ((u_fifo.line_reset_n_q || (clear_busy && host_clear_busy && !u_clear.line_reset_n)) &&
-                              (u_fifo.host_reset_n_q || (clear_busy && host_clear_busy && !u_clear.host_reset_n)));
-
     // Lemma: a clear that changes a pointer restarts both edge counts
-    value_edges_ahead: assert ((host_reset_edges_q != 2'd2 || write_value_edges >= write_edges) &&
-                               (line_reset_edges_q != 2'd2 || read_value_edges >= read_edges));
+    value_edges_ahead: assert ((host_reset_edges_q != 2'd3 || !write_known_q || write_value_edges >= write_edges) &&
+                               (line_reset_edges_q != 2'd3 || !read_known_q || read_value_edges >= read_edges));
 
     // Lemmas: a fresh pointer and its settled copies are zero
     if (write_fresh_q) begin
       write_fresh: assert (write_pointer == '0 && u_fifo.write_gray_q == '0 && (write_edges == 2'd0 || !write_pending) && write_span == '0);
     end
     if (read_fresh_q) begin
-      read_fresh: assert (read_pointer == '0 && u_fifo.read_gray_q == '0 && u_fifo.read_gray_next_q == 8'd1 && (read_edges == 2'd0 || !read_pending) && read_span == '0);
+      read_fresh: assert (read_pointer == '0 && u_fifo.read_gray_q == '0 && u_fifo.read_gray_next_q == 8'd1 && u_fifo.freed_gray_q == '0 &&
+                          !u_fifo.read_enable_q &&
+                          (read_edges == 2'd0 || !read_pending) && read_span == '0);
     end
     if (started) begin
 
@@ -575,14 +557,17 @@ module lunette_dsk_clear_harness
       if (!host_clear_busy) begin
         host_view_behind: assert (host_view <= occupancy);
       end
+      // The line side counts a slot as free only once the SRAM has read it
       if (!clear_busy) begin
         line_view_ahead: assert (line_view <= (POINTER_BITS+1)'(FIFO_DEPTH));
+        line_frees_after_read: assert (line_view >= {1'b0, occupancy} + (POINTER_BITS+1)'(u_fifo.read_enable_q));
       end
       if (read_next) begin
         no_underflow: assert (occupancy != '0 && occupancy <= POINTER_BITS'(FIFO_DEPTH));
       end
       if (u_fifo.write_accept) begin
         no_overflow: assert (occupancy < POINTER_BITS'(FIFO_DEPTH));
+        no_overwrite: assert ({1'b0, occupancy} + (POINTER_BITS+1)'(u_fifo.read_enable_q) < (POINTER_BITS+1)'(FIFO_DEPTH));
       end
 
       // Lemmas: each pointer and its copies form a chain, oldest copy first.
@@ -600,7 +585,7 @@ module lunette_dsk_clear_harness
         write_chain: assert (write_span <= 10'(FIFO_DEPTH));
       end
       if (read_known_q) begin
-        read_chain: assert (read_span <= 10'(FIFO_DEPTH));
+        read_chain: assert (read_span + 10'(u_fifo.read_enable_q) <= 10'(FIFO_DEPTH));
       end
       if (write_known_q && read_known_q && (!clear_busy || !host_clear_busy)) begin
         ring_read_first: assert (ring_read <= ring_write);
@@ -608,7 +593,7 @@ module lunette_dsk_clear_harness
         ring_within_depth: assert (ring_top <= POINTER_BITS'(FIFO_DEPTH));
       end
       if (!clear_busy) begin
-        line_copies_settled: assert (read_edges == 2'd3 && write_edges == 2'd3);
+        line_copies_settled: assert (read_edges == 2'd3 && (write_edges == 2'd3 || write_edges == write_far_reset_edges));
       end
       if (!host_clear_busy) begin
         host_copies_settled: assert (write_edges == 2'd3);

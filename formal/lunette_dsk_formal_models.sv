@@ -84,7 +84,8 @@ endmodule
 // or reset of the far synchronizer. The first flop may hold an old value until
 // the second such edge and the second flop until the third. A second count
 // starts only at a clear that changes the pointer, and gives the steps in
-// which an old value that differs from the new one may still be seen.
+// which an old value that differs from the new one may still be seen. A third
+// counts the far edges since the far reset alone.
 module lunette_dsk_late_gray (
   input        near_clk,
   input        clear,
@@ -97,7 +98,8 @@ module lunette_dsk_late_gray (
   output [1:0] edges,
   output       stale,
   output [1:0] value_edges,
-  output       value_stale
+  output       value_stale,
+  output [1:0] reset_edges
 );
 
   function [7:0] to_binary(input [7:0] code);
@@ -125,6 +127,7 @@ module lunette_dsk_late_gray (
   reg        far_reset_n_q;
   reg  [1:0] edges_q;
   reg  [1:0] value_edges_q;
+  reg  [1:0] reset_edges_q;
 
   // Late arrival
   wire       moved   = d != previous_q;
@@ -150,6 +153,11 @@ module lunette_dsk_late_gray (
 
   assign value_stale = value_edges != 2'd3;
 
+  // Far edges since a far reset
+  wire       reset_cleared = far_edge & ~far_reset_n_q;
+  wire       reset_counted = far_edge & (reset_edges_q != 2'd3);
+  assign reset_edges       = reset_cleared ? 2'd0 : reset_edges_q + {1'b0, reset_counted};
+
   always @($global_clock) begin
     previous_q    <= d;
     stepped_q     <= stepped;
@@ -160,6 +168,7 @@ module lunette_dsk_late_gray (
     far_reset_n_q <= far_reset_n;
     edges_q       <= edges;
     value_edges_q <= value_edges;
+    reset_edges_q <= reset_edges;
   end
 
 endmodule
@@ -167,28 +176,6 @@ endmodule
 // =============================================================================
 // Kit cells
 // =============================================================================
-
-// Logic of the cells that the reset bypass of the FIFO clear instantiates
-module INVx1_ASAP7_75t_R (
-  input  A,
-  output Y
-);
-
-  assign Y = ~A;
-
-endmodule
-
-module AO22x1_ASAP7_75t_R (
-  input  A1,
-  input  A2,
-  input  B1,
-  input  B2,
-  output Y
-);
-
-  assign Y = (A1 & A2) | (B1 & B2);
-
-endmodule
 
 // Clock gate of the correlator stages, for proofs on the global clock. The
 // latch is transparent while the clock is low.

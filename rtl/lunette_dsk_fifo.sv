@@ -39,7 +39,7 @@ module lunette_dsk_fifo
   logic [POINTER_BITS-1:0] write_pointer_q;
   logic [POINTER_BITS-1:0] write_pointer_plus_one;
   logic [POINTER_BITS-1:0] write_gray_q;
-  logic [POINTER_BITS-1:0] read_gray_q;
+  logic [POINTER_BITS-1:0] freed_gray_q;
   logic [POINTER_BITS-1:0] read_gray_line;
   logic                    full;
   logic                    write_accept;
@@ -54,7 +54,7 @@ module lunette_dsk_fifo
   ) u_read_pointer_sync (
     .clk   (line_clk),
     .rst_n (line_reset_n_q),
-    .d     (read_gray_q),
+    .d     (freed_gray_q),
     .q     (read_gray_line)
   );
 
@@ -114,6 +114,7 @@ module lunette_dsk_fifo
   logic [POINTER_BITS-1:0] write_gray_host;
   logic [POINTER_BITS-1:0] read_pointer_q;
   logic [POINTER_BITS-1:0] read_pointer_plus_two;
+  logic [POINTER_BITS-1:0] read_gray_q;
   logic [POINTER_BITS-1:0] read_gray_next_q;
   logic                    has_one;
   logic                    has_two;
@@ -158,6 +159,16 @@ module lunette_dsk_fifo
   always_ff @(posedge host_clk) begin
     read_enable_q  <= read_next;
     read_address_q <= read_pointer_q[FIFO_ADDR_BITS-1:0];
+  end
+
+  // The writer sees the read pointer one edge late, at the edge on which the
+  // SRAM reads the slot, so a slot counts as free only once it has been read
+  always_ff @(posedge host_clk) begin
+    if (host_pointer_clear) begin
+      freed_gray_q <= '0;
+    end else begin
+      freed_gray_q <= read_gray_q;
+    end
   end
 
   // Host view: the flags compare the synchronized write pointer with the read

@@ -36,28 +36,34 @@ module lunette_dsk_fifo_clear
   // Resets
   // ===========================================================================
 
-  // A reset of either side resets both halves of the handshake at once, with
-  // their synchronizers, so no step from before it is still on its way. Each
-  // half leaves the reset two edges of its own clock after both resets rise.
-  // In test mode both halves follow the ports' AND directly.
+  // A reset of either side resets both halves of the handshake. Each half
+  // catches it at once but takes it only at edges of its own clock, so it
+  // may still take a step or two on what it saw before. Neither half leaves
+  // the reset before the other has taken it, so no half acts on a phase from
+  // before the reset. test_mode selects nothing here, because the catch
+  // flops take the reset ports in every mode.
   logic either_reset_n;
+  logic line_taken;
+  logic host_taken;
   logic line_reset_n;
   logic host_reset_n;
 
   assign either_reset_n = line_rst_n & host_rst_n;
 
   lunette_dsk_reset_sync u_line_reset_sync (
-    .clk       (line_clk),
-    .rst_n     (either_reset_n),
-    .test_mode (test_mode),
-    .reset_n   (line_reset_n)
+    .clk           (line_clk),
+    .rst_n         (either_reset_n),
+    .partner_taken (host_taken),
+    .taken         (line_taken),
+    .reset_n       (line_reset_n)
   );
 
   lunette_dsk_reset_sync u_host_reset_sync (
-    .clk       (host_clk),
-    .rst_n     (either_reset_n),
-    .test_mode (test_mode),
-    .reset_n   (host_reset_n)
+    .clk           (host_clk),
+    .rst_n         (either_reset_n),
+    .partner_taken (line_taken),
+    .taken         (host_taken),
+    .reset_n       (host_reset_n)
   );
 
   // ===========================================================================
@@ -137,7 +143,7 @@ module lunette_dsk_fifo_clear
   end
 
   // Pending and busy reset to asserted
-  always_ff @(posedge line_clk or negedge line_reset_n) begin
+  always_ff @(posedge line_clk) begin
     if (!line_reset_n) begin
       line_phase_q    <= PHASE_IDLE;
       line_pending_q  <= 1'b1;
@@ -151,7 +157,9 @@ module lunette_dsk_fifo_clear
     end
   end
 
-  assign clear_busy         = line_busy_q;
+  // Busy from the edge at which each FIFO's own reset register resets its
+  // read pointer synchronizer, one edge before the registers above reset
+  assign clear_busy         = line_busy_q | ~line_reset_n;
   assign line_pointer_clear = line_clearing_q;
 
   // ===========================================================================
@@ -198,7 +206,7 @@ module lunette_dsk_fifo_clear
   end
 
   // Need, request and busy reset to asserted
-  always_ff @(posedge host_clk or negedge host_reset_n) begin
+  always_ff @(posedge host_clk) begin
     if (!host_reset_n) begin
       host_phase_q         <= PHASE_IDLE;
       host_need_q          <= 1'b1;
@@ -216,7 +224,7 @@ module lunette_dsk_fifo_clear
     end
   end
 
-  assign host_clear_busy    = host_busy_q;
+  assign host_clear_busy    = host_busy_q | ~host_reset_n;
   assign host_pointer_clear = host_pointer_clear_q;
   assign restart_pulse_host = restart_q;
 
