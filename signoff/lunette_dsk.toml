@@ -215,9 +215,9 @@ command = "make clear-rule PROPERTY=write_zeroed_while_host_busy"
 says    = "lunette_dsk_clear_harness.write_zeroed_while_host_busy"
 
 [[fault]]
-patch   = "tests/faults/clear_line_half_own_reset.patch"
-command = "make clear-rule PROPERTY=pointers_cleared"
-says    = "lunette_dsk_clear_harness.pointers_cleared"
+patch   = "tests/faults/clear_half_leaves_before_partner.patch"
+command = "make clear-rule PROPERTY=write_zeroed_while_host_busy"
+says    = "lunette_dsk_clear_harness.write_zeroed_while_host_busy"
 
 # -----------------------------------------------------------------------------
 # Power
