@@ -351,6 +351,35 @@ $(CHECK): $(STAMPS)/check.hash
 	mv $@.tmp $@
 
 # -----------------------------------------------------------------------------
+# Reset structure
+# -----------------------------------------------------------------------------
+
+# Only the catch flops of the FIFO clear's reset synchronizers reset
+# asynchronously, and no other register takes their output but the next
+# synchronizer stage
+RESET_STRUCTURE_FAULT := build/reset_structure_fault
+
+.PHONY: reset-structure reset-structure-fault
+
+reset-structure: flow/reset_structure.py design.json $(RTL)
+	python3 flow/reset_structure.py --design design.json --platform $(PLATFORM_DIR)
+
+# The check on a copy with the reset structure of release 2.0 passes only if
+# the check fails and names the clear's asynchronously reset registers
+reset-structure-fault: flow/reset_structure.py tests/faults/reset_structure_release_2_0.patch
+	rm -rf $(RESET_STRUCTURE_FAULT) && mkdir -p $(RESET_STRUCTURE_FAULT)/src
+	cp -r design.json rtl macros $(RESET_STRUCTURE_FAULT)/src/
+	patch -d $(RESET_STRUCTURE_FAULT)/src -p1 -s < tests/faults/reset_structure_release_2_0.patch
+	@status=0; \
+	python3 flow/reset_structure.py --design $(RESET_STRUCTURE_FAULT)/src/design.json --platform $(PLATFORM_DIR) \
+	    > $(RESET_STRUCTURE_FAULT)/check.log 2>&1 || status=$$?; \
+	grep -E "^reset-structure:" $(RESET_STRUCTURE_FAULT)/check.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^reset-structure: FAIL" $(RESET_STRUCTURE_FAULT)/check.log || \
+	   ! grep -q "offending: u_fifo_clear.host_busy_q (host_core_clk) has an asynchronous reset" $(RESET_STRUCTURE_FAULT)/check.log; then \
+	    echo "reset-structure-fault: FAIL, the check did not fail on the reset structure of release 2.0"; exit 1; fi
+	@echo "reset-structure-fault: PASS, the check failed on the reset structure of release 2.0"
+
+# -----------------------------------------------------------------------------
 # Trial clock tree
 # -----------------------------------------------------------------------------
 
@@ -395,7 +424,7 @@ SIGNOFF_JOBS   ?= 4
 .PHONY: ci ci-model ci-docs ci-function ci-early pin-check
 
 ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check pin-check lock-mutant-proof \
-    arm-mutant-confined clear-proof clear-case
+    arm-mutant-confined clear-proof clear-case reset-structure
 
 # The targets of ci run one at a time, so the proofs may take six jobs
 ci: FORMAL_THREADS := 6
@@ -432,7 +461,8 @@ ci-early: $(PLACE)
 
 OWN_CHECKS    := occ-gatesim occ-gatesim-routed reset-xsim clock-report vt-check scan-shift scan-capture \
                  scan-capture-gates-fault views-check sdc-check lef-pin-check clear-proof clear-case \
-                 equivalence equivalence-routed lock-mutant-proof evaluate-mutant-proof
+                 equivalence equivalence-routed lock-mutant-proof evaluate-mutant-proof reset-structure \
+                 reset-structure-fault
 OWN_MAKE       = $(MAKE)
 OWN_JOBS      ?= 4
 
