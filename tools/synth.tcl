@@ -33,7 +33,7 @@ lappend barred DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
 lappend barred DFFHQN*_ASAP7_75t_L DFFHQN*_ASAP7_75t_SL
 set_dont_use $barred
 
-# The FIFO clear's reset synchronizers and the registers behind them reset
+# The catch flops of the FIFO clear's reset synchronizers reset
 # asynchronously, so the one flop of the kit with reset pins is freed again,
 # in RVT alone. No scan flop has a reset pin, so the scan stage puts a
 # multiplexer in front of the D pin of each.
@@ -65,14 +65,20 @@ set clock_gate ICGx1_ASAP7_75t_SL
 
 # Port registers, whose arrivals the top balances, the synchronizers, the FIFO
 # clear, the clock controllers, the read decision and the crossbar stay on
-# the free clock
+# the free clock. So do the FIFO pointers, the arm and the captured lane map,
+# whose enables come from the clear's busy outputs, so that no gate adds
+# sinks to clock trees whose line skew is close to its limit.
 set ungated {
     u_lane*u_front?current_q*   u_lane*u_front?current_valid_q  u_lane*u_front?reset_n_q
     u_ring?ring_out_valid       u_ring?ring_out_data*
     *_sync?stage1_q*            *_sync?stage2_q*
     u_fifo_clear?*              u_line_occ?*                    u_host_occ?*
     u_deskew?read_enable_q      u_deskew?data_valid_q           u_deskew?started_q
-    u_deskew?restart_hold_q     u_deskew?reset_n_q
+    u_deskew?restart_hold_q     u_deskew?reset_n_q              u_deskew?captured_map_q*
+    u_fifo*u_lane_fifo?write_pointer_q*                         u_fifo*u_lane_fifo?write_gray_q*
+    u_fifo*u_lane_fifo?read_pointer_q*                          u_fifo*u_lane_fifo?read_gray_q*
+    u_fifo*u_lane_fifo?read_gray_next_q*
+    u_arm?armed_q               u_arm?number_q*                 u_arm?write_q*
     u_crossbar?*
 }
 
