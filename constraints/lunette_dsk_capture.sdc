@@ -73,11 +73,11 @@ set_false_path -hold                                 -from [get_clocks {line_clk
 # Resets
 # -----------------------------------------------------------------------------
 
-# In test mode both halves of the FIFO clear take line_rst_n AND host_rst_n on
-# their reset pins, past the synchronizers. Each port therefore also counts
-# from the other fast clock, so that recovery and removal at every reset pin
-# are timed against its own clock from both ports. Without it the crossing
-# bounds would cover the far side's paths and time no removal there.
+# The catch flops of both halves of the FIFO clear take line_rst_n AND
+# host_rst_n on their reset pins. Each port therefore also counts from the
+# other fast clock, so that recovery and removal at every reset pin are timed
+# against its own clock from both ports. Without it the crossing bounds would
+# cover the far side's paths and time no removal there.
 #
 # The delay from the other clock is 0 ps. A pattern changes a reset only before
 # the trigger edge, more than three PLL periods ahead of the first capture

@@ -63,8 +63,8 @@ set_false_path -hold                                 -from [get_clocks scan_clk]
 # Resets
 # -----------------------------------------------------------------------------
 
-# In test mode the reset pins of the FIFO clear follow line_rst_n and
-# host_rst_n past both synchronizers. The tester holds both resets high
-# through every shift ("Lunette-DSK interface", section 9), so they are held
-# at 1 here and no reset arc is timed against scan_clk.
+# The catch flops of the FIFO clear take line_rst_n and host_rst_n on their
+# reset pins. The tester holds both resets high through every shift
+# ("Lunette-DSK interface", section 9), so they are held at 1 here and no
+# reset arc is timed against scan_clk.
 set_case_analysis 1 [get_ports {line_rst_n host_rst_n}]

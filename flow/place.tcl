@@ -26,6 +26,18 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # and every region is closed to cells outside it.
 global_placement -timing_driven -density 0.65 -keep_resize_below_overflow 0
 
+# Each lane's clock gates are legalized inside the lane's region and held
+# there while the rest of the block is repaired and improved. Left free, a
+# gate follows its shared scan enable net out of the lane's band.
+detailed_placement
+set lane_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [regexp {^u_lane\[} [string map {\\ {}} [$inst getName]]]} {
+        $inst setPlacementStatus FIRM
+        lappend lane_gates $inst
+    }
+}
+
 # With the units in place the regions are dropped, so that repair buffers
 # stand beside the cells that they serve
 foreach region [$block getRegions] {
@@ -38,6 +50,10 @@ repair_timing -setup
 detailed_placement
 improve_placement
 check_placement
+
+foreach inst $lane_gates {
+    $inst setPlacementStatus PLACED
+}
 
 # =============================================================================
 # Reports

@@ -55,31 +55,58 @@ model = ["macros/fakeregfile_128x64.sv"]
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo*write_gray_q*", "u_fifo*read_gray_q*"]
-reason = "Gray pointers of the lane FIFOs"
+from   = ["u_fifo*write_gray_q*", "u_fifo*freed_gray_q*"]
+reason = "Gray pointers of the lane FIFOs: the write pointer, and the read pointer as it stands once the SRAM has read the slot"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_fifo_clear.line_phase_q*", "u_fifo_clear.host_phase_q*", "u_fifo_clear.host_request_q*"]
+gated_by = ["u_fifo_clear.u_line_reset_sync.stage4_q", "u_fifo_clear.u_line_reset_sync.partner2_q",
+            "u_fifo_clear.u_host_reset_sync.stage4_q", "u_fifo_clear.u_host_reset_sync.partner2_q"]
+reason   = "two-bit Gray phase of each side of the FIFO clear handshake and the host's clear request, each bit synchronized alone; each synchronizer is cleared by its half's reset, which the last flops of that half's reset synchronizer give"
+
+# A reset of either side resets both halves of the clear. Each input is
+# listed only into the far side's catch flops. Listed into both, it made
+# every other register that samples it an unlisted crossing. The second catch
+# flop rises only once its half's registers are held, and the other half reads
+# it as that half's taken flag, so it is no plain synchronizer stage: its
+# entry is of the scheme that the sign-off takes on its reason alone.
+[[crossing]]
+scheme   = "reset"
+from     = ["host_rst_n"]
+to       = ["u_fifo_clear.u_line_reset_sync.stage1_q"]
+modes    = ["func"]
+gated_by = ["u_fifo_clear.u_line_reset_sync.stage2_q", "u_fifo_clear.u_line_reset_sync.stage3_q",
+            "u_fifo_clear.u_line_reset_sync.stage4_q"]
+reason   = "host reset into the first catch flop of the line side's reset synchronizer of the FIFO clear, caught at once and passed to the line logic through the second catch flop and two plain flops on line_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["host_rst_n"]
+to     = ["u_fifo_clear.u_line_reset_sync.stage2_q"]
+modes  = ["func"]
+reason = "host reset into the second catch flop of the line side's reset synchronizer, which feeds the two plain flops on line_clk, holds itself, and is read on host_clk through two plain flops; the clear's proof covers this order with the clock ratio free and make reset-structure checks that nothing else takes it"
+
+[[crossing]]
+scheme   = "reset"
+from     = ["line_rst_n"]
+to       = ["u_fifo_clear.u_host_reset_sync.stage1_q"]
+modes    = ["func"]
+gated_by = ["u_fifo_clear.u_host_reset_sync.stage2_q", "u_fifo_clear.u_host_reset_sync.stage3_q",
+            "u_fifo_clear.u_host_reset_sync.stage4_q"]
+reason   = "line reset into the first catch flop of the host side's reset synchronizer of the FIFO clear, caught at once and passed to the host logic through the second catch flop and two plain flops on host_clk"
+
+[[crossing]]
+scheme = "other"
+from   = ["line_rst_n"]
+to     = ["u_fifo_clear.u_host_reset_sync.stage2_q"]
+modes  = ["func"]
+reason = "line reset into the second catch flop of the host side's reset synchronizer, which feeds the two plain flops on host_clk, holds itself, and is read on line_clk through two plain flops; the clear's proof covers this order with the clock ratio free and make reset-structure checks that nothing else takes it"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo_clear.line_phase_q*", "u_fifo_clear.host_phase_q*", "u_fifo_clear.host_request_q*"]
-reason = "two-bit Gray phase of each side of the FIFO clear handshake and the host's clear request, each bit synchronized alone"
-
-# A reset of either side resets both halves of the clear. Each input is
-# listed only into the far side's synchronizer. Listed into both, it made
-# every other register that samples it an unlisted crossing. In test mode the
-# bypass of each synchronizer takes the ports straight to the reset pins.
-[[crossing]]
-scheme = "reset"
-from   = ["host_rst_n"]
-to     = ["u_fifo_clear.u_line_reset_sync.stage1_q", "u_fifo_clear.u_line_reset_sync.stage2_q"]
-modes  = ["func"]
-reason = "host reset into the line side's reset synchronizer of the FIFO clear, asserted at once and released on line_clk"
-
-[[crossing]]
-scheme = "reset"
-from   = ["line_rst_n"]
-to     = ["u_fifo_clear.u_host_reset_sync.stage1_q", "u_fifo_clear.u_host_reset_sync.stage2_q"]
-modes  = ["func"]
-reason = "line reset into the host side's reset synchronizer of the FIFO clear, asserted at once and released on host_clk"
+from   = ["u_fifo_clear.u_line_reset_sync.stage2_q", "u_fifo_clear.u_host_reset_sync.stage2_q"]
+reason = "second catch flop of each half's reset synchronizer of the FIFO clear, a level that tells the other half that this half has taken the reset, synchronized on the other side's clock"
 
 [[crossing]]
 scheme = "static"
