@@ -270,20 +270,23 @@ the form of the findings.
        ``make sdc-fault``).
 
    * - W5
-     - The 16 registers of the FIFO clear handshake assert their reset
-       asynchronously, through a reset synchronizer on each clock, where the
-       requirements make every reset synchronous because the scan flops have
-       no reset pin.
+     - Four flops of the FIFO clear, the two catch flops of the reset
+       synchronizer on each clock, assert their reset asynchronously, where
+       the requirements make every reset synchronous because the scan flops
+       have no reset pin.
      - medium
-     - Open, a departure from the requirements. The handshake of release 1.0
-       and the two changes recorded in its proof record failed the
-       free-ratio proof with synchronous resets, so releases 1.1 and 1.2 keep
-       the asynchronous assertion. Release 1.2 puts the 16 registers on the
-       scan chains through scan multiplexers, and in test mode drives their
-       reset pins from the reset ports.
-     - Runs clear-proof-4 and -5 (the failing synchronous designs), ``make
-       eco2-clear-proof`` and the scan capture runs capture-1.1 and
-       capture-1.2.
+     - Open, a departure from the requirements, limited to these four flops.
+       A reset of one side must reach the other half of the clear while that
+       half's clock is stopped, which no synchronous reset does. Every other
+       register of the clear resets synchronously, each half takes the
+       caught reset through two plain flops on its own clock, and neither
+       half leaves the reset before the other has taken it (specification,
+       section 3.6). The catch flops take the reset ports in every mode and
+       are on the scan chains through scan multiplexers.
+     - ``make clear-proof`` with the clock ratio free, ``make
+       reset-structure``, which fails on the reset structure of release 2.0
+       (``make reset-structure-fault``), and the fault
+       ``clear_half_leaves_before_partner``.
 
 3 Release 1.1 plan review
 =========================

@@ -540,6 +540,17 @@ The lanes start to search only after the ring has delivered the line
 configuration, so ``ring_rst_n`` must have been released for the block to
 start. After test mode all three resets must be applied (section 7).
 
+A reset of either port resets both halves of the FIFO clear. Each half
+catches ``line_rst_n`` AND ``host_rst_n`` in two flops with an asynchronous
+reset, also while its clock is stopped, and passes it to its logic through two
+plain flops on its own clock ("Lunette-DSK specification", section 3.6). Both
+ports therefore also reach asynchronous reset pins in the other clock's
+domain, each has setup and hold arcs against both clocks in the timing views,
+and both must be free of glitches. A reset of one side takes effect in the
+other side's logic at the third edge of that side's clock after it falls,
+also when that clock runs only after the reset has ended. The four catch flops
+are the block's only registers with an asynchronous reset.
+
 In release 1.0 the FIFO clear is proved only while ``line_clk`` and
 ``host_clk`` stay within a ratio of 5 to 1 ("Lunette-DSK specification",
 section 3.6). With release 1.0 the top must hold ``line_rst_n`` and
@@ -700,10 +711,12 @@ with its own constraints, as listed below.
        controllers, and ``scan_clk`` in the ring domain
 
 The block has 16 scan chains of scan flops with no asynchronous reset, and
-each chain holds the registers of one clock domain. Every register of the
-block is on a chain except the 18 flops of the two clock controllers, which
-run on their raw clocks. The chains of run full-4 are listed below, as
-stitched by the layout flow (``chains.rpt`` of its stitch stage).
+each chain holds the registers of one clock domain. The four catch flops of
+the FIFO clear keep their asynchronous reset and join their chains through
+scan multiplexers. Every register of the block is on a chain except the 18
+flops of the two clock controllers, which run on their raw clocks. The chains
+of run full-4 are listed below, as stitched by the layout flow
+(``chains.rpt`` of its stitch stage).
 
 .. list-table::
    :header-rows: 1
@@ -768,17 +781,18 @@ last, and ``scan_en`` changes only while ``scan_clk`` is low.
        PLL clock.
    * - 2
      - At least one ``scan_clk`` period (10 ns) later, raise ``scan_en`` and
-       shift for 636 rising ``scan_clk`` edges (637 in release 1.2). The
-       unload of the previous pattern comes out on ``scan_out`` at the same
-       time. In release 1.2 ``line_rst_n`` and ``host_rst_n`` must be high
-       through the shift.
+       shift for as many rising ``scan_clk`` edges as the longest chain
+       holds (636 in run full-4, 637 in release 1.2, 659 in run
+       clear-reset-flow). The unload of the previous pattern comes out on
+       ``scan_out`` at the same time. ``line_rst_n`` and ``host_rst_n``
+       must be high through the shift, because they clear the catch flops of
+       the FIFO clear.
    * - 3
      - Lower ``scan_en``. A pattern may then set ``line_rst_n`` or
        ``host_rst_n`` before the trigger edge and hold it through both
-       pulses (release 1.2, section 11). The first rising ``scan_clk`` edge
-       after ``scan_en`` falls is the
-       capture trigger of both fast controllers and the ring domain's capture
-       edge.
+       pulses (section 4). The first rising ``scan_clk`` edge after
+       ``scan_en`` falls is the capture trigger of both fast controllers and
+       the ring domain's capture edge.
    * - 4
      - Each fast controller passes exactly two pulses of its PLL clock
        (``line_clk`` through ``u_line_occ``, ``host_clk`` through

@@ -180,13 +180,12 @@ Each budget is the input or output delay outside the block, counted from the
 mean clock arrival at the block's registers. Minimum input and output delays
 are 0 ns. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is
 loaded with 10 fF. In ``shift`` the budgets of the functional ports are
-referred to ``scan_clk``. From release 1.2 on, ``line_rst_n`` and
-``host_rst_n`` are also timed in ``capture`` against the other fast clock with
-a delay of 0 ns, because in test mode each reaches the reset pins of both
-halves of the FIFO clear, and in ``shift`` they are held at 1. The clocks are
-described in "Lunette-DSK
-specification", section 2.1, and the insertion delay of the fast clocks, which
-the top balances against the demapper and the deframer, in section 6.
+referred to ``scan_clk``. ``line_rst_n`` and ``host_rst_n`` are also timed in
+``capture`` against the other fast clock with a delay of 0 ns, because each
+reaches the catch flops of both halves of the FIFO clear, and in ``shift``
+they are held at 1. The clocks are described in "Lunette-DSK specification",
+section 2.1, and the insertion delay of the fast clocks, which the top
+balances against the demapper and the deframer, in section 6.
 
 2 Line interface
 ================
@@ -767,10 +766,10 @@ must keep to the protocol below.
    because it is computed from registers that take no clock in that time.
 #. ``scan_out`` is 0 while ``scan_en`` is 0, and ``scan_in`` is ignored outside
    ``shift``.
-#. ``line_rst_n`` and ``host_rst_n`` are held high through every shift. In
-   test mode the reset pins of the FIFO clear follow ``line_rst_n`` AND
-   ``host_rst_n`` directly, past both reset synchronizers, so either reset
-   acts at once on both halves of the clear (release 1.2).
+#. ``line_rst_n`` and ``host_rst_n`` are held high through every shift. The
+   catch flops of the FIFO clear's reset synchronizers take ``line_rst_n``
+   AND ``host_rst_n`` on their reset pins in every mode, so a reset that
+   falls during a shift clears them.
 #. A pattern may change ``line_rst_n`` or ``host_rst_n`` for its capture only
    while ``scan_en`` is 0 and before the trigger edge. The new values must be
    held until at least one ``scan_clk`` period after the trigger edge, so that

@@ -124,9 +124,10 @@ and is taken equal to that of ``ring_clk``. Every path is timed at SS (0.63 V,
 --------------------------
 
 Every signal that crosses between clock domains passes a two-flop synchronizer
-(``lunette_dsk_sync``), either as Gray code or as a level of a four-phase
-handshake whose data stay stable in held registers while the level crosses.
-The crossings are listed below.
+(``lunette_dsk_sync``, or two plain flops inside a reset synchronizer of the
+FIFO clear), either as Gray code or as a level of a four-phase handshake whose
+data stay stable in held registers while the level crosses. The crossings are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -138,12 +139,18 @@ The crossings are listed below.
    * - FIFO write pointer, per lane
      - line to host
      - 8-bit Gray code
-   * - FIFO read pointer, per lane
+   * - FIFO read pointer once the SRAM has read the slot, per lane
      - host to line
      - 8-bit Gray code
    * - FIFO clear request and acknowledge
      - line and host
      - four-phase levels (section 3.6)
+   * - ``line_rst_n`` AND ``host_rst_n``, into the FIFO clear
+     - ports to line and host
+     - caught by two flops at once, then two plain flops (section 3.6)
+   * - Reset taken by each half of the FIFO clear
+     - line and host
+     - level (section 3.6)
    * - Lock flags, per lane
      - line to host and ring
      - one level per lane
@@ -182,11 +189,12 @@ level that announces them.
 
 Each domain has its own synchronous, active-low reset (``line_rst_n``,
 ``host_rst_n``, ``ring_rst_n``), timed as an input of its clock. Scan flops have
-no reset pin, so every reset in the block is synchronous. ``line_rst_n`` and
-``host_rst_n`` are registered once in every unit that uses them (each lane
-front end, each FIFO side, the arm, the clear handshake, the deskew
-controller, the crossbar and the ring ports), so each unit has its own reset
-register beside it and the fan-out closes at the clock rate. The input
+no reset pin, so every register in the block resets synchronously, except the
+four flops of the FIFO clear that catch a reset of either side (section 3.6).
+``line_rst_n`` and ``host_rst_n`` are registered once in every unit that uses
+them (each lane front end, each FIFO side, the arm, the clear handshake, the
+deskew controller, the crossbar and the ring ports), so each unit has its own
+reset register beside it and the fan-out closes at the clock rate. The input
 register's valid takes ``line_rst_n`` directly, so the word presented in the
 first cycle after ``line_rst_n`` rises is accepted like any other word.
 ``host_valid`` and ``host_lock`` also take ``host_rst_n`` directly.
@@ -232,68 +240,28 @@ section 4.
 -------------------------
 
 The FIFO pointers take no reset. They are zeroed by the clear handshake of
-section 3.6, whose request, acknowledge and busy registers take their asserted
-values in reset, so the clear runs to its end after the release, and no lane
-writes until it has. The minimum length is set so that, when a reset ends, every
-register of its domain has taken its reset value and the far side of the clear
-has seen the request and zeroed its own pointers. The near side zeroes its
-pointers after the release, once it sees the far side ignoring them. Each step
-is taken at its worst phase and converted to cycles of the reset's own clock.
-The steps of a ``line_rst_n`` clear, in which the host is the far side, are
-listed below.
+section 3.6, whose pending, need, request and busy registers take their
+asserted values in reset, so a clear runs to its end after the release, and no
+lane writes until it has. The handshake holds for resets of any length, and a
+reset of either side reaches the other half of the handshake whatever that
+half's clock does (section 3.6). The minimum length is therefore set so that,
+when a reset ends, every register of its own domain has taken its reset value.
+The steps of a ``line_rst_n`` reset are listed below, and those of
+``host_rst_n`` are the same in host cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 16 24
+   :widths: 70 30
 
    * - Step
-     - Cycles
-     - ``line_clk`` cycles
-   * - Reset register of the clear logic, then the request register
-     - 2 line
-     - 2.0
-   * - Request through the host synchronizer, phase included
-     - 3 host
-     - 3.4
-   * - Host enters the acknowledge, pointer clear registered
-     - 1 host
-     - 1.1
-   * - Host read pointers zero
-     - 1 host
-     - 1.1
-   * - Far side cleared
-     -
-     - 7.6
-
-The steps of a ``host_rst_n`` clear, in which the line is the far side, are
-listed below. The host request and acknowledge both reset high and cross
-together, and either can resolve one line cycle later.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 16 24
-
-   * - Step
-     - Cycles
-     - ``host_clk`` cycles
-   * - Reset register of the clear logic, then the request register
-     - 2 host
-     - 2.0
-   * - Host request through the line synchronizer, phase included
-     - 3 line
-     - 2.7
-   * - Line raises its request
-     - 1 line
-     - 0.9
-   * - Acknowledge seen, pointer clear registered
-     - up to 2 line
-     - 1.8
-   * - Line write pointers zero
-     - 1 line
-     - 0.9
-   * - Far side cleared
-     -
-     - 8.3
+     - Cycles of the reset's clock
+   * - Reset register of each unit, then the unit's registers
+     - 2
+   * - Two plain flops of the clear's reset synchronizer, then the clear's
+       registers
+     - 3
+   * - Longest
+     - 3
 
 ``ring_rst_n`` clears no FIFO. It must last until both four-phase handshakes of
 the ring (configuration transfer and snapshot) are idle again. Its request
@@ -312,10 +280,10 @@ Each minimum below leaves a margin of at least three cycles of its clock.
      - Steps
      - The specification's minimum
    * - ``line_rst_n``
-     - 7.6 line cycles
+     - 3 line cycles
      - 16 ``line_clk`` cycles (14.2 ns)
    * - ``host_rst_n``
-     - 8.3 host cycles
+     - 3 host cycles
      - 16 ``host_clk`` cycles (16.0 ns)
    * - ``ring_rst_n``
      - 5 ring cycles
@@ -750,8 +718,11 @@ handshake of section 3.6, because a pointer that jumps to zero changes several
 Gray bits at once and must not be sampled by the other side.
 
 The writer sees an occupancy of write pointer minus synchronized read pointer.
-A write to a FIFO whose writer occupancy is 128 is an overflow. The word is
-dropped, the lane's overflow flag is set, and a clear with re-arm follows.
+The read pointer that crosses is a copy that advances one host edge after the
+read pointer, at the edge on which the SRAM reads the slot, so the writer counts
+the slot being read as occupied. A write to a FIFO whose writer occupancy is 128
+is an overflow. The word is dropped, the lane's overflow flag is set, and a
+clear with re-arm follows.
 The reader sees an occupancy of synchronized write pointer minus read pointer
 and derives the registered flags "at least one word" and "at least two words"
 from it. Each SRAM has its own read address register and read enable register
@@ -811,49 +782,42 @@ synchronized copies at zero. A cause that arrives while the write pointers
 may still be in use (IDLE or RELEASE) starts the next clear. One that arrives
 after they were zeroed joins the clear in progress.
 
-A reset of either side resets both halves of the handshake at once.
-``line_rst_n`` and ``host_rst_n`` are combined, and each half has a reset
-synchronizer (``lunette_dsk_reset_sync``) that asserts its reset at once and
-releases it two edges of its own clock after both resets are high. The phase
-registers and both synchronizers of the phase therefore restart from IDLE
-together, with no step of an earlier clear still in flight, and the
-handshake then runs a clear from its reset values (line pending and busy,
-host need, host request and host busy asserted). The pointers take no reset,
-so no pointer jumps while the far side uses it. The handshake's 16
-registers (the phase, pending, clearing, busy, need, request, pointer-clear
-and restart registers and both stages of each reset synchronizer) are the
-block's only registers with an asynchronous reset.
+A reset of either side resets both halves of the handshake. ``line_rst_n`` and
+``host_rst_n`` are combined, and each half has a reset synchronizer
+(``lunette_dsk_reset_sync``) on its own clock. Two catch flops clear at once
+when the combined reset falls, also while the half's clock is stopped, and two
+plain flops then pass the caught reset to the half's registers, so each half
+takes the reset and leaves it only at edges of its own clock. Until it has
+taken the reset, a half can still take up to two steps on what it saw before.
+The second catch flop rises once the reset is released and holds the half's
+registers, and it tells the other half, through two plain flops on that
+half's clock, that this half has taken the reset. Each half leaves the reset
+only after the other half has taken it, so neither half acts on a phase from
+before the reset once it has left it. A half's busy output is asserted while
+its reset holds it. The handshake then runs a clear from its reset values
+(line pending and busy, host need, host request and host busy asserted). The
+pointers take no reset, so no pointer jumps while the far side uses it. The
+four catch flops are the block's only registers with an asynchronous reset.
+The registers of the handshake (phase, pending, clearing, busy, need,
+request, pointer-clear and restart) and the plain flops of the reset
+synchronizers reset synchronously or take no reset.
 
-In test mode (``test_mode`` at 1) each reset synchronizer passes the
-combined reset straight to its output, so the reset pins of both halves
-follow ``line_rst_n`` and ``host_rst_n`` directly and a scan pattern sets
-them. From release 2.0 on, the bypass is an inverter and an AO22 kit cell
-behind a wrapper (``lunette_dsk_reset_mux``), kept through synthesis. With
-``test_mode`` at 0 the AO22 leg that carries the combined reset has its
-select at 0, so case analysis removes every path from the reset ports past the
-synchronizers in ``func``. The tester holds both resets high through every shift, and a pattern
-that sets one low before its capture resets both halves of the handshake.
-From release 1.2 on, every one of the 16 registers is on a scan chain of its
-own clock domain, through a scan multiplexer in front of its data input,
-because no ASAP7 scan flop has a reset pin ("Lunette-DSK integration notes",
-section 11). The scan capture simulation fails on release 1.1, whose
-registers of the handshake no chain loads, in every pattern that holds the
-resets high, and passes on release 1.2 (runs capture-1.1 and capture-1.2).
-With ``test_mode`` at 0 the handshake is that of release 1.1, as an
-equivalence proof of the whole block and the proof below show. The handshake
-holds only with ``test_mode`` at 0 throughout: with ``test_mode`` free the
-proof fails, so after test mode all resets must be applied ("Lunette-DSK
-interface", section 9).
+The catch flops take the reset ports in every mode. The tester holds both
+resets high through every shift, and a pattern that sets one low before its
+capture clears the catch flops of both halves. Every register of the
+handshake is on a scan chain of its own clock domain, each catch flop through
+a scan multiplexer in front of its data input, because no ASAP7 scan flop has
+a reset pin. A shift leaves the handshake in an arbitrary state, so after test
+mode all resets must be applied ("Lunette-DSK interface", section 9).
 
-The asynchronous assertion departs from the requirements, which make every
-reset synchronous because the scan flops have no reset pin. It is kept
-because the handshake of release 1.0 and the two changes recorded in its
-proof record failed the free-ratio proof with synchronous resets (runs
-clear-proof-4 and -5).
+The four catch flops depart from the requirements, which make every reset
+synchronous because the scan flops have no reset pin. A reset of one side
+must reach the other half of the handshake while that half's clock is
+stopped, which no synchronous reset does (review table, W5).
 
 The ordering rules are listed below with what each guards. Each rule has a
-deliberate fault in the sign-off configuration of release 1.1, and the proof
-below fails on each fault.
+deliberate fault in the sign-off configuration, and the proof below fails on
+each fault.
 
 .. list-table::
    :header-rows: 1
@@ -880,9 +844,9 @@ below fails on each fault.
    * - CLEARED follows the cycle in which the write pointers are zeroed
      - a host that resumes before the zero write pointer is written
      - ``clear_cleared_before_zero``
-   * - Either reset resets both halves of the handshake
-     - a step of a clear that the other side has lost
-     - ``clear_line_half_own_reset``
+   * - A half leaves the reset only after the other half has taken it
+     - a step taken on a phase that the other half had before its reset
+     - ``clear_half_leaves_before_partner``
 
 Two waits are kept that no fault shows to be needed. The line side leaves IDLE
 only when the host copy shows IDLE. Without this wait a new request can
@@ -891,7 +855,10 @@ for one cycle while it is not busy, which changes nothing. The wait keeps one
 bit in flight, on which the argument above rests. The host need keeps the
 host busy after a host cause that arrives during a clear, so that every skew
 restart of section 3.7 is followed by a clear of its own. No property of the
-proof depends on it.
+proof depends on it. Each half also catches the reset of either side, which no
+fault shows to be needed either: with the line half catching ``line_rst_n``
+alone, ``pointers_cleared`` is still proved, because a host reset clears the
+host half's taken flag, which then holds the line half in reset too.
 
 The clear and the pointer logic of one FIFO are proved with both clocks
 free-running, with the ratio free in both directions, each crossing bit free
@@ -926,34 +893,40 @@ left out. The properties below hold in every state after start-up.
    * - ``host_write_value_fresh``, ``line_read_value_fresh``
      - While a side is not busy, no value that its synchronized pointer held
        before a clear that changed the pointer is still in its synchronizer.
+   * - ``line_frees_after_read``, ``no_overwrite``
+     - While the line side is not busy, it counts a slot as free only once
+       the SRAM has read it, and no write reaches a slot that the SRAM has
+       still to read.
 
 With the ratio free, the line side can write up to the full depth between
 two host edges, so at the host's resume the write pointer is bounded by the
-depth (128), where release 1.0 used a bound of 31 words that held only for a
-bounded ratio. ``make eco1-clear-handshake`` proves the handshake properties by PDR, once
-with resets of the minimum length and once with resets of one cycle.
-``make eco1-clear-proof`` adds the pointer properties, which are proved by
-induction over one step of the global clock, with the handshake properties
-assumed. Lemmas make them inductive, and are proved with them:
+depth (128). ``make clear-proof`` proves the handshake properties by PDR, once
+with resets of the minimum length and once with resets of one cycle, and
+proves by PDR, with those properties assumed, that a side that is not busy
+has its synchronized copies settled: the line side's read copies always, and
+its write copies unless the host side's own reset has just reset them. It
+proves the pointer properties by induction over one step of the global clock,
+with the properties of both PDR tasks assumed. Lemmas make them inductive, and
+are proved with them:
 
 * Each pointer and its synchronized copies form a chain, oldest copy first,
-  that spans at most the depth. A copy in flight counts with the code before
-  the latest step, and a copy joins the chain once enough far edges have
-  passed since the last clear of its pointer or reset of its synchronizer.
+  that spans at most the depth. The read chain starts at the count of slots
+  that the SRAM has read. A copy in flight counts with the code before the
+  latest step, and a copy joins the chain once enough far edges have passed
+  since the last clear of its pointer or reset of its synchronizer.
 * While either side runs, the read chain, the read pointer, the write chain
   and the write pointer form one chain that spans at most the depth.
-* The phase registers of the clear and their copies form a ring, newest
-  first. Each copy holds the line phase or the one before it, and once a
-  copy holds the older phase, every copy after it does. The far edges since
-  each pointer's last clear follow from the place of CLEARED in the ring.
+* The power-up reset reaches the registers of each half at the third edge of
+  its clock. From the host's entry into a clear of its own to its resume, the
+  read pointer is being zeroed or is fresh, and the write pointer is fresh
+  while the line side shows CLEARED.
 * A pointer is fresh from its clear until its first step, and a fresh
   pointer and its settled copies are zero.
 
 Each pointer property is proved by a task of its own, in which the other
 pointer properties are assumed in the first step only, so the tasks together
-prove that all hold at once. Every task passes, with the clock ratio free and
-each crossing bit free to arrive late (run clear-1.1-pointers). The proof was
-seen to fail on a write that ignores the full flag.
+prove that all hold at once. The proof was seen to fail on a write that
+ignores the full flag (``make clear-pointer-fault``).
 
 Release 1.0 used a request and acknowledge with a hold of 4 line cycles and a
 settle of 3 host cycles, and reset each half with its own reset only. Its
@@ -1214,17 +1187,17 @@ built up as below.
    * - Words written while the latest lane's pointer crosses and the read is
        decided (3 + 1 + 1 host cycles, 5.6 line cycles)
      - 6
-   * - Reads not yet seen by the writer (read pointer synchronizer, 3 line
-       cycles)
-     - 3
+   * - Reads not yet seen by the writer (the SRAM read, 1 host cycle, then
+       the read pointer synchronizer, 3 line cycles)
+     - 4
    * - Burst allowance above the read rate
      - 16
    * - Host edges short by one in a window, from the phase
      - 1
    * - Total, against a depth of 128
-     - 122
+     - 123
 
-The margin is 6 words. A run of R consecutive valid cycles is allowed while
+The margin is 5 words. A run of R consecutive valid cycles is allowed while
 R <= floor(8R/9) + 16, that is while ceil(R/9) <= 16, so the longest run is
 144 cycles (144 valid words against floor(1152/9) + 16 = 144). The testbench
 runs ``line_rate`` (no overflow under the rule) and ``overflow`` (an overflow

@@ -332,6 +332,16 @@ measures them has run.
      -
      - 0
      - 9,045
+   * - clear-reset-flow
+     - b879f25
+     - main flow to the final stage, no sign-off timing
+     - 12
+     - +13.4 line
+     - 0
+     - +13.8
+     -
+     -
+     -
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -413,3 +423,8 @@ Record-2.0 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of
 wrote the release 2.0 rows of ``runs/signoff.csv`` (see its record).
 Release-2.0 is ``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of
 ae1d75c, which carries those rows; release 2.0 rests on it (see its record).
+Clear-reset-flow is the main flow to its final stage, with the read pointer
+published after the SRAM read and the clear's resets taken on each half's
+clock, in a session's build folder; its slacks are the flow's own reports,
+and the sign-off ran only its crossings, bench, faults and early checks (see
+its record).
