@@ -14,7 +14,7 @@ FORMAL_SOURCES := $(addprefix $(FORMAL_ROOT)/, \
                     rtl/lunette_dsk_reset_sync.sv rtl/lunette_dsk_sram.sv rtl/lunette_dsk_fifo.sv rtl/lunette_dsk_fifo_clear.sv \
                     macros/fakeregfile_128x64.sv)
 
-.PHONY: clear-proof clear-handshake clear-rule clear-pointer-fault clear-case
+.PHONY: clear-proof clear-proof-pointers clear-handshake clear-rule clear-pointer-fault clear-case
 
 # The harness holds test_mode low, so the proof covers the functional mode.
 # Every task must end in a pass, and a time-out, an undecided task or a hung
@@ -41,8 +41,17 @@ clear-proof: $(FORMAL_SOURCES)
 	@test -n "$(CLEAR_PROOF_TASKS)" || { echo "clear-proof: no tasks in the proof"; exit 1; }
 	@$(call clear_proof,clear,$(CLEAR_PROOF_TASKS))
 
+# The pointer tasks alone, which take their handshake and settled premises
+# as assumptions. Continuous integration runs these, because the three PDR
+# tasks take longer than its whole budget; make signoff runs them all.
+CLEAR_POINTER_TASKS = $(filter pointer_%,$(CLEAR_PROOF_TASKS))
+
+clear-proof-pointers: $(FORMAL_SOURCES)
+	@test -n "$(CLEAR_POINTER_TASKS)" || { echo "clear-proof-pointers: no pointer tasks in the proof"; exit 1; }
+	@$(call clear_proof,clear_pointers,$(CLEAR_POINTER_TASKS))
+
 clear-handshake: $(FORMAL_SOURCES)
-	@$(call clear_proof,handshake,handshake short_reset)
+	@$(call clear_proof,handshake,handshake short_reset settled)
 
 # One handshake property alone (PROPERTY), for the fault entries. With all
 # of them the proof reports whichever failing property it reaches first,
