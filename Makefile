@@ -424,7 +424,7 @@ SIGNOFF_JOBS   ?= 4
 .PHONY: ci ci-model ci-docs ci-function ci-early pin-check
 
 ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check pin-check lock-mutant-proof \
-    arm-mutant-confined clear-proof clear-case reset-structure
+    arm-mutant-confined clear-proof-pointers clear-case reset-structure
 
 # The targets of ci run one at a time, so the proofs may take six jobs
 ci: FORMAL_THREADS := 6
