@@ -106,6 +106,12 @@ sign-off's slacks.
    * - Sign-off lock, design and bench
      - pass
      - pass, 503.9 Gb/s, 11 host cycles
+   * - Sign-off coverage, lines and branches, own bench
+     - 99.7%, 98.6%
+     - 99.7%, 98.6%
+   * - Sign-off mutants, all and control, own bench
+     - 29 of 30, 15 of 20
+     - 27 of 30, 15 of 20
 
 The worst setup path of the final stage runs from ``u_lane[7].u_lock.group_q``
 into the correlator's partial sums, the path kind that was also the worst in
@@ -114,12 +120,28 @@ scan capture simulation with 64 patterns (``make scan-capture``, shadow 1,024
 and no other unknown) and the four-state reset simulation on the synthesized
 netlist (``make reset-xsim``) passed on this layout.
 
+The mutant draw moved with the new RTL. The survivors of every bench are
+mutants 2 and 13 of the whole draw and 92, 106, 107 and 109 of the control
+draw, where release 2.0 had 92, 107 and 108. Mutants 2, 92, 106 and 107 are
+the changes that the own proofs of release 2.0 prove equal (the correlator's
+field default, the tracker's lane word flag, ``~dropped`` and ``found``); the
+sign-off's own proof left mutant 2 undecided in this run. Mutant 109,
+``rst_n`` inverted in the tracker's ``tracking_next`` of lane 1, lies
+outside this change and was not looked into. Mutant 13 is in this change:
+``partner1_q`` of the host half's reset synchronizer stuck at 1, so that the
+host half leaves its reset without waiting for the line half to take it. No
+bench run shows it, and the proof does: on a copy with the mutant, ``make
+clear-rule`` fails ``write_zeroed_while_host_busy``,
+``read_zeroed_while_line_busy`` and ``line_read_pointer_fresh``.
+
 3 Not run or not verified
 =========================
 
 * The sign-off's timing, clocks, electrical, power, IR, DRC, LVS, views and
   record checks were not run on this layout, so the final stage's slacks
   above are the flow's own figures, not the sign-off's.
+* ``make lock-mutant-proof``, ``make evaluate-mutant-proof`` and ``make
+  arm-mutant-confined`` were not run again; the RTL they read is unchanged.
 * The crossings check takes the reset ports into the second catch flop of
   each half on the entry's reason alone (other/host_rst_n and
   other/line_rst_n), because that flop holds itself and is read by the other
