@@ -14,10 +14,11 @@ field_default      field
 field_search_group field
 
 [options]
-# The longest task took 588 s alone (marker_inverted), and the time-out
-# counts from the start of the run, also while a task waits for a job slot
+# The longest task took 1,612 s alone (marker_inverted) on this machine in
+# the repair of release 2.1, and the time-out counts from the start of the
+# run, also while a task waits for a job slot
 mode prove
-timeout 1500
+timeout 3300
 field: multiclock on
 
 [engines]

@@ -147,12 +147,14 @@ EVALUATE_MUTANT            := $(FORMAL)/evaluate_mutant
 EVALUATE_MUTANT_EQUIVALENT := marker_inverted dropped_stuck field_default
 EVALUATE_MUTANT_DIFFERENT  := no_trail field_search_group
 
-# The long tasks go first. Alone they took 588 s (marker_inverted), 427 s
-# (no_trail, whose difference shows after 268 steps, one marker period) and
-# 220 s (dropped_stuck). The whole run is cut off above the time-out of each
+# Each task has a job of its own. Alone they took 1,612 s (marker_inverted),
+# 922 s (no_trail, whose difference shows after 268 steps, one marker period)
+# and 946 s (dropped_stuck) on the RTL of release 2.1, about twice their
+# times in release 2.0. The whole run is cut off above the time-out of each
 # task and then counts as a failure.
 EVALUATE_MUTANT_TASKS := marker_inverted no_trail dropped_stuck field_default field_search_group
-EVALUATE_MUTANT_WALL  ?= 1800
+EVALUATE_MUTANT_JOBS  := $(words $(EVALUATE_MUTANT_TASKS))
+EVALUATE_MUTANT_WALL  ?= 3600
 
 .PHONY: evaluate-mutant-proof
 
@@ -173,7 +175,7 @@ evaluate-mutant-proof: formal/evaluate_mutant.sby formal/evaluate_mutant.py form
 	done
 	@status=0; \
 	timeout -k 10 $(EVALUATE_MUTANT_WALL) \
-	    sby -f -j $(FORMAL_THREADS) --prefix $(EVALUATE_MUTANT)/run formal/evaluate_mutant.sby \
+	    sby -f -j $(EVALUATE_MUTANT_JOBS) --prefix $(EVALUATE_MUTANT)/run formal/evaluate_mutant.sby \
 	    $(EVALUATE_MUTANT_TASKS) > $(EVALUATE_MUTANT)/proof.log 2>&1 || status=$$?; \
 	grep -E "failed assertion|DONE|Elapsed clock" $(EVALUATE_MUTANT)/proof.log; \
 	failed=0; \
