@@ -1637,11 +1637,11 @@ the third open, and they are taken from the RTL.
   or 11 line cycles after the last lane's first write, through the write
   pointer synchronizer with its phase, the availability flag, the first read,
   the two check stages, the restart and request registers and the request
-  synchronizer. Less the three reads of the failed start, the first lane gains
-  E words in that time, at most 8, or 9 when a synchronizer resolves one edge
-  late. It overflows when the spread plus E reaches the depth of 128. With 7
-  of 8 line cycles valid, at least 8 of those 10 cycles carry a word, so E is
-  then at least 5.
+  synchronizer. Less the reads of the failed start that the writer has seen
+  (section 3.5), the first lane gains E words in that time, at most 9, or 10
+  when a synchronizer resolves one edge late. It overflows when the spread
+  plus E reaches the depth of 128. With 7 of 8 line cycles valid, at least 8
+  of those 10 cycles carry a word, so E is then at least 5.
 
 The outcomes at a marker period of 256 are listed below.
 
@@ -1655,14 +1655,14 @@ The outcomes at a marker period of 256 are listed below.
    * - 0 to 100
      - at the earliest lane
      - Read correctly.
-   * - 101 to 118
+   * - 101 to 117
      - at the earliest lane
      - Restart by the skew check at every arm, one per marker period in
        ``SNAP_EVENTS[15:0]``. No word is delivered, ``host_lock`` and
        ``STATUS[7:0]`` stay all set, and ``SNAP_OVERFLOW`` stays 0.
-   * - 119 to 127
+   * - 118 to 127
      - at the earliest lane
-     - As for 101 to 118, and the earliest lanes also overflow at an arm
+     - As for 101 to 117, and the earliest lanes also overflow at an arm
        where the skew plus E reaches 128, which ``SNAP_OVERFLOW`` shows. With
        7 of 8 cycles valid they overflow at every arm from 123 words.
    * - 128
@@ -1676,8 +1676,8 @@ The outcomes at a marker period of 256 are listed below.
        the gap the stream words one marker period later than on the other
        lanes (cluster split). The pattern and the lane words appear on all
        lanes at their usual places, all lock flags stay set, and no restart or
-       overflow is reported. With g from 138 to 155, as for 101 to 118. With
-       g from 129 to 137, as for 119 to 127. With g of 128 or less, as for
+       overflow is reported. With g from 139 to 155, as for 101 to 117. With
+       g from 129 to 138, as for 118 to 127. With g of 128 or less, as for
        128. For two groups of lanes g is the skew.
    * - 256 or more
      - as for the skew less 256
