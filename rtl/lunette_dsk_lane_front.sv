@@ -36,6 +36,7 @@ module lunette_dsk_lane_front
   logic [WORD_BITS-1:0] previous_q;
   logic                 current_valid_q;
   logic                 previous_valid_q;
+  logic                 window_valid_q;
   logic                 reset_n_q;
 
   always_ff @(posedge clk) begin
@@ -62,10 +63,16 @@ module lunette_dsk_lane_front
     end
   end
 
+  // Equals current_valid_q & previous_valid_q, taken as a register of its own
+  // so that the window's valid reaches the correlator straight from a flop
+  always_ff @(posedge clk) begin
+    window_valid_q <= line_valid_p & rst_n & reset_n_q & (previous_valid_q | current_valid_q);
+  end
+
   assign lane_rst_n      = reset_n_q;
   assign window_current  = current_q;
   assign window_previous = previous_q;
-  assign window_valid    = current_valid_q & previous_valid_q;
+  assign window_valid    = window_valid_q;
 
   // ---------------------------------------------------------------------------
   // Shift by whole bytes
