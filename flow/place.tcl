@@ -55,6 +55,45 @@ foreach inst $lane_gates {
     $inst setPlacementStatus PLACED
 }
 
+# Repair moves registers away from a held gate, so each correlator gate goes
+# to the nearest point of the box around its registers and is legalized there
+set moved 0
+foreach inst $lane_gates {
+    if {![regexp {u_correlator} [$inst getName]]} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net == "NULL"} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] == $inst} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] == 0} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set cx  [expr {([$box xMin] + [$box xMax]) / 2}]
+    set cy  [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nx  [expr {min(max($cx, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set ny  [expr {min(max($cy, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    if {$nx != $cx || $ny != $cy} {
+        $inst setLocation [expr {$x + $nx - $cx}] [expr {$y + $ny - $cy}]
+        incr moved
+    }
+}
+puts "correlator gates moved to their registers: $moved"
+detailed_placement
+check_placement
+
 # =============================================================================
 # Reports
 # =============================================================================
