@@ -777,9 +777,8 @@ last, and ``scan_en`` changes only while ``scan_clk`` is low.
    * - 2
      - At least one ``scan_clk`` period (10 ns) later, raise ``scan_en`` and
        shift for as many rising ``scan_clk`` edges as the longest chain
-       holds (636 in run full-4, 637 in release 1.2, 659 in run
-       clear-reset-flow). The unload of the previous pattern comes out on
-       ``scan_out`` at the same time. ``line_rst_n`` and ``host_rst_n``
+       holds (659 in release 2.1, section 13). The unload of the previous
+       pattern comes out on ``scan_out`` at the same time. ``line_rst_n`` and ``host_rst_n``
        must be high through the shift, because they clear the catch flops of
        the FIFO clear.
    * - 3
@@ -1272,3 +1271,69 @@ it as a drop-in. The changes that the top sees are listed below.
        release-1.2 built them: on a checkout of that commit, ``make signoff``
        builds all three and signs off release 1.2, and ``make signoff-1.0``
        and ``make signoff-1.1`` sign off the earlier two.
+
+13 Release 2.1
+==============
+
+Release 2.1 repairs four faults of the release 2.0 RTL and is laid out again
+by the main flow from synthesis on the same floorplan. The pins, outline and
+port budgets of release 2.0 are kept, so the top takes it as a drop-in with
+the views of ``views/2.1``. The changes that the top sees are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 2.1
+   * - FIFO occupancy
+     - The writer counts a slot as free only once the SRAM has read it, so
+       the worst writer occupancy under the demapper's rules is 123 of 128
+       words, a margin of 5 ("Lunette-DSK specification", sections 3.5 and
+       4.2). The demapper's rules are unchanged.
+   * - Resets
+     - Each half of the FIFO clear catches ``line_rst_n`` AND ``host_rst_n``
+       in two flops with an asynchronous reset and takes it at edges of its
+       own clock through two plain flops, and it leaves the reset only after
+       the other half has taken it (section 4). While one clock is stopped,
+       the other side's half of the clear stays in reset and its side neither
+       writes nor reads until that clock runs. The four catch flops are the
+       block's only registers with an asynchronous reset, and the test-mode
+       bypass of release 1.2 is gone. The minimum lengths of section 4 are
+       unchanged.
+   * - Line reset
+     - The first valid word after a line reset only becomes the previous
+       word of each lane, and the first window is formed with the second, so
+       no lane locks on a window that holds a word from before the reset.
+   * - Marker period
+     - A new ``MARKER_PERIOD`` ends neither the prediction nor the dwell under
+       way, which keep the old period, and acts from the next predicted
+       common word and the next dwell ("Lunette-DSK specification", section
+       3.3).
+   * - Scan chains
+     - 16 chains: 12 on ``line_clk`` of 628 or 629 flops (7,538 flops), 3 on
+       ``host_clk`` of 659 (1,977) and 1 on ``ring_clk`` of 334. The longest
+       chain is 659 flops, so one load and unload takes 659 ``scan_clk``
+       cycles, 6.59 us at 100 MHz. The four catch flops of the FIFO clear
+       are reached through scan multiplexers.
+   * - Clock arrivals at the port registers
+     - The mean late arrival at SS is 226.8 ps at the line input registers
+       and 245.2 ps at the host output registers, against 233.1 and 241.6 ps
+       in release 1.2, in ``func`` and ``capture`` (``make clock-report``, run
+       record-2.1). Insertion delay is at most 294.1 ps and skew at most
+       79.3 ps at SS, over 426 clock gates behind the controllers.
+   * - Hand-off views
+     - ``make handoff`` writes the release 2.1 views, and the LEF and Liberty
+       views are kept in ``views/2.1``. The LEF's 1,186 pins equal those of
+       release 1.0 (``make lef-pin-check``). Against flat timing of the routed block the views are at
+       most 0.68 ps optimistic at SS and 0.31 ps at FF over 4,588 arcs, and
+       the stand-alone SDC is within 0.73 ps of the block's constraints (run
+       record-2.1).
+   * - Figures
+     - Setup +28.0 ps and hold +1.0 ps worst over the modes (hold in
+       ``capture`` at FF), static drop 0.42%, 59,083 routed instances without
+       taps and fill, 8.79% SLVT, and 115.0 mW for the block with 19.7 mW of
+       logic power on the line-rate workload (run record-2.1). The hold slack
+       leaves less than the 6 ps kept for the top, and the sign-off's port
+       skew of ``line_clk`` at SS is 48.6 ps against its limit of 44.4 ps, so
+       release 2.1 is not signed off.

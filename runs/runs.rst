@@ -342,6 +342,26 @@ measures them has run.
      -
      -
      -
+   * - record-2.1a
+     - 100b140
+     - main flow, sign-off stopped after mutants
+     - 12
+     -
+     -
+     -
+     -
+     -
+     -
+   * - record-2.1
+     - 56e7206
+     - main flow, whole sign-off (FAIL: port skew)
+     - 12
+     - +28.0
+     - 0
+     - +1.0
+     -
+     - 0
+     - 9,098
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -428,3 +448,10 @@ published after the SRAM read and the clear's resets taken on each half's
 clock, in a session's build folder; its slacks are the flow's own reports,
 and the sign-off ran only its crossings, bench, faults and early checks (see
 its record).
+Record-2.1a is ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+100b140, stopped after the sign-off's mutants check because the floorplan
+check failed on its layout (starting utilization 55.12%, one correlator gate
+12.6 um from its registers).
+Record-2.1 is the sign-off of the build folder of main at 56e7206 with the
+own checks beside it; it failed only the clocks check, on the port skew of
+``line_clk`` at SS (see its record).

@@ -11,11 +11,12 @@ fast domain for scan test.
 
 ![Routed layout](doc/images/lunette_dsk_routed.png)
 
-The picture shows the routed block of release 2.0 (lane bands west, SRAM
+The picture shows the routed block of release 2.1 (lane bands west, SRAM
 rows north and south with the FIFO logic and deskew controller between them,
 crossbar east), drawn by the flow's routed picture stage and reduced to 16
 colours by `make readme-picture`. The floorplan is that of release 1.0, whose
-picture is `doc/images/lunette_dsk_1.0_routed.png`. Releases 1.1 and 1.2 were
+picture is `doc/images/lunette_dsk_1.0_routed.png`; release 2.0's is
+`doc/images/lunette_dsk_2.0_routed.png`. Releases 1.1 and 1.2 were
 functional ECOs on that layout; their pictures are in their sections below.
 
 ## Targets and results
@@ -43,35 +44,39 @@ Run release-2.0 is the same command on a clean checkout of commit ae1d75c
 with an empty build folder, on the main design of release 2.0 (section
 below). It ended in `SIGNOFF PASS lunette_dsk: 31 passed; not applicable:
 frozen, antenna, levels`, and every own check passed
-(`runs/2026-12-25-release-2.0.rst`). `signoff/pending` is empty.
+(`runs/2026-12-25-release-2.0.rst`). Run record-2.1 is the sign-off of
+release 2.1, the repair of four faults of release 2.0 (section below), on the
+build folder of main at commit 56e7206: it ended in `SIGNOFF FAIL lunette_dsk (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record`, and
+every own check passed (the clear's proof and the evaluate mutant proof in runs of their own beside it). The clocks check failed on the port skew of `line_clk` at SS in `func` and `capture`, 48.6 ps against 44.4 ps (30 of its 548 port registers), so release 2.1 is not signed off (`runs/2026-12-26-record-2.1.rst`). No run with `--release`
+was made for release 2.1. `signoff/pending` is empty.
 
-| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db | Release 2.0: run release-2.0, commit ae1d75c |
-|---|---|---|---|---|---|
-| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst | +26.0 ps worst | +25.7 ps worst |
-| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst | +12.8 ps worst | +13.5 ps worst |
-| Port budgets, slew, capacitance, clock checks | the specification's | met | met | met | met |
-| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps | 296.5 ps and 273.1 ps, through the gates |
-| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps | 71.6 ps and 36.6 ps, over gated and ungated sinks |
-| SLVT share | 25% at most | 6.21% | 6.21% | 6.24% | 7.48% |
-| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) |
-| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) | 50,394 synthesized, 57,069 routed (taps and fill aside) | 49,779 synthesized, 58,579 routed (taps and fill aside) |
-| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s |
-| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | 11 host cycles | 11 host cycles | 11 host cycles |
-| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% | 0.58% | 0.42% |
-| Power, line-rate workload | estimate | 129.6 mW | 129.6 mW | 129.6 mW | 115.0 mW |
-| Logic power (`power_mw` less `macro_power_mw`), line-rate workload | 24.0 mW at most in release 2.0 (70% of release 1.2's 34.3 mW) | | | 34.3 mW (run power-1.2) | 19.6 mW |
-| Mean late clock arrival at the port registers, SS, func and capture | within 10 ps of release 1.2's | | | 233.1 ps line inputs, 241.6 ps host outputs | 233.0 ps and 244.6 ps |
-| Routing, DRC and LVS | no marker, stock classes only | clean | clean | clean | clean |
-| Equivalence, RTL match, crossings, gate simulation | pass | pass | pass | pass | pass (own equivalence through the clock gates too) |
-| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% | 99.7% and 98.6% |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, record-1.2) | 29 of 30 and 15 of 20 by the design's own bench (30 of 30 and 17 of 20 with the second bench, record-2.0; survivors 92, 107 and 108 proved equal) |
-| Planted faults | each caught | 5 of 5 | 8 of 8 | 8 of 8 | 8 of 8 |
-| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks |
-| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.18 ps at FF | 0.62 ps at SS, 0.24 ps at FF |
-| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps | 0.92 ps |
-| Scan shift through every chain | 16 chains | 16 pass | 16 pass | 16 pass | 16 pass |
-| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch |
-| Scan capture, routed netlist, 64 patterns | no unknown but the SRAM shadow | pass, shadow 1,024 (capture-1.0) | fails all 32 resets-high patterns (capture-1.1) | pass, shadow 1,024 | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) |
+| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db | Release 2.0: run release-2.0, commit ae1d75c | Release 2.1: run record-2.1, commit 56e7206 |
+|---|---|---|---|---|---|---|
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst | +26.0 ps worst | +25.7 ps worst | +28.0 ps worst |
+| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst | +12.8 ps worst | +13.5 ps worst | +1.0 ps worst (capture, FF), under the 6 ps kept for the top |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | met | met | met | **fails**: port skew of line_clk at SS 48.6 ps (limit 44.4 ps, 30 of 548 port registers); the rest met |
+| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps | 296.5 ps and 273.1 ps, through the gates | 294.1 ps and 268.9 ps, through the gates |
+| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps | 71.6 ps and 36.6 ps, over gated and ungated sinks | 79.3 ps and 31.2 ps, over gated and ungated sinks |
+| SLVT share | 25% at most | 6.21% | 6.21% | 6.24% | 7.48% | 8.79% |
+| Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) |
+| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) | 50,394 synthesized, 57,069 routed (taps and fill aside) | 49,779 synthesized, 58,579 routed (taps and fill aside) | 49,946 synthesized, 59,083 routed (taps and fill aside) |
+| Throughput | 478.7 Gb/s at least | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s |
+| Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | 11 host cycles | 11 host cycles | 11 host cycles | 11 host cycles |
+| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% | 0.58% | 0.42% | 0.42% |
+| Power, line-rate workload | estimate | 129.6 mW | 129.6 mW | 129.6 mW | 115.0 mW | 115.0 mW |
+| Logic power (`power_mw` less `macro_power_mw`), line-rate workload | 24.0 mW at most in release 2.0 (70% of release 1.2's 34.3 mW) | | | 34.3 mW (run power-1.2) | 19.6 mW | 19.7 mW |
+| Mean late clock arrival at the port registers, SS, func and capture | within 10 ps of release 1.2's | | | 233.1 ps line inputs, 241.6 ps host outputs | 233.0 ps and 244.6 ps | 226.8 ps and 245.2 ps |
+| Routing, DRC and LVS | no marker, stock classes only | clean | clean | clean | clean | clean |
+| Equivalence, RTL match, crossings, gate simulation | pass | pass | pass | pass | pass (own equivalence through the clock gates too) | pass (own equivalence through the clock gates too) |
+| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% | 99.7% and 98.6% | 99.7% and 98.6% |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, record-1.2) | 29 of 30 and 15 of 20 by the design's own bench (30 of 30 and 17 of 20 with the second bench, record-2.0; survivors 92, 107 and 108 proved equal) | 28 of 30 and 16 of 20 by the design's own bench (29 of 30 and 17 of 20 with the extra benches, record-2.1; survivor 13 not caught, 92, 106 and 108 proved equal) |
+| Planted faults | each caught | 5 of 5 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 |
+| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 34 tasks |
+| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.18 ps at FF | 0.62 ps at SS, 0.24 ps at FF | 0.68 ps at SS, 0.31 ps at FF |
+| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps | 0.92 ps | 0.73 ps |
+| Scan shift through every chain | 16 chains | 16 pass | 16 pass | 16 pass | 16 pass | 16 pass |
+| Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch |
+| Scan capture, routed netlist, 64 patterns | no unknown but the SRAM shadow | pass, shadow 1,024 (capture-1.0) | fails all 32 resets-high patterns (capture-1.1) | pass, shadow 1,024 | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) |
 
 The block is one level, so flat timing across a hierarchy does not apply.
 The integration notes (`doc/integration.rst`) carry the pins, port budgets,
@@ -103,7 +108,15 @@ synthesis (layout 2.0-base), the power analysis of release 1.2 by class and
 unit, the correlator evaluation rule and clock gates with their
 specification, bench and proofs, the flow with inferred clock gates, the port
 registers' clock branches, the own checks through the gates, its views and
-its record run.
+its record run. Release 2.1 (section below): the repair of four faults of
+release 2.0 (a read slot freed before the SRAM read, a window across a line
+reset, a reset that reached the other clock's logic between its edges, and a
+shorter marker period that stopped lock supervision), each with a bench run
+or check that fails on release 2.0, the clear's proof with its new reset
+structure, a new layout and its views, and its record run; and the document
+corrections filed beside it (interface sections 2.3, 5.3, 6, 7, 8 and 9,
+specification sections 2.3, 3.6, 3.12, 10 and 11, integration notes sections
+4 and 7).
 
 Open in release 1.0: the clear handshake fails its proof at a clock ratio of
 6 to 1 or more (`make clear-proof-free-ratio` fails, and the bench of the
@@ -186,6 +199,8 @@ registers' branches make them the earliest line sinks, so line skew is
 71.6 ps of the 80 ps allowed. The front ends' load enables saved 0.07 mW,
 because their words move in 83% of line cycles. The DRC check of the record
 and release runs drew its default windows only on the release 2.0 layout.
+
+Open in release 2.1: the sign-off fails its clocks check on the port skew of `line_clk` at SS in `func` and `capture` (48.6 ps against 44.4 ps, 30 of 548 port registers), whose cause was not read, so release 2.1 is not signed off; its worst hold slack, +1.0 ps in `capture` at FF, meets the limit but not the 6 ps kept for the top. Beyond these, the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5) and the test-mode bypass is gone. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. Mutant 13, the host half's copy of the line half's taken flag stuck at 1, survives every bench; the clear's proof properties `write_zeroed_while_host_busy`, `read_zeroed_while_line_busy` and `line_read_pointer_fresh` still hold with it planted (runs on this machine), so no promised behaviour is shown to depend on it, and no better test was found. The new properties `line_frees_after_read` and `no_overwrite` were not seen to fail on a FIFO that publishes the read pointer early. That a reset of one side alone counts no restart while the other clock is stopped is argued, not proved. Continuous integration runs only the pointer tasks of the clear's proof. The reference model still restarts a dwell at a period load and assumes a continuous stream across a line reset, so it does not model the repaired tracker and front end. The skew rows of specification section 11.1 moved by one word by reasoning and two bench runs, not by a sweep. The line skew is 79.3 ps of the 80 ps allowed, and the evaluate mutant proof took 30 minutes with a job for each task.
 
 ## Release
 
@@ -436,6 +451,69 @@ own), and the gated correlator stages deepened the whole line tree by one
 stage, so the line port registers now hang from branches off the trunk
 (P4).
 
+### Release 2.1
+
+Release 2.1 repairs four faults of the release 2.0 RTL, each shown by a new
+run of the events bench (`tb/lunette_dsk_events_tb.sv`, a third extra bench
+of the sign-off) or by the reset structure check, which fail on release 2.0
+and pass on release 2.1:
+
+- The writer's copy of each FIFO's read pointer now advances at the host
+  edge on which the SRAM reads the slot (`freed_gray_q`), not at the edge
+  that loads the read, so a slot counts as free only once it has been read.
+  With `host_clk` stopped after a read was loaded, the line could refill
+  that slot and one lane of the next word came from 128 stream positions
+  later. The writer occupancy of the specification's depth budget is now
+  123 of 128 words (run `read_stop`).
+- A lane's window is valid only once both of its words were taken after the
+  line reset. The first window after a reset joined the last word before it
+  with the first after it, and with `LOCK_COUNT` 1 a lane could lock on it
+  and be read a few stream positions ahead of the others (run
+  `reset_window`).
+- Each half of the FIFO clear catches the combined reset in two flops with
+  an asynchronous reset and takes it through two plain flops on its own
+  clock, and leaves the reset only after the other half has taken it. The
+  asynchronous reset of release 2.0 set the host side's busy register at any
+  point of a host cycle, which fed nine read-enable registers and the read
+  pointers without a synchronizer (`make reset-structure`, whose fault
+  target runs it on release 2.0's clear and sees it fail). The test-mode
+  bypass is gone, and the four catch flops are the block's only registers
+  with an asynchronous reset.
+- The lock tracker takes a new `MARKER_PERIOD` only where a prediction or a
+  dwell starts. A shorter period loaded while a count was already past it
+  stopped every marker check until the 16-bit count wrapped, about 65,000
+  words (runs `period_locked` and `period_search`).
+
+The clear's proof passes its 34 tasks with the clock ratio free, with two
+new properties for the published read pointer, and the eight planted faults
+of the clear each fail their property; one fault, a half that leaves its
+reset before the other has taken it, replaces the line half's own reset,
+which the new structure no longer needs to exclude
+(`runs/2026-12-26-clear-reset.rst`). The specification (sections 2.3, 3.1,
+3.3, 3.5, 3.6, 4.2 and 11.1), the interface document and the integration
+notes (section 13) state the repaired behaviour.
+
+Release 2.1 is laid out again by the main flow from synthesis on the
+floorplan of release 1.0, with the pins, outline and port budgets of release
+2.0, and its views are in `views/2.1`. Two changes of the implementation
+came with the new layout: the window's valid is a register of its own,
+because as an AND of two registers it made synthesis map the correlators
+5% larger and the starting utilization left the floorplan check's band
+(55.12%), and the placement stage moves each correlator clock gate to its
+registers after repair (commit 3c22584). Release 2.1 was checked by run
+record-2.1, the sign-off of the build folder of main at commit 56e7206 after
+`make layout handoff` had rebuilt it from synthesis: `signoff run
+signoff/lunette_dsk.toml -j 4 --record` (98 minutes), whose verdict line is
+
+    SIGNOFF FAIL lunette_dsk (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
+
+with the own checks of `make signoff` beside it in the same folder
+(`runs/2026-12-26-record-2.1.rst`). The clocks check failed on the port skew of `line_clk` at SS in `func` and `capture`: 48.6 ps against 44.4 ps, with 30 of 548 port registers over and `u_lane[0].u_front.current_q[51]` earliest at 199.1 ps against a mean of 247.7 ps. Every other check of the sign-off passed, among them timing, DRC, LVS, IR drop, power, crossings, equivalence, the faults and the rebuilt views, so release 2.1 is not signed off, and the cause of the port skew was not read before this release was written down. Every own check of `make signoff` passed, among them the scan capture simulation, the scan shift through all 16 chains, the clear's proof with the ratio free (34 tasks), the reset structure check and its fault, the equivalence through the clock gates, the view check and the pin check. It is not a run from a clean
+checkout, and no run with `--release` was made for release 2.1. Commits
+after 56e7206 change only documents, run records, the figures file and the
+README picture.
+The run wrote its figures to `runs/signoff.csv`.
+
 ## Building and testing
 
 The test command is
@@ -449,11 +527,14 @@ placement with its gate, floorplan and scan check, the sign-off's early
 constraint check on the placed DEF, the equivalence proof of the placed
 netlist against the RTL, the feed point and pin table checks, the proof of the
 surviving lock tracker mutant, the confinement proof of the arm mutant, and
-the proof and bench of the FIFO clear. `.ci/run` installs what it needs and
-calls it. `make signoff` builds the main design from a clean checkout to GDS
-and the hand-off views, and runs the whole sign-off and the project's own
-checks; it needs most of the machine's memory and took 84 minutes in run
-record-2.0.
+the pointer tasks of the FIFO clear's proof, the bench of the FIFO clear and
+the reset structure check. `.ci/run` installs what it needs and calls it.
+The three PDR tasks of the clear's proof take about 17 minutes, longer than
+the whole budget of continuous integration, so only `make signoff` runs them
+(`make clear-proof`). `make signoff` builds the main design from a clean
+checkout to GDS and the hand-off views, and runs the whole sign-off and the
+project's own checks; it needs most of the machine's memory and took 84
+minutes in run record-2.0.
 
 Releases 1.0, 1.1 and 1.2 are built from commit 8b020db, the commit of
 release 1.2, as run release-1.2 built them: on a checkout of that commit,
@@ -471,7 +552,7 @@ every result from the committed files, and a stage reruns only when the
 content of its inputs changes.
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `rtl/`, `macros/` | RTL, one module per file, and the SRAM model |
 | `tb/`, `tests/` | testbench, gate-level benches, model tests and cases |
 | `model/` | reference model and case generator |
