@@ -421,13 +421,18 @@ include formal/arm_mutant.mk
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS   ?= 4
 
-.PHONY: ci ci-model ci-docs ci-function ci-early pin-check
+.PHONY: ci ci-rest ci-model ci-docs ci-function ci-early pin-check
 
-ci: ci-model ci-docs ci-function ci-flow ci-early equivalence feed-check pin-check lock-mutant-proof \
-    arm-mutant-confined clear-proof-pointers clear-case reset-structure
+# The sign-off's function checks (about 14 minutes, their simulations on
+# SIGNOFF_JOBS cores) share no file with the rest, which runs beside them one
+# target at a time, so that the proofs may take six jobs. Each part's output
+# is printed whole when it ends.
+ci:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-rest
 
-# The targets of ci run one at a time, so the proofs may take six jobs
-ci: FORMAL_THREADS := 6
+ci-rest:
+	$(MAKE) --no-print-directory -j 1 ci-model ci-docs ci-flow ci-early equivalence feed-check pin-check \
+	    lock-mutant-proof arm-mutant-confined clear-proof-pointers clear-case reset-structure FORMAL_THREADS=6
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
