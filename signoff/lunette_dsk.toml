@@ -182,11 +182,13 @@ files    = ["tb/lunette_dsk_power_tb.sv"]
 plusargs = ["+test=candidate_drop", "+test=lock_loss"]
 
 # Events at the ports: a host clock stop after a read is loaded, a line reset
-# just after a common word, and a shorter MARKER_PERIOD in LOCK and in SEARCH
+# just after a common word, a shorter MARKER_PERIOD in LOCK and in SEARCH, and
+# a host reset while line_clk is stopped in a clear
 [[extra_bench]]
 top      = "lunette_dsk_events_tb"
 files    = ["tb/lunette_dsk_events_tb.sv"]
-plusargs = ["+test=read_stop", "+test=reset_window", "+test=period_locked", "+test=period_search"]
+plusargs = ["+test=read_stop", "+test=reset_window", "+test=period_locked", "+test=period_search",
+            "+test=reset_partner"]
 
 # -----------------------------------------------------------------------------
 # Hand-off views

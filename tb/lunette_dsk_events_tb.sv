@@ -1,5 +1,5 @@
 // =============================================================================
-// lunette_dsk_events_tb.sv : read stop, line reset and marker period changes
+// lunette_dsk_events_tb.sv : read stop, resets and marker period changes
 // =============================================================================
 
 `timescale 1ns / 1ps
@@ -40,6 +40,7 @@ module lunette_dsk_events_tb;
   localparam int          BURST_ALLOWANCE    = 144;  // 9 x words - 8 x cycles over any window, the burst limit
   localparam int          RESET_CYCLES       = 48;   // start-up reset, above the minimum of every domain
   localparam int          LINE_RESET_CYCLES  = 16;   // line reset minimum
+  localparam int          HOST_RESET_CYCLES  = 16;   // host reset minimum
   localparam int          TRANSFER_WORDS     = 90;   // a write reaches the line domain within 20 ring cycles
   localparam int          LOCK_SLACK_WORDS   = 20;   // 16 line cycles of pipeline, host_lock up to 3 host cycles late
   localparam int          START_WORDS        = 3;    // common word, lane words, first consecutive word
@@ -80,6 +81,13 @@ module lunette_dsk_events_tb;
   localparam int          SEARCH_LOCK_LIMIT  = TRANSFER_WORDS + SEARCH_OLD_PERIOD + 1 +
                                                SEARCH_GROUPS * (SEARCH_NEW_PERIOD + 1) +
                                                (SEARCH_LOCK - 1) * SEARCH_NEW_PERIOD + 2 + LOCK_SLACK_WORDS;
+
+  // reset_partner
+  localparam int          PARTNER_STOPS      = 24;   // line edges after the first host reset at which line_clk stops
+  localparam real         PARTNER_STOP_NS    = 40.0;
+  localparam real         PARTNER_SLOW       = 8.0;  // line_clk period of the first edges after the stop
+  localparam int          PARTNER_SLOW_EDGES = 8;
+  localparam real         PARTNER_SETTLE_NS  = 100.0;
 
   // ===========================================================================
   // Device under test
@@ -169,13 +177,21 @@ module lunette_dsk_events_tb;
   // ===========================================================================
 
   real line_period = 0.8889;
+  bit  line_stop   = 1'b0;
   bit  host_stop   = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", line_period));
   end
 
-  always #(line_period / 2.0) line_clk = ~line_clk;
+  // A stop holds line_clk low, and it restarts at the line_period of that time
+  always begin
+    #(line_period / 2.0);
+    if (line_clk || !line_stop) begin
+      line_clk = ~line_clk;
+    end
+  end
+
   always #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
   always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
 
@@ -673,6 +689,13 @@ module lunette_dsk_events_tb;
     line_rst_n = 1'b1;
   endtask
 
+  task automatic host_reset();
+    @(negedge host_clk);
+    host_rst_n = 1'b0;
+    repeat (HOST_RESET_CYCLES) @(negedge host_clk);
+    host_rst_n = 1'b1;
+  endtask
+
   task automatic configure(input int period, input logic [31:0] thresholds, input logic [31:0] control);
     first_period = period;
     next_period  = period;
@@ -966,6 +989,43 @@ module lunette_dsk_events_tb;
     wait_reading(1, 2 * SEARCH_NEW_PERIOD, lane_index(late) + 4 * SEARCH_NEW_PERIOD, late);
   endtask
 
+  // reset_partner: a host reset starts a clear, line_clk stops at a line edge
+  //   of it, and a second host reset comes and goes while line_clk is stopped.
+  //   line_clk then runs again, slowly at first. A clear started by a reset
+  //   is not a restart, so SNAP_EVENTS must count none after the second reset.
+  //   The run steps the stop through the first PARTNER_STOPS line edges.
+  task automatic run_reset_partner();
+    logic [31:0] overflow;
+    logic [31:0] events;
+    real         nominal;
+
+    nominal = line_period;
+    reset_block();
+    configure(STOP_PERIOD, RESET_THRESHOLDS, 32'h0);
+
+    for (int stop_edge = 0; stop_edge < PARTNER_STOPS; stop_edge++) begin
+      host_reset();
+      repeat (stop_edge) @(posedge line_clk);
+      @(negedge line_clk);
+      line_stop = 1'b1;
+      host_reset();
+      #(PARTNER_STOP_NS);
+
+      // Slow restart
+      line_period = PARTNER_SLOW;
+      line_stop   = 1'b0;
+      repeat (PARTNER_SLOW_EDGES) @(posedge line_clk);
+      line_period = nominal;
+      #(PARTNER_SETTLE_NS);
+
+      snapshot(overflow, events);
+      if (events[15:0] != 16'd0) begin
+        fail($sformatf("%0d restarts in SNAP_EVENTS after a host reset with line_clk stopped %0d edges into a clear, expected none",
+                       events[15:0], stop_edge));
+      end
+    end
+  endtask
+
   initial begin : run
     if (!$value$plusargs("test=%s", test)) begin
       test = "read_stop";
@@ -981,6 +1041,7 @@ module lunette_dsk_events_tb;
       "reset_window":  run_reset_window();
       "period_locked": run_period_locked();
       "period_search": run_period_search();
+      "reset_partner": run_reset_partner();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
