@@ -366,36 +366,50 @@ class LockTracker:
         self.searching       = False
         self.group           = 0
         self.dwell_start     = 0
+        self.dwell_period    = self.period
         self.offset          = 0
         self.lane_number     = 0
         self.candidate_group = 0
         self.good_count      = 0
         self.bad_count       = 0
         self.expected        = None
+        self.following       = None
         self.tag_check       = None
         self.verdict         = None
         self.events          = []
 
     def start(self, number):
-        self.searching   = True
-        self.dwell_start = number
+        self.searching    = True
+        self.dwell_start  = number
+        self.dwell_period = self.period
 
+    # A period load leaves the dwell under way at the period it started with. The dwell is rebased to its
+    # own start first, so that the new period applies only from the next dwell.
     def reconfigure(self, number, configuration):
-        if self.searching and self.state == SEARCH and configuration.period != self.period:
-            self.group = self.search_group(number)
-            self.dwell_start = number
+        if self.searching and self.state == SEARCH:
+            self.group, self.dwell_start, self.dwell_period = self.dwell_at(number)
+            if number <= self.dwell_start:
+                self.dwell_period = configuration.period
         self.configure(configuration)
 
+    def dwell_at(self, number):
+        following = self.dwell_start + self.dwell_period + 1
+        if number < following:
+            return self.group, self.dwell_start, self.dwell_period
+        dwells, _ = divmod(number - following, self.period + 1)
+        return (self.group + 1 + dwells) % self.groups, following + dwells * (self.period + 1), self.period
+
     def search_group(self, number):
-        dwells = (number - self.dwell_start) // (self.period + 1)
-        return (self.group + dwells) % self.groups
+        return self.dwell_at(number)[0]
 
     def _restart_search(self, number):
-        self.state       = SEARCH
-        self.group       = self.candidate_group
-        self.dwell_start = number + 1
-        self.expected    = None
-        self.verdict     = None
+        self.state        = SEARCH
+        self.group        = self.candidate_group
+        self.dwell_start  = number + 1
+        self.dwell_period = self.period
+        self.expected     = None
+        self.following    = None
+        self.verdict      = None
 
     def _candidate(self, first, offset, group, number_word, number):
         self.state           = CANDIDATE
@@ -412,7 +426,7 @@ class LockTracker:
 
     def _marker(self, number, good):
         first = self.expected
-        self.expected += self.period
+        self.expected = self.following
         if good:
             if self.state == CANDIDATE:
                 self.good_count += 1
@@ -451,8 +465,10 @@ class LockTracker:
             if offset is not None:
                 self.tag_check = (number, offset, group)
             return False
+        # The next prediction takes the period in force as this predicted common word enters
         if number == self.expected:
             self.verdict = self.correlator.errors(number, self.offset) <= self.threshold
+            self.following = number + self.period
             return True
         if self.verdict is not None and number == self.expected + 1:
             word = self.correlator.aligned(number, self.offset)

@@ -2,6 +2,7 @@
 # test_model.py : checks of the reference model and its case files
 # =============================================================================
 
+import copy
 import sys
 from pathlib import Path
 
@@ -84,6 +85,128 @@ def test_groups_cover_every_offset_inside_the_window():
             assert 0 <= base and base + search_offsets <= 64
             covered.update(range(base, base + search_offsets))
         assert covered == set(range(64)), search_offsets
+
+# =============================================================================
+# Marker period loads
+# =============================================================================
+
+
+class MarkerStream(model.LaneStream):
+    """A lane stream with its common words at the given stream indices"""
+
+    def __init__(self, setup, commons):
+        super().__init__(setup, 0x5EED, model.MIN_MARKER_PERIOD, model.DEFAULT_PATTERN)
+        self.commons = frozenset(commons)
+
+    def stream_word(self, index):
+        if index in self.commons:
+            return self.common
+        if index - 1 in self.commons:
+            return self.marker
+        return model.payload_word(self.seed, self.setup.logical, index)
+
+
+def predictions(first, load, old, new, last):
+    """Predicted common words: each prediction runs at the period in force where it starts"""
+    words = [first]
+    while words[-1] <= last:
+        words.append(words[-1] + (old if words[-1] < load else new))
+    return words
+
+
+def period_tracker(offset, skew, windows, configuration):
+    setup = model.LaneSetup(skew=skew, offset=offset, logical=offset % 8)
+    stream = MarkerStream(setup, [window - skew - 1 for window in windows])
+    return model.LockTracker(model.Correlator(stream, configuration.pattern), 16, configuration)
+
+
+def run_tracker(tracker, first, last, load=None, configuration=None):
+    events = []
+    for number in range(first, last):
+        if number == load:
+            tracker.reconfigure(number, configuration)
+        tracker.at_window(number)
+        events += [(kind, marker) for kind, _, marker in tracker.events]
+        tracker.events.clear()
+    return events
+
+
+def lock_on_old_period(windows, configuration):
+    """A lane at offset 21 locked on the old period, and its lock's common word"""
+    tracker = period_tracker(21, 0, windows, configuration)
+    tracker.start(8)
+    for number in range(8, 4000):
+        tracker.at_window(number)
+        locked = [marker for kind, _, marker in tracker.events if kind == "locked"]
+        tracker.events.clear()
+        if locked:
+            return tracker, locked[0]
+    raise AssertionError("no lock on the old period")
+
+
+def test_locked_lane_keeps_the_prediction_under_way_across_a_shorter_period():
+    old = model.Configuration(marker_period=512, thresholds=0x3204)
+    new = model.Configuration(marker_period=384, thresholds=0x3204)
+    line_windows = range(513, 20000, 512)
+    keeper, common = lock_on_old_period(line_windows, old)
+    followers = {}
+    misses = []
+
+    # Loads after more words than the new period, up to the lane word of the old prediction
+    for position in range(385, 514):
+        load = common + position
+        predicted = predictions(common, load, 512, 384, common + 3000)
+        lane = copy.copy(keeper)
+        lane.events = []
+        events = run_tracker(lane, common + 2, common + 3000, load, new)
+        bad = [word for word in predicted[1:] if (word - 1) % 512]
+        expected = [("bad", word) for word in bad[:3]] + [("lost", bad[2])]
+        if events[:4] != expected:
+            misses.append((position, "line keeps its period", events[:4], expected))
+
+        line = tuple(word for word in line_windows if word < common) + tuple(predicted)
+        if line not in followers:
+            followers[line] = lock_on_old_period(line, old)[0]
+        lane = copy.copy(followers[line])
+        lane.events = []
+        events = run_tracker(lane, common + 2, common + 3000, load, new)
+        if events or lane.state != model.LOCK:
+            misses.append((position, "line follows", events[:4]))
+    assert not misses, (len(misses), misses[:4])
+
+
+def test_searching_lane_takes_a_shorter_period_at_the_next_dwell():
+    old = model.Configuration(marker_period=512)
+    new = model.Configuration(marker_period=256)
+    lock_count = new.lock_count
+    groups = model.group_count(16)
+    start = 8
+    misses = []
+    for load in (start + 200, start + 500):
+        dwell_end = start + 513
+        dwells = [(start, dwell_end, 0)]
+        while dwells[-1][1] < 4000:
+            begin = dwells[-1][1]
+            dwells.append((begin, begin + 257, len(dwells) % groups))
+        for offset in (5, 21, 37, 53):
+            group = offset // 16
+            for skew in range(0, 256, 32):
+                line_windows = range(skew + 257, 6000, 256)
+                found = next(window for window in line_windows
+                             if any(begin <= window < end and dwell_group == group
+                                    for begin, end, dwell_group in dwells))
+                predicted = predictions(found, load, 512, 256, found + 2000)
+                expected = predicted[lock_count - 1]
+
+                tracker = period_tracker(offset, skew, line_windows, old)
+                tracker.start(start)
+                events = run_tracker(tracker, start, expected + 10, load, new)
+                locked = [marker for kind, marker in events if kind == "locked"]
+                if locked != [expected]:
+                    misses.append((load, offset, skew, locked, expected))
+                elif expected + 1 > dwell_end + groups * 257 + (lock_count - 1) * 256 + 2:
+                    misses.append((load, offset, skew, "bound", expected))
+    assert not misses, (len(misses), misses[:4])
 
 # =============================================================================
 # FIFO depth at the skew limit (R11)
