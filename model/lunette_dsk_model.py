@@ -760,7 +760,8 @@ class Block:
         self.line_counters_reset()
         self.host_counters_reset()
         if not configure_by_ring:
-            self._load_line(self.configuration, 0)
+            # The first valid window is formed with the second word
+            self._load_line(self.configuration, 1)
             self._load_host(self.configuration)
             self.ring.registers.update(self.configuration.registers())
             self.ring.pending = {"line": False, "host": False}
@@ -773,6 +774,7 @@ class Block:
     def _line_reset_state(self):
         self.line_configuration = Configuration()
         self.line_loaded     = False
+        self.window_floor    = None
         self.reload_line     = 1
         for tracker in self.trackers:
             tracker.clear()
@@ -923,6 +925,14 @@ class Block:
             self.line_clear_seen = self.clear_start
             return
 
+        # Front end
+        # The first valid word after a reset only becomes the previous word, so the first valid window is
+        # the next one and no window joins words from both sides of the reset.
+        if number is not None and self.window_floor is None:
+            self.window_floor = number + 1
+        window = number if number is not None and number >= self.window_floor else None
+        upcoming = self.window_count if self.window_floor is not None else self.window_count + 1
+
         # Crossings from the ring and host
         self._line_clear_check(time)
 
@@ -932,8 +942,7 @@ class Block:
         request = self.line_request_sync.clock([self.ring.request["line"]])[0]
         if request and not self.line_ack:
             held = self.ring.held["line"]
-            load_number = number if number is not None else self.window_count
-            self._load_line(Configuration.from_registers(held), load_number)
+            self._load_line(Configuration.from_registers(held), window if window is not None else upcoming)
             self.line_ack = 1
         elif not request and self.line_ack:
             self.line_ack = 0
@@ -975,13 +984,13 @@ class Block:
 
         # Correlators and lock trackers
         predicted = None
-        if number is not None and self.line_loaded:
-            predicted = [tracker.at_window(number) for tracker in self.trackers]
+        if window is not None and self.line_loaded:
+            predicted = [tracker.at_window(window) for tracker in self.trackers]
             for lane, tracker in enumerate(self.trackers):
                 if tracker.events:
                     self._tracker_events(lane, tracker, edge, time)
         clearing = self._line_clear_check(time)
-        self.align_pipe.append((number, predicted) if number is not None else None)
+        self.align_pipe.append((window, predicted) if window is not None else None)
         aligned = self.align_pipe.popleft()
 
         # Arm and write enables

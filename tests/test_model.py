@@ -476,3 +476,17 @@ def test_host_reset_restarts_on_a_marker():
     assert after and all(block.lock_flags())
     assert not model.check_outputs(block)
     assert block.result.clears[-1][1] == "host reset"
+
+
+def test_line_reset_starts_the_window_afresh():
+    # The reload arrives before the first valid word after the reset, whose window with the last word
+    # before the reset would hold the first common word of every lane
+    words_before = 300
+    lanes = [model.LaneSetup(skew=words_before - 1 - 256, offset=lane + 1, logical=lane) for lane in range(8)]
+    configuration = model.Configuration(thresholds=0x5204)
+    block = model.Block(lanes, valid=model.ValidPattern(7, 8, prefix=[True] * words_before + [False] * 200),
+                        configuration=configuration, configure_by_ring=False)
+    block.schedule_reset("line", (words_before + 10) * model.LINE_PERIOD / model.UNITS_PER_NS)
+    result = block.run(2000)
+    assert all(correlator.errors(words_before, lane + 1) == 0 for lane, correlator in enumerate(block.correlators))
+    assert result.lock_instance == [configuration.lock_count + 1] * 8
