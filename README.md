@@ -200,7 +200,7 @@ registers' branches make them the earliest line sinks, so line skew is
 because their words move in 83% of line cycles. The DRC check of the record
 and release runs drew its default windows only on the release 2.0 layout.
 
-Open in release 2.1: the sign-off fails its clocks check on the port skew of `line_clk` at SS in `func` and `capture` (48.6 ps against 44.4 ps, 30 of 548 port registers), whose cause was not read, so release 2.1 is not signed off; its worst hold slack, +1.0 ps in `capture` at FF, meets the limit but not the 6 ps kept for the top. Beyond these, the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5) and the test-mode bypass is gone. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. Mutant 13, the host half's copy of the line half's taken flag stuck at 1, survives every bench; the clear's proof properties `write_zeroed_while_host_busy`, `read_zeroed_while_line_busy` and `line_read_pointer_fresh` still hold with it planted (runs on this machine), so no promised behaviour is shown to depend on it, and no better test was found. The new properties `line_frees_after_read` and `no_overwrite` were not seen to fail on a FIFO that publishes the read pointer early. That a reset of one side alone counts no restart while the other clock is stopped is argued, not proved. Continuous integration runs only the pointer tasks of the clear's proof. The reference model still restarts a dwell at a period load and assumes a continuous stream across a line reset, so it does not model the repaired tracker and front end. The skew rows of specification section 11.1 moved by one word by reasoning and two bench runs, not by a sweep. The line skew is 79.3 ps of the 80 ps allowed, and the evaluate mutant proof took 30 minutes with a job for each task. `.ci/run` passed in 26 min 7 s alone on a clean clone of f30ecf6 with an empty home folder, over the 20 minutes that continuous integration aims at (16 min 18 s for release 2.0); the sign-off's mutants check took 830 s of it.
+Open in release 2.1: the sign-off fails its clocks check on the port skew of `line_clk` at SS in `func` and `capture` (48.6 ps against 44.4 ps, 30 of 548 port registers), whose cause was not read, so release 2.1 is not signed off; its worst hold slack, +1.0 ps in `capture` at FF, meets the limit but not the 6 ps kept for the top. Beyond these, the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5) and the test-mode bypass is gone. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. Mutant 13, the host half's copy of the line half's taken flag stuck at 1, survives every bench; the clear's proof properties `write_zeroed_while_host_busy`, `read_zeroed_while_line_busy` and `line_read_pointer_fresh` still hold with it planted (runs on this machine), so no promised behaviour is shown to depend on it, and no better test was found. The new properties `line_frees_after_read` and `no_overwrite` were not seen to fail on a FIFO that publishes the read pointer early. That a reset of one side alone counts no restart while the other clock is stopped is argued, not proved. Continuous integration runs only the pointer tasks of the clear's proof. The reference model follows the repaired tracker and front end, taking a new marker period only where a dwell or a prediction starts and forming no window across a line reset, but it takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew rows of specification section 11.1 moved by one word by reasoning and two bench runs, not by a sweep. The line skew is 79.3 ps of the 80 ps allowed, and the evaluate mutant proof took 30 minutes with a job for each task. `.ci/run` passed in 26 min 7 s alone on a clean clone of f30ecf6 with an empty home folder, over the 20 minutes that continuous integration aims at (16 min 18 s for release 2.0); the sign-off's mutants check took 830 s of it.
 
 ## Release
 
