@@ -42,11 +42,18 @@ set_output_delay {*}$scan_arrival -min 0.0    -add_delay [get_ports {host_data* 
 # Ring interface
 # -----------------------------------------------------------------------------
 
+# In capture, scan_clk reaches the ring registers alone, and the ring inputs
+# count from the mean arrival at those, which record-2.1 read 13.2 ps earlier
+# at FF than the mean over every register that scan_clk reaches (194.1 against
+# 207.3 ps). Here test_mode is free and scan_clk reaches every register, so the
+# flow takes the minimum delay of the ring inputs on scan_clk 15 ps below
+# capture's 0, and its hold repair covers capture as well. The modes of
+# sign-off keep their own minimum of 0.
 set ring_arrival [at_mean_arrival ring_clk]
 set_input_delay  {*}$ring_arrival -max 2000.0            [get_ports {ring_in_valid ring_in_data* ring_node_id* ring_rst_n}]
 set_input_delay  {*}$ring_arrival -min 0.0               [get_ports {ring_in_valid ring_in_data* ring_node_id* ring_rst_n}]
 set_input_delay  {*}$scan_arrival -max 2000.0 -add_delay [get_ports {ring_in_valid ring_in_data* ring_node_id* ring_rst_n}]
-set_input_delay  {*}$scan_arrival -min 0.0    -add_delay [get_ports {ring_in_valid ring_in_data* ring_node_id* ring_rst_n}]
+set_input_delay  {*}$scan_arrival -min -15.0  -add_delay [get_ports {ring_in_valid ring_in_data* ring_node_id* ring_rst_n}]
 set_output_delay {*}$ring_arrival -max 2000.0            [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$ring_arrival -min 0.0               [get_ports {ring_out_valid ring_out_data*}]
 set_output_delay {*}$scan_arrival -max 2000.0 -add_delay [get_ports {ring_out_valid ring_out_data*}]

@@ -51,13 +51,35 @@ attach_sram_clocks $block $macro_clocks BUFx4_ASAP7_75t_SL
 
 # Every correlator gate drives its registers through a buffer of its own, so
 # the gated branches of line_clk are one stage deeper than the tree of release
-# 1.2, and the builder balances the free sinks to them. The top balances its
-# demapper against the line port registers of release 1.2 (233.1 ps at SS), so
-# these move to branches of their own off the tap that comes nearest it. The
-# host tree keeps its depth, and its port registers stay on their leaves.
+# 1.2, and the builder balances the free sinks to them. The port registers of
+# the line inputs move to branches of their own, each off the tap that brings
+# it nearest a target, which answers two bounds at SS:
+# - the top balances its demapper against the mean late arrival of release
+#   1.2 at these registers, 233.1 ps, and takes a shift of 10 ps at most;
+# - sign-off holds every port register within 5% of the period (44.4 ps) of
+#   the mean arrival over all registers of line_clk, which the gated branches
+#   put about 265 ps late (record-2.1: 247.6 ps midway between early and late,
+#   and the earliest port register 48.6 ps before it).
+# The placement estimate reads these branches about 8 ps later than the routed
+# extraction, so the target here is 245 ps, and the ECO stage sizes each
+# branch again against the extracted wires. Each branch tries every tap and
+# every size, and small LVT and RVT buffers let it come near the target, where
+# an SLVT BUFx4 left some 15 ps early. A branch drives 16 registers at most,
+# because larger ones came out of routing up to 10 ps earlier than the rest.
+# The host tree keeps its depth, and its port registers stay on their leaves.
 set port_groups [list \
-    line_clk 233.1 [get_fanout -from [get_ports {line_data* line_valid*}] -endpoints_only -only_cells]]
-set branch_cells {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+    line_clk 245.0 [get_fanout -from [get_ports {line_data* line_valid*}] -endpoints_only -only_cells]]
+set branch_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+                  BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+                  BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+
+# Slowest slew at a port register that a branch may give, at SS, against the
+# sign-off's 60 ps at TT and the 40 ps that the tree gives elsewhere
+set branch_slew 55.0
+
+# Most registers that one branch buffer drives
+set branch_size 16
 
 proc late_arrival {iterm} {
     get_property [sta::db_to_sta_pin $iterm] arrival_max_rise
@@ -109,55 +131,86 @@ foreach {clock target cells} $port_groups {
         set leaf   [$block findNet $leaf_name]
         set before [mean_arrival $pins]
 
-        # One new stage costs what the leaf stage costs now
-        set leaf_input [[[net_driver $leaf] getInst] findITerm A]
-        set stage_delay [expr {$before - [late_arrival $leaf_input]}]
-
-        # The tap nearest the target on the way up to the root
-        set tap      ""
-        set distance [expr {abs($before - $target)}]
-        set net      [$leaf_input getNet]
+        # Every net on the way up to the root through buffers is a tap
+        set taps [list]
+        set net  [[[[net_driver $leaf] getInst] findITerm A] getNet]
         while {$net ne "NULL"} {
+            lappend taps $net
             set driver [net_driver $net]
-            if {$driver eq "NULL"} {
-                break
-            }
-            set guess [expr {[late_arrival $driver] + $stage_delay}]
-            if {abs($guess - $target) < $distance} {
-                set tap      $net
-                set distance [expr {abs($guess - $target)}]
-            }
-            set master [[$driver getInst] getMaster]
-            if {![string match BUF* [$master getName]]} {
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
                 break
             }
             set net [[[$driver getInst] findITerm A] getNet]
         }
-        if {$tap eq ""} {
-            puts $branch_log [format "%-8s %-28s %5d %-28s %-22s %10.1f %10.1f" \
-                $clock $leaf_name [llength $pins] - - $before $before]
-            continue
-        }
 
-        # New buffer at the centre of its registers, fed from the tap
-        set x 0
-        set y 0
-        foreach iterm $pins {
+        # Registers in runs of at most branch_size along x, each run with a
+        # buffer of its own, so that a large leaf needs no large buffer
+        set ordered [lsort -real -index 0 [lmap iterm $pins {
             lassign [$iterm getAvgXY] ok pin_x pin_y
-            incr x $pin_x
-            incr y $pin_y
+            list $pin_x $iterm
+        }]]
+        set runs   [expr {([llength $ordered] + $branch_size - 1) / $branch_size}]
+        set length [expr {double([llength $ordered]) / $runs}]
+        for {set run 0} {$run < $runs} {incr run} {
+            set first [expr {round($run * $length)}]
+            set last  [expr {round(($run + 1) * $length) - 1}]
+            set pins_of_run [lmap entry [lrange $ordered $first $last] {lindex $entry 1}]
+
+            # New buffer at the centre of its registers
+            set x 0
+            set y 0
+            foreach iterm $pins_of_run {
+                lassign [$iterm getAvgXY] ok pin_x pin_y
+                incr x $pin_x
+                incr y $pin_y
+            }
+            set count [llength $pins_of_run]
+            set dbu   [$block getDbUnitsPerMicron]
+            set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+            insert_buffer -buffer_cell [lindex $branch_cells 0] \
+                -load_pins [lmap iterm $pins_of_run {sta::db_to_sta_pin $iterm}] -location $location \
+                -buffer_name port_branch_$branch_index -net_name port_branch_net_$branch_index
+            set buffer [[net_driver [[lindex $pins_of_run 0] getNet]] getInst]
+            set input  [$buffer findITerm A]
+            incr branch_index
+
+            # Each tap with each size, timed, and the one nearest the target kept,
+            # among those whose slew at the registers stays within the bound
+            set best_tap  ""
+            set best_cell ""
+            set best_gap  inf
+            foreach tap $taps {
+                $input disconnect
+                $input connect $tap
+                foreach cell $branch_cells {
+                    replace_cell [get_cells [$buffer getName]] $cell
+                    estimate_parasitics -placement
+                    set slew 0.0
+                    foreach iterm $pins_of_run {
+                        set slew [expr {max($slew, [get_property [sta::db_to_sta_pin $iterm] slew_max])}]
+                    }
+                    if {$slew > $branch_slew} {
+                        continue
+                    }
+                    set gap [expr {abs([mean_arrival $pins_of_run] - $target)}]
+                    if {$gap < $best_gap} {
+                        set best_tap  $tap
+                        set best_cell $cell
+                        set best_gap  $gap
+                    }
+                }
+            }
+            if {$best_tap eq ""} {
+                error "port branches: no tap and size of $leaf_name keeps the slew within $branch_slew ps"
+            }
+            $input disconnect
+            $input connect $best_tap
+            replace_cell [get_cells [$buffer getName]] $best_cell
+            estimate_parasitics -placement
+            set_dont_touch [get_cells [$buffer getName]]
+            puts $branch_log [format "%-8s %-28s %5d %-28s %-22s %10.1f %10.1f" \
+                $clock $leaf_name $count [$best_tap getName] $best_cell $before [mean_arrival $pins_of_run]]
         }
-        set count [llength $pins]
-        set dbu   [$block getDbUnitsPerMicron]
-        set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
-        insert_buffer -buffer_cell [lindex $branch_cells 0] \
-            -load_pins [lmap iterm $pins {sta::db_to_sta_pin $iterm}] -location $location \
-            -buffer_name port_branch_$branch_index -net_name port_branch_net_$branch_index
-        set buffer [[net_driver [[lindex $pins 0] getNet]] getInst]
-        set input  [$buffer findITerm A]
-        $input disconnect
-        $input connect $tap
-        incr branch_index
 
         # A leaf that held port registers alone is left driving nothing, and
         # the router would leave its net unrouted, so it goes
@@ -169,24 +222,7 @@ foreach {clock target cells} $port_groups {
             odb::dbNet_destroy $net
             set net $above
         }
-
-        # Size for the target rather than for slew
-        set best_cell ""
-        set best_gap  inf
-        foreach cell $branch_cells {
-            replace_cell [get_cells [$buffer getName]] $cell
-            estimate_parasitics -placement
-            set gap [expr {abs([mean_arrival $pins] - $target)}]
-            if {$gap < $best_gap} {
-                set best_gap  $gap
-                set best_cell $cell
-            }
-        }
-        replace_cell [get_cells [$buffer getName]] $best_cell
         estimate_parasitics -placement
-        set_dont_touch [get_cells [$buffer getName]]
-        puts $branch_log [format "%-8s %-28s %5d %-28s %-22s %10.1f %10.1f" \
-            $clock $leaf_name $count [$tap getName] $best_cell $before [mean_arrival $pins]]
     }
 }
 close $branch_log

@@ -46,11 +46,78 @@ proc cell_signature {block} {
 }
 
 set hold_margin 8.0
+
+# Port branches
+#
+# The placement stage sizes each port branch of line_clk against estimated
+# wires, and the extraction reads the branches spread over some 25 ps. The
+# sign-off holds every port register within 44.4 ps of the mean arrival over
+# all line_clk registers, so each branch buffer is sized again here against
+# the extracted wires, which keep their shape when only the size changes. The
+# target is a mean late arrival of 235 ps at SS at the branch's registers,
+# 1.9 ps after the 233.1 ps of release 1.2 that the top balances against.
+set port_target 235.0
+set port_cells  {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
+                 BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+                 BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                 BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set port_slew   55.0
+
+proc size_port_branches {target} {
+    global port_cells port_slew stage
+    set block [ord::get_db_block]
+    set_case_analysis 0 [get_ports test_mode]
+    set log [open $stage/port_branches.rpt w]
+    puts $log [format "%-22s %5s %-22s %-22s %10s %10s" buffer pins before after before_ps after_ps]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {![string match port_branch_* [$inst getName]]} {
+            continue
+        }
+        set pins [lmap iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {![$iterm isClocked]} continue
+            sta::db_to_sta_pin $iterm
+        }]
+        set cell     [get_cells [$inst getName]]
+        set original [[$inst getMaster] getName]
+        set before   [port_mean $pins]
+        unset_dont_touch $cell
+
+        set best     $original
+        set best_gap [expr {abs($before - $target)}]
+        foreach master $port_cells {
+            replace_cell $cell $master
+            set slew [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+            if {$slew > $port_slew} {
+                continue
+            }
+            set gap [expr {abs([port_mean $pins] - $target)}]
+            if {$gap < $best_gap} {
+                set best     $master
+                set best_gap $gap
+            }
+        }
+        replace_cell $cell $best
+        set_dont_touch $cell
+        puts $log [format "%-22s %5d %-22s %-22s %10.1f %10.1f" \
+            [$inst getName] [llength $pins] $original $best $before [port_mean $pins]]
+    }
+    close $log
+    unset_case_analysis [get_ports test_mode]
+}
+
+proc port_mean {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $pins]}
+}
 set before      [cell_signature $block]
 
 source flow/routing.tcl
 remove_fillers
 global_route -start_incremental
+size_port_branches $port_target
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
