@@ -13,6 +13,7 @@ pointer_no_underflow pointer
 pointer_no_overflow pointer
 pointer_no_overwrite pointer
 pointer_line_frees_after_read pointer
+pointer_published_after_read pointer
 pointer_host_write_value_fresh pointer
 pointer_line_read_value_fresh pointer
 pointer_write_arrived_in_order pointer
@@ -87,6 +88,12 @@ connect -unset u_clear.u_host_request_sync.d
 connect -set u_clear.u_host_request_sync.d host_request_arrived
 connect -unset u_fifo.u_write_pointer_sync.d
 connect -set u_fifo.u_write_pointer_sync.d write_arrived
+# The read pointer's model takes the net that the FIFO drives into its
+# synchronizer, so a FIFO that publishes another copy of the pointer is seen.
+rename -wire -suffix _source w:u_fifo.u_read_pointer_sync.d %ci1:+[Y]
+select -assert-count 1 c:u_fifo.u_read_pointer_sync.d_source
+connect -unset read_published
+connect -port u_fifo.u_read_pointer_sync.d_source Y read_published
 connect -unset u_fifo.u_read_pointer_sync.d
 connect -set u_fifo.u_read_pointer_sync.d read_arrived
 connect -unset u_clear.u_line_reset_sync.partner_taken
@@ -108,7 +115,8 @@ select -set handshake lunette_dsk_clear_harness/late_arrival_wired \
 select -assert-count 10 @handshake
 select -set pointers lunette_dsk_clear_harness/occupancy_in_range lunette_dsk_clear_harness/host_view_behind lunette_dsk_clear_harness/line_view_ahead \
     lunette_dsk_clear_harness/no_underflow lunette_dsk_clear_harness/no_overflow lunette_dsk_clear_harness/no_overwrite \
-    lunette_dsk_clear_harness/line_frees_after_read lunette_dsk_clear_harness/host_write_value_fresh \
+    lunette_dsk_clear_harness/line_frees_after_read lunette_dsk_clear_harness/published_after_read \
+    lunette_dsk_clear_harness/host_write_value_fresh \
     lunette_dsk_clear_harness/line_read_value_fresh lunette_dsk_clear_harness/write_arrived_in_order lunette_dsk_clear_harness/read_arrived_in_order \
     lunette_dsk_clear_harness/write_chain lunette_dsk_clear_harness/read_chain lunette_dsk_clear_harness/ring_read_first \
     lunette_dsk_clear_harness/ring_write_next lunette_dsk_clear_harness/ring_within_depth \
@@ -119,7 +127,7 @@ select -set pointers lunette_dsk_clear_harness/occupancy_in_range lunette_dsk_cl
     lunette_dsk_clear_harness/line_zeroing lunette_dsk_clear_harness/reset_copies_agree lunette_dsk_clear_harness/pointer_clear_while_busy \
     lunette_dsk_clear_harness/clear_registers_agree lunette_dsk_clear_harness/reset_edges_in_range lunette_dsk_clear_harness/line_run_bounded \
     lunette_dsk_clear_harness/host_run_bounded
-select -assert-count 31 @pointers
+select -assert-count 32 @pointers
 select -set settled lunette_dsk_clear_harness/line_copies_settled lunette_dsk_clear_harness/host_copies_settled
 select -assert-count 2 @settled
 handshake: delete @pointers @settled

@@ -43,7 +43,8 @@ clear-proof: $(FORMAL_SOURCES)
 
 # The pointer tasks alone, which take their handshake and settled premises
 # as assumptions. Continuous integration runs these, because the three PDR
-# tasks take longer than its whole budget; make signoff runs them all.
+# tasks take longer than its whole budget; make signoff runs them all. A
+# fault entry names its one task in CLEAR_POINTER_TASKS on the command line.
 CLEAR_POINTER_TASKS = $(filter pointer_%,$(CLEAR_PROOF_TASKS))
 
 clear-proof-pointers: $(FORMAL_SOURCES)

@@ -177,7 +177,10 @@ module lunette_dsk_clear_harness
     .reset_edges (write_far_reset_edges)
   );
 
-  // Read pointer, host to line
+  // Read pointer, host to line. The proof script drives read_published from
+  // the net that the FIFO feeds into its read pointer synchronizer, so the
+  // model follows whichever copy of the pointer the RTL publishes.
+  logic [POINTER_BITS-1:0] read_published;
   logic       read_pending;
   logic       read_stepped;
   logic [1:0] read_edges;
@@ -190,7 +193,7 @@ module lunette_dsk_clear_harness
     .clear       (host_pointer_clear),
     .far_clk     (line_clk),
     .far_reset_n (u_fifo.line_reset_n_q),
-    .d           (u_fifo.freed_gray_q),
+    .d           (read_published),
     .arrived     (read_arrived),
     .pending     (read_pending),
     .stepped     (read_stepped),
@@ -558,6 +561,9 @@ module lunette_dsk_clear_harness
         host_view_behind: assert (host_view <= occupancy);
       end
       // The line side counts a slot as free only once the SRAM has read it
+      if (read_known_q) begin
+        published_after_read: assert (read_published == to_gray(read_done));
+      end
       if (!clear_busy) begin
         line_view_ahead: assert (line_view <= (POINTER_BITS+1)'(FIFO_DEPTH));
         line_frees_after_read: assert (line_view >= {1'b0, occupancy} + (POINTER_BITS+1)'(u_fifo.read_enable_q));
