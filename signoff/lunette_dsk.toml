@@ -255,6 +255,13 @@ patch   = "tests/faults/clear_half_leaves_before_partner.patch"
 command = "make clear-rule PROPERTY=write_zeroed_while_host_busy"
 says    = "lunette_dsk_clear_harness.write_zeroed_while_host_busy"
 
+# The FIFO publishes the read pointer of release 2.0, before the SRAM read,
+# and the pointer task of the property named must fail on it
+[[fault]]
+patch   = "tests/faults/fifo_read_pointer_published_early.patch"
+command = "make clear-proof-pointers CLEAR_POINTER_TASKS=pointer_published_after_read"
+says    = "lunette_dsk_clear_harness.published_after_read"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
