@@ -13,6 +13,7 @@ pointer_no_underflow pointer
 pointer_no_overflow pointer
 pointer_no_overwrite pointer
 pointer_line_frees_after_read pointer
+pointer_published_after_write pointer
 pointer_published_after_read pointer
 pointer_host_write_value_fresh pointer
 pointer_line_read_value_fresh pointer
@@ -38,6 +39,11 @@ pointer_clear_registers_agree pointer
 pointer_reset_edges_in_range pointer
 pointer_line_run_bounded pointer
 pointer_host_run_bounded pointer
+pointer_published_line_phase pointer
+pointer_published_host_phase pointer
+pointer_published_host_request pointer
+pointer_published_line_taken pointer
+pointer_published_host_taken pointer
 
 [options]
 # The time-out of every task counts from the start of the run, also while
@@ -78,28 +84,29 @@ pointer: -G RESET_CYCLES=16
 short_reset: -G RESET_CYCLES=1
 delete t:lunette_dsk_sram
 
-# Late arrival in front of every synchronizer
+# Late arrival in front of every synchronizer. The buffer that drives each
+# d input is moved onto the harness net that the late model takes, so the
+# model follows whatever the RTL publishes. The count fails elaboration when
+# that buffer is not found exactly once.
 cd lunette_dsk_clear_harness
-connect -unset u_clear.u_line_phase_sync.d
-connect -set u_clear.u_line_phase_sync.d line_phase_arrived
-connect -unset u_clear.u_host_phase_sync.d
-connect -set u_clear.u_host_phase_sync.d host_phase_arrived
-connect -unset u_clear.u_host_request_sync.d
-connect -set u_clear.u_host_request_sync.d host_request_arrived
-connect -unset u_fifo.u_write_pointer_sync.d
-connect -set u_fifo.u_write_pointer_sync.d write_arrived
-# The read pointer's model takes the net that the FIFO drives into its
-# synchronizer, so a FIFO that publishes another copy of the pointer is seen.
-rename -wire -suffix _source w:u_fifo.u_read_pointer_sync.d %ci1:+[Y]
-select -assert-count 1 c:u_fifo.u_read_pointer_sync.d_source
-connect -unset read_published
-connect -port u_fifo.u_read_pointer_sync.d_source Y read_published
-connect -unset u_fifo.u_read_pointer_sync.d
-connect -set u_fifo.u_read_pointer_sync.d read_arrived
-connect -unset u_clear.u_line_reset_sync.partner_taken
-connect -set u_clear.u_line_reset_sync.partner_taken host_taken_arrived
-connect -unset u_clear.u_host_reset_sync.partner_taken
-connect -set u_clear.u_host_reset_sync.partner_taken line_taken_arrived
+--pycode-begin--
+crossings = (
+    ("u_clear.u_line_phase_sync.d",               "line_phase_published",   "line_phase_arrived"),
+    ("u_clear.u_host_phase_sync.d",               "host_phase_published",   "host_phase_arrived"),
+    ("u_clear.u_host_request_sync.d",             "host_request_published", "host_request_arrived"),
+    ("u_fifo.u_write_pointer_sync.d",             "write_published",        "write_arrived"),
+    ("u_fifo.u_read_pointer_sync.d",              "read_published",         "read_arrived"),
+    ("u_clear.u_line_reset_sync.partner_taken",   "host_taken_published",   "host_taken_arrived"),
+    ("u_clear.u_host_reset_sync.partner_taken",   "line_taken_published",   "line_taken_arrived"),
+)
+for port, published, arrived in crossings:
+    output("rename -wire -suffix _source w:" + port + " %ci1:+[Y]")
+    output("select -assert-count 1 c:" + port + "_source")
+    output("connect -unset " + published)
+    output("connect -port " + port + "_source Y " + published)
+    output("connect -unset " + port)
+    output("connect -set " + port + " " + arrived)
+--pycode-end--
 cd ..
 
 hierarchy -check -top lunette_dsk_clear_harness
@@ -115,8 +122,8 @@ select -set handshake lunette_dsk_clear_harness/late_arrival_wired \
 select -assert-count 10 @handshake
 select -set pointers lunette_dsk_clear_harness/occupancy_in_range lunette_dsk_clear_harness/host_view_behind lunette_dsk_clear_harness/line_view_ahead \
     lunette_dsk_clear_harness/no_underflow lunette_dsk_clear_harness/no_overflow lunette_dsk_clear_harness/no_overwrite \
-    lunette_dsk_clear_harness/line_frees_after_read lunette_dsk_clear_harness/published_after_read \
-    lunette_dsk_clear_harness/host_write_value_fresh \
+    lunette_dsk_clear_harness/line_frees_after_read lunette_dsk_clear_harness/published_after_write \
+    lunette_dsk_clear_harness/published_after_read lunette_dsk_clear_harness/host_write_value_fresh \
     lunette_dsk_clear_harness/line_read_value_fresh lunette_dsk_clear_harness/write_arrived_in_order lunette_dsk_clear_harness/read_arrived_in_order \
     lunette_dsk_clear_harness/write_chain lunette_dsk_clear_harness/read_chain lunette_dsk_clear_harness/ring_read_first \
     lunette_dsk_clear_harness/ring_write_next lunette_dsk_clear_harness/ring_within_depth \
@@ -126,8 +133,11 @@ select -set pointers lunette_dsk_clear_harness/occupancy_in_range lunette_dsk_cl
     lunette_dsk_clear_harness/power_up_clear lunette_dsk_clear_harness/host_zeroing \
     lunette_dsk_clear_harness/line_zeroing lunette_dsk_clear_harness/reset_copies_agree lunette_dsk_clear_harness/pointer_clear_while_busy \
     lunette_dsk_clear_harness/clear_registers_agree lunette_dsk_clear_harness/reset_edges_in_range lunette_dsk_clear_harness/line_run_bounded \
-    lunette_dsk_clear_harness/host_run_bounded
-select -assert-count 32 @pointers
+    lunette_dsk_clear_harness/host_run_bounded \
+    lunette_dsk_clear_harness/published_line_phase lunette_dsk_clear_harness/published_host_phase \
+    lunette_dsk_clear_harness/published_host_request lunette_dsk_clear_harness/published_line_taken \
+    lunette_dsk_clear_harness/published_host_taken
+select -assert-count 38 @pointers
 select -set settled lunette_dsk_clear_harness/line_copies_settled lunette_dsk_clear_harness/host_copies_settled
 select -assert-count 2 @settled
 handshake: delete @pointers @settled

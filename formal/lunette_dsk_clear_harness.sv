@@ -101,8 +101,18 @@ module lunette_dsk_clear_harness
   // Late arrival
   // ===========================================================================
 
-  // The proof script drives the d input of each synchronizer from these. Each
-  // bit of a phase is late on its own.
+  // The proof script moves the driver of each synchronizer's d input onto a
+  // published net below and drives d from the late model instead. The models
+  // thus follow whatever the RTL feeds each synchronizer.
+  logic [1:0]              line_phase_published;
+  logic [1:0]              host_phase_published;
+  logic                    host_request_published;
+  logic                    line_taken_published;
+  logic                    host_taken_published;
+  logic [POINTER_BITS-1:0] write_published;
+  logic [POINTER_BITS-1:0] read_published;
+
+  // Each bit of a phase is late on its own
   logic [1:0]              line_phase_arrived;
   logic [1:0]              host_phase_arrived;
   logic [1:0]              line_phase_pending;
@@ -114,14 +124,14 @@ module lunette_dsk_clear_harness
   for (genvar phase_bit = 0; phase_bit < 2; phase_bit++) begin : g_phase_late
     lunette_dsk_late_level u_line_phase_late (
       .clk     (host_clk),
-      .d       (u_clear.line_phase_q[phase_bit]),
+      .d       (line_phase_published[phase_bit]),
       .arrived (line_phase_arrived[phase_bit]),
       .pending (line_phase_pending[phase_bit])
     );
 
     lunette_dsk_late_level u_host_phase_late (
       .clk     (line_clk),
-      .d       (u_clear.host_phase_q[phase_bit]),
+      .d       (host_phase_published[phase_bit]),
       .arrived (host_phase_arrived[phase_bit]),
       .pending (host_phase_pending[phase_bit])
     );
@@ -129,7 +139,7 @@ module lunette_dsk_clear_harness
 
   lunette_dsk_late_level u_host_request_late (
     .clk     (line_clk),
-    .d       (u_clear.host_request_q),
+    .d       (host_request_published),
     .arrived (host_request_arrived),
     .pending ()
   );
@@ -140,14 +150,14 @@ module lunette_dsk_clear_harness
 
   lunette_dsk_late_level u_line_taken_late (
     .clk     (host_clk),
-    .d       (u_clear.u_line_reset_sync.stage2_q),
+    .d       (line_taken_published),
     .arrived (line_taken_arrived),
     .pending ()
   );
 
   lunette_dsk_late_level u_host_taken_late (
     .clk     (line_clk),
-    .d       (u_clear.u_host_reset_sync.stage2_q),
+    .d       (host_taken_published),
     .arrived (host_taken_arrived),
     .pending ()
   );
@@ -166,7 +176,7 @@ module lunette_dsk_clear_harness
     .clear       (line_pointer_clear),
     .far_clk     (host_clk),
     .far_reset_n (u_fifo.host_reset_n_q),
-    .d           (u_fifo.write_gray_q),
+    .d           (write_published),
     .arrived     (write_arrived),
     .pending     (write_pending),
     .stepped     (write_stepped),
@@ -177,10 +187,7 @@ module lunette_dsk_clear_harness
     .reset_edges (write_far_reset_edges)
   );
 
-  // Read pointer, host to line. The proof script drives read_published from
-  // the net that the FIFO feeds into its read pointer synchronizer, so the
-  // model follows whichever copy of the pointer the RTL publishes.
-  logic [POINTER_BITS-1:0] read_published;
+  // Read pointer, host to line
   logic       read_pending;
   logic       read_stepped;
   logic [1:0] read_edges;
@@ -560,6 +567,10 @@ module lunette_dsk_clear_harness
       if (!host_clear_busy) begin
         host_view_behind: assert (host_view <= occupancy);
       end
+      // The host counts a word only once the SRAM has written it
+      if (write_known_q) begin
+        published_after_write: assert (write_published == to_gray(write_pointer));
+      end
       // The line side counts a slot as free only once the SRAM has read it
       if (read_known_q) begin
         published_after_read: assert (read_published == to_gray(read_done));
@@ -612,6 +623,16 @@ module lunette_dsk_clear_harness
       end
 
     end
+
+    // Each phase, request and taken flag crosses from its own register. These
+    // fold to constants on the RTL and stay last in this block, because the
+    // optimizer merges constant checks of the same rank in two blocks, which
+    // the counts of the proof script would then report.
+    published_line_phase: assert (line_phase_published == u_clear.line_phase_q);
+    published_host_phase: assert (host_phase_published == u_clear.host_phase_q);
+    published_host_request: assert (host_request_published == u_clear.host_request_q);
+    published_line_taken: assert (line_taken_published == u_clear.u_line_reset_sync.stage2_q);
+    published_host_taken: assert (host_taken_published == u_clear.u_host_reset_sync.stage2_q);
   end
 
 endmodule
