@@ -262,6 +262,13 @@ patch   = "tests/faults/fifo_read_pointer_published_early.patch"
 command = "make clear-proof-pointers CLEAR_POINTER_TASKS=pointer_published_after_read"
 says    = "lunette_dsk_clear_harness.published_after_read"
 
+# The FIFO publishes the next write pointer, before the SRAM write, and the
+# pointer task of the property named must fail on it
+[[fault]]
+patch   = "tests/faults/fifo_write_pointer_published_early.patch"
+command = "make clear-proof-pointers CLEAR_POINTER_TASKS=pointer_published_after_write"
+says    = "lunette_dsk_clear_harness.published_after_write"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
