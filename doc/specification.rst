@@ -905,6 +905,17 @@ left out. The properties below hold in every state after start-up.
      - While the line side is not busy, it counts a slot as free only once
        the SRAM has read it, and no write reaches a slot that the SRAM has
        still to read.
+   * - ``published_after_read``, ``published_after_write``
+     - The read pointer that the FIFO drives into the line side's
+       synchronizer counts only the slots that the SRAM has read, and the
+       write pointer that it drives into the host side's only the slots that
+       the SRAM has written.
+   * - ``published_line_phase``, ``published_host_phase``,
+       ``published_host_request``, ``published_line_taken``,
+       ``published_host_taken``
+     - Each synchronizer of the handshake takes the register meant for it:
+       the line phase, the host phase, the host request and each half's
+       second catch flop.
 
 With the ratio free, the line side can write up to the full depth between
 two host edges, so at the host's resume the write pointer is bounded by the
@@ -934,7 +945,13 @@ are proved with them:
 Each pointer property is proved by a task of its own, in which the other
 pointer properties are assumed in the first step only, so the tasks together
 prove that all hold at once. The proof was seen to fail on a write that
-ignores the full flag (``make clear-pointer-fault``).
+ignores the full flag (``make clear-pointer-fault``). Two faults of the
+sign-off configuration drive a pointer into its synchronizer early: the read
+pointer at the edge that loads the read, as release 2.0 did, and the write
+pointer one line edge before the SRAM write. ``published_after_read`` and
+``published_after_write`` fail on them. The proof's late models take the net
+that the RTL drives into each synchronizer, so a fault of that wiring reaches
+the proof.
 
 The clock ratio has no bound, and either clock may stop while the other runs
 ("Lunette-DSK integration notes", section 10).
