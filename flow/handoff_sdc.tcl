@@ -21,9 +21,11 @@ foreach corner {slow fast} {
 # =============================================================================
 
 # The registers of mean_clock_arrival: rising edge, no macros, no clock gates
-# or dividers. OpenSTA takes the late arrival of a reference pin for -max and
-# its early arrival for -min, so both means are kept. The midpoint must equal
-# the sign-off's own mean, or the register set has drifted from it.
+# or dividers. Their midpoint must equal the sign-off's own mean, or the
+# register set has drifted from it. The block's constraints count from the
+# register nearest that mean (-reference_pin), whose late arrival OpenSTA
+# takes for -max and its early arrival for -min, so those two are kept: the
+# mean itself lay up to 1.02 ps from them.
 proc mean_arrival {clock corner} {
     set early 0.0
     set late  0.0
@@ -59,7 +61,15 @@ proc mean_arrival {clock corner} {
     if {abs(($early + $late) / 2 - $mean) > 0.05} {
         error "$clock at $corner: midpoint [expr {($early + $late) / 2}] of $count registers against the mean $mean"
     }
-    return [list $early $late]
+
+    # Reference register
+    set reference [dict get [at_mean_arrival $clock] -reference_pin]
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $reference}
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> min max] || ![string is double -strict $min]
+        || ![string is double -strict $max]} {
+        error "$clock at $corner: no arrival at the reference register [get_full_name $reference]"
+    }
+    return [list $min $max [get_full_name $reference]]
 }
 
 # =============================================================================
@@ -107,10 +117,10 @@ proc expand {file_name output corner} {
 
         # Variables
         if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
-            lassign [mean_arrival $clock $corner] early late
+            lassign [mean_arrival $clock $corner] early late reference
             dict set arrivals $name [list $clock $early $late]
-            emit $output [format "# Mean %s arrival at the registers: %.1f ps early (-min), %.1f ps late (-max)" \
-                $clock $early $late]
+            emit $output [format "# %s arrival at %s, the register nearest the mean: %.1f ps early (-min), %.1f ps late (-max)" \
+                $clock $reference $early $late]
             continue
         }
         if {[regexp {^set (\w+) (-?[0-9.]+)$} $line -> name value]} {
