@@ -433,7 +433,7 @@ ci:
 
 ci-rest:
 	$(MAKE) --no-print-directory -j 1 ci-model ci-docs ci-flow ci-early equivalence feed-check pin-check \
-	    lock-mutant-proof arm-mutant-confined clear-proof-pointers clear-case reset-structure FORMAL_THREADS=6
+	    lock-mutant-proof arm-mutant-confined clear-proof-pointers clear-case reset-structure skew-sweep FORMAL_THREADS=6
 
 ci-model:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
