@@ -362,6 +362,16 @@ measures them has run.
      -
      - 0
      - 9,098
+   * - record-2.1b
+     - 60a5d3d
+     - main flow, whole sign-off (PASS)
+     - 12
+     - +26.1
+     - 0
+     - +14.1
+     -
+     - 0
+     - 9,100
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -455,3 +465,7 @@ check failed on its layout (starting utilization 55.12%, one correlator gate
 Record-2.1 is the sign-off of the build folder of main at 56e7206 with the
 own checks beside it; it failed only the clocks check, on the port skew of
 ``line_clk`` at SS (see its record).
+Record-2.1b is the layout and views built by ``make layout handoff`` on a
+clean checkout of 60a5d3d with an empty build folder, then ``signoff run
+--record`` with the own checks beside it; it passed, and every own check but
+the SDC check passed (see its record).
