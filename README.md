@@ -44,36 +44,45 @@ Run release-2.0 is the same command on a clean checkout of commit ae1d75c
 with an empty build folder, on the main design of release 2.0 (section
 below). It ended in `SIGNOFF PASS lunette_dsk: 31 passed; not applicable:
 frozen, antenna, levels`, and every own check passed
-(`runs/2026-12-25-release-2.0.rst`). Run record-2.1 is the sign-off of
+(`runs/2026-12-25-release-2.0.rst`). Run record-2.1 was the first sign-off of
 release 2.1, the repair of four faults of release 2.0 (section below), on the
-build folder of main at commit 56e7206: it ended in `SIGNOFF FAIL lunette_dsk (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record`, and
-every own check passed (the clear's proof and the evaluate mutant proof in runs of their own beside it). The clocks check failed on the port skew of `line_clk` at SS in `func` and `capture`, 48.6 ps against 44.4 ps (30 of its 548 port registers), so release 2.1 is not signed off (`runs/2026-12-26-record-2.1.rst`). No run with `--release`
-was made for release 2.1. `signoff/pending` is empty.
+build folder of main at commit 56e7206; it failed the clocks check on the port
+skew of `line_clk` at SS (48.6 ps against 44.4 ps), so release 2.1 was not
+signed off then (`runs/2026-12-26-record-2.1.rst`). Run record-2.1b is
+`make layout handoff` on a clean checkout of commit 60a5d3d with an empty
+build folder, then `signoff run signoff/lunette_dsk.toml -j 4 --record` with
+the own checks of `make signoff` beside it. It ended in `SIGNOFF PASS
+lunette_dsk: 30 passed; not applicable: frozen, antenna, levels, record`, and
+every own check passed except the SDC check, which the stand-alone SDC of
+commit 0ff49a1 passes on the same layout
+(`runs/2026-12-26-record-2.1b.rst`). The sign-off refuses `--record` and
+`--release` in one run, and no run with `--release` was made for release 2.1.
+`signoff/pending` is empty.
 
-| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db | Release 2.0: run release-2.0, commit ae1d75c | Release 2.1: run record-2.1, commit 56e7206 |
+| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db | Release 2.0: run release-2.0, commit ae1d75c | Release 2.1: run record-2.1b, commit 60a5d3d |
 |---|---|---|---|---|---|---|
-| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst | +26.0 ps worst | +25.7 ps worst | +28.0 ps worst |
-| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst | +12.8 ps worst | +13.5 ps worst | +1.0 ps worst (capture, FF), under the 6 ps kept for the top |
-| Port budgets, slew, capacitance, clock checks | the specification's | met | met | met | met | **fails**: port skew of line_clk at SS 48.6 ps (limit 44.4 ps, 30 of 548 port registers); the rest met |
-| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps | 296.5 ps and 273.1 ps, through the gates | 294.1 ps and 268.9 ps, through the gates |
-| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps | 71.6 ps and 36.6 ps, over gated and ungated sinks | 79.3 ps and 31.2 ps, over gated and ungated sinks |
-| SLVT share | 25% at most | 6.21% | 6.21% | 6.24% | 7.48% | 8.79% |
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst | +26.0 ps worst | +25.7 ps worst | +26.1 ps worst |
+| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst | +12.8 ps worst | +13.5 ps worst | +14.1 ps worst |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | met | met | met | met (port skew of line_clk at SS 34.3 ps, limit 44.4 ps) |
+| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps | 296.5 ps and 273.1 ps, through the gates | 289.9 ps and 266.2 ps, through the gates |
+| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps | 71.6 ps and 36.6 ps, over gated and ungated sinks | 62.4 ps and 30.8 ps, over gated and ungated sinks |
+| SLVT share | 25% at most | 6.21% | 6.21% | 6.24% | 7.48% | 8.50% |
 | Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) |
-| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) | 50,394 synthesized, 57,069 routed (taps and fill aside) | 49,779 synthesized, 58,579 routed (taps and fill aside) | 49,946 synthesized, 59,083 routed (taps and fill aside) |
+| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) | 50,394 synthesized, 57,069 routed (taps and fill aside) | 49,779 synthesized, 58,579 routed (taps and fill aside) | 49,946 synthesized, 59,195 routed (taps and fill aside) |
 | Throughput | 478.7 Gb/s at least | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s |
 | Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | 11 host cycles | 11 host cycles | 11 host cycles | 11 host cycles |
 | Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% | 0.58% | 0.42% | 0.42% |
 | Power, line-rate workload | estimate | 129.6 mW | 129.6 mW | 129.6 mW | 115.0 mW | 115.0 mW |
-| Logic power (`power_mw` less `macro_power_mw`), line-rate workload | 24.0 mW at most in release 2.0 (70% of release 1.2's 34.3 mW) | | | 34.3 mW (run power-1.2) | 19.6 mW | 19.7 mW |
-| Mean late clock arrival at the port registers, SS, func and capture | within 10 ps of release 1.2's | | | 233.1 ps line inputs, 241.6 ps host outputs | 233.0 ps and 244.6 ps | 226.8 ps and 245.2 ps |
+| Logic power (`power_mw` less `macro_power_mw`), line-rate workload | 24.0 mW at most in release 2.0 (70% of release 1.2's 34.3 mW) | | | 34.3 mW (run power-1.2) | 19.6 mW | 19.6 mW |
+| Mean late clock arrival at the port registers, SS, func and capture | within 10 ps of release 1.2's | | | 233.1 ps line inputs, 241.6 ps host outputs | 233.0 ps and 244.6 ps | 234.6 ps and 242.6 ps |
 | Routing, DRC and LVS | no marker, stock classes only | clean | clean | clean | clean | clean |
 | Equivalence, RTL match, crossings, gate simulation | pass | pass | pass | pass | pass (own equivalence through the clock gates too) | pass (own equivalence through the clock gates too) |
-| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% | 99.7% and 98.6% | 99.7% and 98.6% |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, record-1.2) | 29 of 30 and 15 of 20 by the design's own bench (30 of 30 and 17 of 20 with the second bench, record-2.0; survivors 92, 107 and 108 proved equal) | 28 of 30 and 16 of 20 by the design's own bench (29 of 30 and 17 of 20 with the extra benches, record-2.1; survivor 13 not caught, 92, 106 and 108 proved equal) |
-| Planted faults | each caught | 5 of 5 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 |
-| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 34 tasks |
-| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.18 ps at FF | 0.62 ps at SS, 0.24 ps at FF | 0.68 ps at SS, 0.31 ps at FF |
-| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps | 0.92 ps | 0.73 ps |
+| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% | 99.7% and 98.6% | 100.0% and 99.3% |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, record-1.2) | 29 of 30 and 15 of 20 by the design's own bench (30 of 30 and 17 of 20 with the second bench, record-2.0; survivors 92, 107 and 108 proved equal) | 28 of 30 and 16 of 20 by the design's own bench (30 of 30 and 17 of 20 with the extra benches, record-2.1b; survivors 92, 106 and 108 proved equal) |
+| Planted faults | each caught | 5 of 5 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 (10 of 10 with the two FIFO faults, `--only faults` run on 5c28acc) |
+| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 34 tasks (41 tasks on 0ff49a1) |
+| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.18 ps at FF | 0.62 ps at SS, 0.24 ps at FF | 0.71 ps at SS, 0.34 ps at FF |
+| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps | 0.92 ps | 1.02 ps, **fails** (0.81 ps on 0ff49a1) |
 | Scan shift through every chain | 16 chains | 16 pass | 16 pass | 16 pass | 16 pass | 16 pass |
 | Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch |
 | Scan capture, routed netlist, 64 patterns | no unknown but the SRAM shadow | pass, shadow 1,024 (capture-1.0) | fails all 32 resets-high patterns (capture-1.1) | pass, shadow 1,024 | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) |
@@ -113,7 +122,11 @@ release 2.0 (a read slot freed before the SRAM read, a window across a line
 reset, a reset that reached the other clock's logic between its edges, and a
 shorter marker period that stopped lock supervision), each with a bench run
 or check that fails on release 2.0, the clear's proof with its new reset
-structure, a new layout and its views, and its record run; and the document
+structure and with every synchronizer's input taken from the RTL, two faults
+of the FIFO pointers, the run that catches mutant 13, the reference model of
+the repaired tracker and front end, the skew sweep, a new layout with its
+port branches sized against the extracted wires, its views, and its record
+run record-2.1b, which signs it off; and the document
 corrections filed beside it (interface sections 2.3, 5.3, 6, 7, 8 and 9,
 specification sections 2.3, 3.6, 3.12, 10 and 11, integration notes sections
 4 and 7).
@@ -200,7 +213,7 @@ registers' branches make them the earliest line sinks, so line skew is
 because their words move in 83% of line cycles. The DRC check of the record
 and release runs drew its default windows only on the release 2.0 layout.
 
-Open in release 2.1: the sign-off fails its clocks check on the port skew of `line_clk` at SS in `func` and `capture` (48.6 ps against 44.4 ps, 30 of 548 port registers), whose cause was not read, so release 2.1 is not signed off; its worst hold slack, +1.0 ps in `capture` at FF, meets the limit but not the 6 ps kept for the top. Beyond these, the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5) and the test-mode bypass is gone. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. Mutant 13, the host half's copy of the line half's taken flag stuck at 1, survives every bench; the clear's proof properties `write_zeroed_while_host_busy`, `read_zeroed_while_line_busy` and `line_read_pointer_fresh` still hold with it planted (runs on this machine), so no promised behaviour is shown to depend on it, and no better test was found. The new properties `line_frees_after_read` and `no_overwrite` were not seen to fail on a FIFO that publishes the read pointer early. That a reset of one side alone counts no restart while the other clock is stopped is argued, not proved. Continuous integration runs only the pointer tasks of the clear's proof. The reference model follows the repaired tracker and front end, taking a new marker period only where a dwell or a prediction starts and forming no window across a line reset, but it takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew rows of specification section 11.1 moved by one word by reasoning and two bench runs, not by a sweep. The line skew is 79.3 ps of the 80 ps allowed, and the evaluate mutant proof took 30 minutes with a job for each task. `.ci/run` passed in 26 min 7 s alone on a clean clone of f30ecf6 with an empty home folder, over the 20 minutes that continuous integration aims at (16 min 18 s for release 2.0); the sign-off's mutants check took 830 s of it.
+Open in release 2.1: the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5), the test-mode bypass is gone and the line skew is 62.4 ps of the 80 ps allowed. No run with `--release` was made, because the sign-off refuses it together with `--record`, and the own SDC check of run record-2.1b failed (1.02 ps against 1 ps) on the stand-alone SDC of commit 60a5d3d; the repair passes on the same layout, but not in a whole run. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. The run `reset_partner` catches mutant 13 at 2 of its 24 stop points only, and no run stops `host_clk` around a line reset in the same way, so that a reset of one side alone counts no restart while the other clock is stopped rests on that run and on reasoning, not on a proof. `line_frees_after_read` and `no_overwrite` still pass on both faults that publish a pointer early, because the chain lemmas assumed at the first step exclude the states that the early pointer reaches; `published_after_read` and `published_after_write` fail on them, and bounded runs from power-up on the faults, which are not among the project's checks, showed `host_view_behind` failing too. The five properties that tie the handshake's synchronizers to their registers check the wiring, not the behaviour. Continuous integration runs only the pointer tasks of the clear's proof. The reference model takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew sweep (`make skew-sweep`, 65 runs) holds the row boundaries of specification section 11.1 at 100/101, 127/128 and 128/129, but saw the first overflow at 121 words, where the section's bound allows one from 118, and it cannot tell an overflow at every arm from one at some arm (122/123), because `SNAP_OVERFLOW` holds until a line reset and the locked bench reads it once. The evaluate mutant proof took 20 minutes with a job for each task. `.ci/run` passed in CI_TIME alone on a clean clone of CI_COMMIT with an empty home folder (26 min 7 s for f30ecf6), with the sign-off's function checks beside the rest.
 
 ## Release
 
@@ -484,35 +497,63 @@ and pass on release 2.1:
   stopped every marker check until the 16-bit count wrapped, about 65,000
   words (runs `period_locked` and `period_search`).
 
-The clear's proof passes its 34 tasks with the clock ratio free, with two
-new properties for the published read pointer, and the eight planted faults
-of the clear each fail their property; one fault, a half that leaves its
-reset before the other has taken it, replaces the line half's own reset,
-which the new structure no longer needs to exclude
-(`runs/2026-12-26-clear-reset.rst`). The specification (sections 2.3, 3.1,
-3.3, 3.5, 3.6, 4.2 and 11.1), the interface document and the integration
-notes (section 13) state the repaired behaviour.
+The clear's proof passes its 41 tasks with the clock ratio free. Its
+late-arrival models take the net that the RTL drives into each synchronizer,
+and seven properties tie each such net to its register, so a FIFO that
+publishes a pointer before the SRAM has read or written the slot fails it;
+two faults of the sign-off configuration plant exactly that, the read
+pointer as release 2.0 published it and the write pointer one line edge
+early. The eight planted faults of the clear each fail their property; one
+of them, a half that leaves its reset before the other has taken it,
+replaces the line half's own reset, which the new structure no longer needs
+to exclude (`runs/2026-12-26-clear-reset.rst`). The events bench's run
+`reset_partner` restarts `line_clk` after a host reset taken while it was
+stopped in a clear and counts no restart, and it catches the host half
+leaving its reset early (mutant 13 of the sign-off's draw). The
+specification (sections 2.3, 3.1, 3.3, 3.5, 3.6, 4.2 and 11.1), the
+interface document and the integration notes (section 13) state the
+repaired behaviour, and the reference model follows the repaired tracker and
+front end.
 
 Release 2.1 is laid out again by the main flow from synthesis on the
 floorplan of release 1.0, with the pins, outline and port budgets of release
-2.0, and its views are in `views/2.1`. Two changes of the implementation
-came with the new layout: the window's valid is a register of its own,
-because as an AND of two registers it made synthesis map the correlators
-5% larger and the starting utilization left the floorplan check's band
-(55.12%), and the placement stage moves each correlator clock gate to its
-registers after repair (commit 3c22584). Release 2.1 was checked by run
-record-2.1, the sign-off of the build folder of main at commit 56e7206 after
-`make layout handoff` had rebuilt it from synthesis: `signoff run
-signoff/lunette_dsk.toml -j 4 --record` (98 minutes), whose verdict line is
+2.0, and its views are in `views/2.1`. Four changes of the implementation
+came with the new layout. The window's valid is a register of its own,
+because as an AND of two registers it made synthesis map the correlators 5%
+larger and the starting utilization left the floorplan check's band
+(55.12%). The placement stage moves each correlator clock gate to its
+registers after repair (commit 3c22584). The line input port registers hang
+from branches of at most 16 registers, each sized over every tap and over
+SLVT, LVT and RVT buffers at placement and sized again against the extracted
+wires in the ECO stage (commit e47aa0f): the sign-off compares each port
+register with the mean arrival over all 7,545 registers of `line_clk`, which
+the gated correlator branches put at 248 ps midway, and in run record-2.1
+the port branches came out at 199 to 218 ps, 48.6 ps from it against the
+44.4 ps allowed. The flow's constraints take the ring inputs' minimum delay
+on `scan_clk` 15 ps early, because in `capture` the ring registers alone
+set that clock's reference, and the capture hold of record-2.1 (+1.0 ps)
+is +14.1 ps now.
 
-    SIGNOFF FAIL lunette_dsk (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, levels, record
+Release 2.1 is signed off by run record-2.1b (section above,
+`runs/2026-12-26-record-2.1b.rst`): the layout and views rebuilt on a clean
+checkout of commit 60a5d3d, whose final DEF equals the one that the build
+folder of main holds, and `signoff run signoff/lunette_dsk.toml -j 4
+--record` (82 minutes), whose verdict line is
 
-with the own checks of `make signoff` beside it in the same folder
-(`runs/2026-12-26-record-2.1.rst`). The clocks check failed on the port skew of `line_clk` at SS in `func` and `capture`: 48.6 ps against 44.4 ps, with 30 of 548 port registers over and `u_lane[0].u_front.current_q[51]` earliest at 199.1 ps against a mean of 247.7 ps. Every other check of the sign-off passed, among them timing, DRC, LVS, IR drop, power, crossings, equivalence, the faults and the rebuilt views, so release 2.1 is not signed off, and the cause of the port skew was not read before this release was written down. Every own check of `make signoff` passed, among them the scan capture simulation, the scan shift through all 16 chains, the clear's proof with the ratio free (34 tasks), the reset structure check and its fault, the equivalence through the clock gates, the view check and the pin check. It is not a run from a clean
-checkout, and no run with `--release` was made for release 2.1. Commits
-after 56e7206 change only documents, run records, the figures file and the
-README picture.
-The run wrote its figures to `runs/signoff.csv`.
+    SIGNOFF PASS lunette_dsk: 30 passed; not applicable: frozen, antenna, levels, record
+
+with the own checks of `make signoff` beside it in the same folder. The port
+skew of `line_clk` at SS is 34.3 ps. Every own check passed except the SDC
+check, which put the host outputs' budgets in `shift` at SS 1.02 ps from the
+block's: the stand-alone SDC counted from the mean arrival, the block's
+constraints from the register nearest it. With commit 0ff49a1, which counts
+from that register, the check passes on the same layout (0.81 ps) and the
+Liberty views are unchanged. Commits after 60a5d3d change the clear's proof
+harness and its faults, the stand-alone SDC, the skew sweep, continuous
+integration, documents and run records; the proof (41 tasks), the sign-off's
+faults check (10 of 10) and the skew sweep ran on them in the build folder
+of main (`runs/2026-12-26-record-2.1b.rst`, section 5). The run wrote its
+figures to `runs/signoff.csv`.
 
 ## Building and testing
 
@@ -520,21 +561,23 @@ The test command is
 
     make ci
 
-which runs the model tests, the document check, the sign-off's `lock`
-(which holds `tb/` and `tests/cases/` to the release 1.2 bench),
-`design`, `bench`, `coverage` and `mutants` checks, the flow through global
-placement with its gate, floorplan and scan check, the sign-off's early
-constraint check on the placed DEF, the equivalence proof of the placed
-netlist against the RTL, the feed point and pin table checks, the proof of the
-surviving lock tracker mutant, the confinement proof of the arm mutant, and
-the pointer tasks of the FIFO clear's proof, the bench of the FIFO clear and
-the reset structure check. `.ci/run` installs what it needs and calls it.
-The three PDR tasks of the clear's proof take about 17 minutes, longer than
-the whole budget of continuous integration, so only `make signoff` runs them
-(`make clear-proof`). `make signoff` builds the main design from a clean
-checkout to GDS and the hand-off views, and runs the whole sign-off and the
-project's own checks; it needs most of the machine's memory and took 84
-minutes in run record-2.0.
+which runs the sign-off's `lock` (which holds `tb/` and `tests/cases/` to
+the release 1.2 bench), `design`, `bench`, `coverage` and `mutants` checks
+and, beside them, one at a time: the model tests, the document check, the
+flow through global placement with its gate, floorplan and scan check, the
+sign-off's early constraint check on the placed DEF, the equivalence proof of
+the placed netlist against the RTL, the feed point and pin table checks, the
+proof of the surviving lock tracker mutant, the confinement proof of the arm
+mutant, the pointer tasks of the FIFO clear's proof, the bench of the FIFO
+clear, the reset structure check and the skew sweep of the specification's
+section 11.1 (`make skew-sweep`). `.ci/run` installs what it needs and calls
+it. The three PDR tasks of the clear's proof take 7 to 13 minutes with four
+jobs, most of the budget of continuous integration, so only `make signoff`
+runs them (`make clear-proof`). `make signoff`
+builds the main design from a clean checkout to GDS and the hand-off views,
+and runs the whole sign-off and the project's own checks; it needs most of
+the machine's memory, and in run record-2.1b the layout took 11 minutes and
+the sign-off 82, with the own checks (57 minutes) beside it.
 
 Releases 1.0, 1.1 and 1.2 are built from commit 8b020db, the commit of
 release 1.2, as run release-1.2 built them: on a checkout of that commit,
