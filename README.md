@@ -213,7 +213,7 @@ registers' branches make them the earliest line sinks, so line skew is
 because their words move in 83% of line cycles. The DRC check of the record
 and release runs drew its default windows only on the release 2.0 layout.
 
-Open in release 2.1: the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5), the test-mode bypass is gone and the line skew is 62.4 ps of the 80 ps allowed. No run with `--release` was made, because the sign-off refuses it together with `--record`, and the own SDC check of run record-2.1b failed (1.02 ps against 1 ps) on the stand-alone SDC of commit 60a5d3d; the repair passes on the same layout, but not in a whole run. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. The run `reset_partner` catches mutant 13 at 2 of its 24 stop points only, and no run stops `host_clk` around a line reset in the same way, so that a reset of one side alone counts no restart while the other clock is stopped rests on that run and on reasoning, not on a proof. `line_frees_after_read` and `no_overwrite` still pass on both faults that publish a pointer early, because the chain lemmas assumed at the first step exclude the states that the early pointer reaches; `published_after_read` and `published_after_write` fail on them, and bounded runs from power-up on the faults, which are not among the project's checks, showed `host_view_behind` failing too. The five properties that tie the handshake's synchronizers to their registers check the wiring, not the behaviour. Continuous integration runs only the pointer tasks of the clear's proof. The reference model takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew sweep (`make skew-sweep`, 65 runs) holds the row boundaries of specification section 11.1 at 100/101, 127/128 and 128/129, but saw the first overflow at 121 words, where the section's bound allows one from 118, and it cannot tell an overflow at every arm from one at some arm (122/123), because `SNAP_OVERFLOW` holds until a line reset and the locked bench reads it once. The evaluate mutant proof took 20 minutes with a job for each task. `.ci/run` passed in CI_TIME alone on a clean clone of CI_COMMIT with an empty home folder (26 min 7 s for f30ecf6), with the sign-off's function checks beside the rest.
+Open in release 2.1: the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5), the test-mode bypass is gone and the line skew is 62.4 ps of the 80 ps allowed. No run with `--release` was made, because the sign-off refuses it together with `--record`, and the own SDC check of run record-2.1b failed (1.02 ps against 1 ps) on the stand-alone SDC of commit 60a5d3d; the repair passes on the same layout, but not in a whole run. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. The run `reset_partner` catches mutant 13 at 2 of its 24 stop points only, and no run stops `host_clk` around a line reset in the same way, so that a reset of one side alone counts no restart while the other clock is stopped rests on that run and on reasoning, not on a proof. `line_frees_after_read` and `no_overwrite` still pass on both faults that publish a pointer early, because the chain lemmas assumed at the first step exclude the states that the early pointer reaches; `published_after_read` and `published_after_write` fail on them, and bounded runs from power-up on the faults, which are not among the project's checks, showed `host_view_behind` failing too. The five properties that tie the handshake's synchronizers to their registers check the wiring, not the behaviour. Continuous integration runs only the pointer tasks of the clear's proof. The reference model takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew sweep (`make skew-sweep`, 65 runs) holds the row boundaries of specification section 11.1 at 100/101, 127/128 and 128/129, but saw the first overflow at 121 words, where the section's bound allows one from 118, and it cannot tell an overflow at every arm from one at some arm (122/123), because `SNAP_OVERFLOW` holds until a line reset and the locked bench reads it once. The evaluate mutant proof took 20 minutes with a job for each task. `.ci/run` passed in 13 min 27 s alone on a clean clone of a7da99d with an empty home folder (26 min 7 s for f30ecf6), with the sign-off's function checks beside the rest; their mutants check (802 s) is most of it.
 
 ## Release
 
