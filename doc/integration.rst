@@ -1317,20 +1317,21 @@ the views of ``views/2.1``. The changes that the top sees are listed below.
        cycles, 6.59 us at 100 MHz. The four catch flops of the FIFO clear
        are reached through scan multiplexers.
    * - Clock arrivals at the port registers
-     - The mean late arrival at SS is 234.6 ps at the line input registers
-       and 242.6 ps at the host output registers, against 233.1 and 241.6 ps
-       in release 1.2, in ``func`` and ``capture`` (``make clock-report``, run
-       record-2.1b). The line input registers hang from branches of at most
-       16 registers each, sized against the extracted wires, and lie within
-       34.3 ps of the mean arrival over all ``line_clk`` registers at SS.
-       Insertion delay is at most 289.9 ps and skew at most 62.4 ps at SS,
-       over 426 clock gates behind the controllers.
+     - The mean late arrival at SS is 237.1 ps at the line input registers
+       and 243.6 ps at the host output registers, against 233.1 and 241.6 ps
+       in release 1.2, in ``func`` and ``capture`` (``make clock-report`` on
+       the sign-off's extraction, run release-2.1). The line input registers
+       hang from branches of at most 16 registers each, sized against the
+       extracted wires, and lie within 34.3 ps of the mean arrival over all
+       ``line_clk`` registers at SS. Insertion delay is at most 293.8 ps and
+       skew at most 63.0 ps at SS, over 426 clock gates behind the
+       controllers.
    * - Hand-off views
      - ``make handoff`` writes the release 2.1 views, and the LEF and Liberty
        views are kept in ``views/2.1``. The LEF's 1,186 pins equal those of
        release 1.0 (``make lef-pin-check``). Against flat timing of the
        routed block the views are at most 0.71 ps optimistic at SS and
-       0.34 ps at FF over 4,588 arcs (run record-2.1b). The stand-alone SDC
+       0.34 ps at FF over 4,588 arcs (run release-2.1). The stand-alone SDC
        counts each port budget from the register that the block's
        constraints take as reference, and its port slacks are within 0.81 ps
        of the block's in every mode and corner.
@@ -1338,4 +1339,5 @@ the views of ``views/2.1``. The changes that the top sees are listed below.
      - Setup +26.1 ps and hold +14.1 ps worst over the modes, static drop
        0.42%, 59,195 routed instances without taps and fill, 8.50% SLVT, and
        115.0 mW for the block with 19.6 mW of logic power on the line-rate
-       workload (run record-2.1b, which signs release 2.1 off).
+       workload (run record-2.1b, whose figures run release-2.1, which
+       signs release 2.1 off, found again).

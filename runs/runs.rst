@@ -372,6 +372,16 @@ measures them has run.
      -
      - 0
      - 9,100
+   * - release-2.1
+     - 29a239b
+     - main flow, release bars (PASS)
+     - 12
+     - +26.1
+     - 0
+     - +14.1
+     -
+     - 0
+     - 9,100
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -469,3 +479,7 @@ Record-2.1b is the layout and views built by ``make layout handoff`` on a
 clean checkout of 60a5d3d with an empty build folder, then ``signoff run
 --record`` with the own checks beside it; it passed, and every own check but
 the SDC check passed (see its record).
+Release-2.1 is the same layout and views rebuilt on a clean checkout of
+29a239b, which carries those figures, then ``signoff run --release`` with the
+own checks beside it; it passed, with every own check, and release 2.1 rests
+on it (see its record).

@@ -55,17 +55,20 @@ the own checks of `make signoff` beside it. It ended in `SIGNOFF PASS
 lunette_dsk: 30 passed; not applicable: frozen, antenna, levels, record`, and
 every own check passed except the SDC check, which the stand-alone SDC of
 commit 0ff49a1 passes on the same layout
-(`runs/2026-12-26-record-2.1b.rst`). The sign-off refuses `--record` and
-`--release` in one run, and no run with `--release` was made for release 2.1.
-`signoff/pending` is empty.
+(`runs/2026-12-26-record-2.1b.rst`). Run release-2.1 is the same build on a
+clean checkout of commit 29a239b, which carries those figures, then
+`signoff run signoff/lunette_dsk.toml -j 4 --release` with every own check
+beside it. It ended in `SIGNOFF PASS lunette_dsk: 31 passed; not applicable:
+frozen, antenna, levels`, and every own check passed
+(`runs/2026-12-26-release-2.1.rst`). `signoff/pending` is empty.
 
-| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db | Release 2.0: run release-2.0, commit ae1d75c | Release 2.1: run record-2.1b, commit 60a5d3d |
+| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db | Release 2.0: run release-2.0, commit ae1d75c | Release 2.1: run release-2.1, commit 29a239b |
 |---|---|---|---|---|---|---|
 | Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst | +26.0 ps worst | +25.7 ps worst | +26.1 ps worst |
 | Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst | +12.8 ps worst | +13.5 ps worst | +14.1 ps worst |
 | Port budgets, slew, capacitance, clock checks | the specification's | met | met | met | met | met (port skew of line_clk at SS 34.3 ps, limit 44.4 ps) |
-| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps | 296.5 ps and 273.1 ps, through the gates | 289.9 ps and 266.2 ps, through the gates |
-| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps | 71.6 ps and 36.6 ps, over gated and ungated sinks | 62.4 ps and 30.8 ps, over gated and ungated sinks |
+| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps | 296.5 ps and 273.1 ps, through the gates | 293.8 ps and 267.6 ps, through the gates |
+| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps | 71.6 ps and 36.6 ps, over gated and ungated sinks | 63.0 ps and 31.5 ps, over gated and ungated sinks |
 | SLVT share | 25% at most | 6.21% | 6.21% | 6.24% | 7.48% | 8.50% |
 | Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) |
 | Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) | 50,394 synthesized, 57,069 routed (taps and fill aside) | 49,779 synthesized, 58,579 routed (taps and fill aside) | 49,946 synthesized, 59,195 routed (taps and fill aside) |
@@ -74,15 +77,15 @@ commit 0ff49a1 passes on the same layout
 | Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% | 0.58% | 0.42% | 0.42% |
 | Power, line-rate workload | estimate | 129.6 mW | 129.6 mW | 129.6 mW | 115.0 mW | 115.0 mW |
 | Logic power (`power_mw` less `macro_power_mw`), line-rate workload | 24.0 mW at most in release 2.0 (70% of release 1.2's 34.3 mW) | | | 34.3 mW (run power-1.2) | 19.6 mW | 19.6 mW |
-| Mean late clock arrival at the port registers, SS, func and capture | within 10 ps of release 1.2's | | | 233.1 ps line inputs, 241.6 ps host outputs | 233.0 ps and 244.6 ps | 234.6 ps and 242.6 ps |
+| Mean late clock arrival at the port registers, SS, func and capture | within 10 ps of release 1.2's | | | 233.1 ps line inputs, 241.6 ps host outputs | 233.0 ps and 244.6 ps | 237.1 ps and 243.6 ps |
 | Routing, DRC and LVS | no marker, stock classes only | clean | clean | clean | clean | clean |
 | Equivalence, RTL match, crossings, gate simulation | pass | pass | pass | pass | pass (own equivalence through the clock gates too) | pass (own equivalence through the clock gates too) |
-| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% | 99.7% and 98.6% | 100.0% and 99.3% |
+| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% | 99.7% and 98.6% | 99.7% and 98.6% (100.0% and 99.3% with the extra benches, record-2.1b) |
 | Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, record-1.2) | 29 of 30 and 15 of 20 by the design's own bench (30 of 30 and 17 of 20 with the second bench, record-2.0; survivors 92, 107 and 108 proved equal) | 28 of 30 and 16 of 20 by the design's own bench (30 of 30 and 17 of 20 with the extra benches, record-2.1b; survivors 92, 106 and 108 proved equal) |
-| Planted faults | each caught | 5 of 5 | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8 (10 of 10 with the two FIFO faults, `--only faults` run on 5c28acc) |
-| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 34 tasks (41 tasks on 0ff49a1) |
+| Planted faults | each caught | 5 of 5 | 8 of 8 | 8 of 8 | 8 of 8 | 10 of 10 |
+| FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 41 tasks |
 | Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.18 ps at FF | 0.62 ps at SS, 0.24 ps at FF | 0.71 ps at SS, 0.34 ps at FF |
-| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps | 0.92 ps | 1.02 ps, **fails** (0.81 ps on 0ff49a1) |
+| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps | 0.92 ps | 0.81 ps |
 | Scan shift through every chain | 16 chains | 16 pass | 16 pass | 16 pass | 16 pass | 16 pass |
 | Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch |
 | Scan capture, routed netlist, 64 patterns | no unknown but the SRAM shadow | pass, shadow 1,024 (capture-1.0) | fails all 32 resets-high patterns (capture-1.1) | pass, shadow 1,024 | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) |
@@ -125,8 +128,8 @@ or check that fails on release 2.0, the clear's proof with its new reset
 structure and with every synchronizer's input taken from the RTL, two faults
 of the FIFO pointers, the run that catches mutant 13, the reference model of
 the repaired tracker and front end, the skew sweep, a new layout with its
-port branches sized against the extracted wires, its views, and its record
-run record-2.1b, which signs it off; and the document
+port branches sized against the extracted wires, its views, its record run
+record-2.1b and its release run release-2.1, which signs it off; and the document
 corrections filed beside it (interface sections 2.3, 5.3, 6, 7, 8 and 9,
 specification sections 2.3, 3.6, 3.12, 10 and 11, integration notes sections
 4 and 7).
@@ -213,7 +216,7 @@ registers' branches make them the earliest line sinks, so line skew is
 because their words move in 83% of line cycles. The DRC check of the record
 and release runs drew its default windows only on the release 2.0 layout.
 
-Open in release 2.1: the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5), the test-mode bypass is gone and the line skew is 62.4 ps of the 80 ps allowed. No run with `--release` was made, because the sign-off refuses it together with `--record`, and the own SDC check of run record-2.1b failed (1.02 ps against 1 ps) on the stand-alone SDC of commit 60a5d3d; the repair passes on the same layout, but not in a whole run. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. The run `reset_partner` catches mutant 13 at 2 of its 24 stop points only, and no run stops `host_clk` around a line reset in the same way, so that a reset of one side alone counts no restart while the other clock is stopped rests on that run and on reasoning, not on a proof. `line_frees_after_read` and `no_overwrite` still pass on both faults that publish a pointer early, because the chain lemmas assumed at the first step exclude the states that the early pointer reaches; `published_after_read` and `published_after_write` fail on them, and bounded runs from power-up on the faults, which are not among the project's checks, showed `host_view_behind` failing too. The five properties that tie the handshake's synchronizers to their registers check the wiring, not the behaviour. Continuous integration runs only the pointer tasks of the clear's proof. The reference model takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew sweep (`make skew-sweep`, 65 runs) holds the row boundaries of specification section 11.1 at 100/101, 127/128 and 128/129, but saw the first overflow at 121 words, where the section's bound allows one from 118, and it cannot tell an overflow at every arm from one at some arm (122/123), because `SNAP_OVERFLOW` holds until a line reset and the locked bench reads it once. The evaluate mutant proof took 20 minutes with a job for each task. `.ci/run` passed in 13 min 27 s alone on a clean clone of a7da99d with an empty home folder (26 min 7 s for f30ecf6), with the sign-off's function checks beside the rest; their mutants check (802 s) is most of it.
+Open in release 2.1: the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5), the test-mode bypass is gone and the line skew is 62.4 ps of the 80 ps allowed. At the release bars mutants 12, 13, 91, 92, 106 and 108 survive the design's own bench; the extra benches catch 12, 13 and 91, and 92, 106 and 108 are proved equal. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. The run `reset_partner` catches mutant 13 at 2 of its 24 stop points only, and no run stops `host_clk` around a line reset in the same way, so that a reset of one side alone counts no restart while the other clock is stopped rests on that run and on reasoning, not on a proof. `line_frees_after_read` and `no_overwrite` still pass on both faults that publish a pointer early, because the chain lemmas assumed at the first step exclude the states that the early pointer reaches; `published_after_read` and `published_after_write` fail on them, and bounded runs from power-up on the faults, which are not among the project's checks, showed `host_view_behind` failing too. The five properties that tie the handshake's synchronizers to their registers check the wiring, not the behaviour. Continuous integration runs only the pointer tasks of the clear's proof. The reference model takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew sweep (`make skew-sweep`, 65 runs) holds the row boundaries of specification section 11.1 at 100/101, 127/128 and 128/129, but saw the first overflow at 121 words, where the section's bound allows one from 118, and it cannot tell an overflow at every arm from one at some arm (122/123), because `SNAP_OVERFLOW` holds until a line reset and the locked bench reads it once. The evaluate mutant proof took 20 minutes with a job for each task. `.ci/run` passed in 13 min 27 s alone on a clean clone of a7da99d with an empty home folder (26 min 7 s for f30ecf6), with the sign-off's function checks beside the rest; their mutants check (802 s) is most of it.
 
 ## Release
 
@@ -534,26 +537,26 @@ on `scan_clk` 15 ps early, because in `capture` the ring registers alone
 set that clock's reference, and the capture hold of record-2.1 (+1.0 ps)
 is +14.1 ps now.
 
-Release 2.1 is signed off by run record-2.1b (section above,
-`runs/2026-12-26-record-2.1b.rst`): the layout and views rebuilt on a clean
-checkout of commit 60a5d3d, whose final DEF equals the one that the build
-folder of main holds, and `signoff run signoff/lunette_dsk.toml -j 4
---record` (82 minutes), whose verdict line is
-
-    SIGNOFF PASS lunette_dsk: 30 passed; not applicable: frozen, antenna, levels, record
-
-with the own checks of `make signoff` beside it in the same folder. The port
-skew of `line_clk` at SS is 34.3 ps. Every own check passed except the SDC
-check, which put the host outputs' budgets in `shift` at SS 1.02 ps from the
+Run record-2.1b (section above, `runs/2026-12-26-record-2.1b.rst`) rebuilt
+the layout and views on a clean checkout of commit 60a5d3d and ran `signoff
+run signoff/lunette_dsk.toml -j 4 --record` (82 minutes), which passed with
+a port skew of 34.3 ps for `line_clk` at SS and wrote its figures to
+`runs/signoff.csv`. Every own check beside it passed except the SDC check,
+which put the host outputs' budgets in `shift` at SS 1.02 ps from the
 block's: the stand-alone SDC counted from the mean arrival, the block's
-constraints from the register nearest it. With commit 0ff49a1, which counts
-from that register, the check passes on the same layout (0.81 ps) and the
-Liberty views are unchanged. Commits after 60a5d3d change the clear's proof
-harness and its faults, the stand-alone SDC, the skew sweep, continuous
-integration, documents and run records; the proof (41 tasks), the sign-off's
-faults check (10 of 10) and the skew sweep ran on them in the build folder
-of main (`runs/2026-12-26-record-2.1b.rst`, section 5). The run wrote its
-figures to `runs/signoff.csv`.
+constraints from the register nearest it. Commit 0ff49a1 counts from that
+register, and the Liberty views are unchanged. Release 2.1 is commit 29a239b
+and rests on run release-2.1 (`runs/2026-12-26-release-2.1.rst`): the same
+build on a clean checkout of that commit, whose final DEF equals
+record-2.1b's, then `signoff run signoff/lunette_dsk.toml -j 4 --release` (92
+minutes), whose verdict line is
+
+    SIGNOFF PASS lunette_dsk: 31 passed; not applicable: frozen, antenna, levels
+
+with its record check finding the 20 figures of record-2.1b, its faults check
+passing all ten faults, and every own check of `make signoff` and the skew
+sweep passing beside it, the SDC check at 0.81 ps and the clear's proof with
+41 tasks among them.
 
 ## Building and testing
 
