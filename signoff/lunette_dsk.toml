@@ -182,13 +182,14 @@ files    = ["tb/lunette_dsk_power_tb.sv"]
 plusargs = ["+test=candidate_drop", "+test=lock_loss"]
 
 # Events at the ports: a host clock stop after a read is loaded, a line reset
-# just after a common word, a shorter MARKER_PERIOD in LOCK and in SEARCH, and
-# a host reset while line_clk is stopped in a clear
+# just after a common word, a shorter MARKER_PERIOD in LOCK and in SEARCH, a
+# host reset while line_clk is stopped in a clear, and a host reset inside a
+# ring reset that holds the host configuration back
 [[extra_bench]]
 top      = "lunette_dsk_events_tb"
 files    = ["tb/lunette_dsk_events_tb.sv"]
 plusargs = ["+test=read_stop", "+test=reset_window", "+test=period_locked", "+test=period_search",
-            "+test=reset_partner"]
+            "+test=reset_partner", "+test=late_load"]
 
 # -----------------------------------------------------------------------------
 # Hand-off views

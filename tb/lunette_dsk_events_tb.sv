@@ -1,5 +1,5 @@
 // =============================================================================
-// lunette_dsk_events_tb.sv : read stop, resets and marker period changes
+// lunette_dsk_events_tb.sv : read stop, resets, marker period changes and a late host load
 // =============================================================================
 
 `timescale 1ns / 1ps
@@ -88,6 +88,14 @@ module lunette_dsk_events_tb;
   localparam real         PARTNER_SLOW       = 8.0;  // line_clk period of the first edges after the stop
   localparam int          PARTNER_SLOW_EDGES = 8;
   localparam real         PARTNER_SETTLE_NS  = 100.0;
+
+  // late_load
+  localparam int          LATE_PERIOD        = 256;
+  localparam int          LATE_AFTER_COMMON  = 4;    // earliest lanes' words after their common word at the ring reset
+  localparam int          LATE_RING_CYCLES   = 800;  // ring reset, 3.2 us
+  localparam int          LATE_HOST_DELAY    = 2;    // ring cycles from the ring reset to the host reset
+  localparam int          LATE_FILL          = 120;  // earliest lanes' words from the next common word when the line stops
+  localparam real         LATE_RESUME_NS     = 200.0;
 
   // ===========================================================================
   // Device under test
@@ -330,6 +338,7 @@ module lunette_dsk_events_tb;
   longint line_cycles = 0;
   bit     streaming   = 1'b0;
   bit     line_hold   = 1'b0;
+  bit     greedy      = 1'b0;
   int     valid_on    = 7;
   int     valid_off   = 1;
   int     valid_phase = 0;
@@ -351,6 +360,10 @@ module lunette_dsk_events_tb;
   int     fill_lane    = 0;
   int     fill_target  = 0;
   longint expect_index = -1;
+
+  // Line stop after a stream index of one lane
+  int     hold_lane    = 0;
+  longint hold_index   = -1;
 
   // Last stream index presented on a lane
   function automatic longint lane_index(input int lane);
@@ -410,6 +423,9 @@ module lunette_dsk_events_tb;
         valid = 1'b1;
         burst_left--;
       end
+      else if (greedy) begin
+        valid = rule_level + 1 - min_int(rule_floor, rule_level) <= BURST_ALLOWANCE;
+      end
       else begin
         valid = next_valid();
       end
@@ -429,6 +445,10 @@ module lunette_dsk_events_tb;
       end
       line_valid = '1;
       words++;
+      if (hold_index >= 0 && lane_index(hold_lane) >= hold_index) begin
+        line_hold  = 1'b1;
+        hold_index = -1;
+      end
       if (reset_lane >= 0 && lane_index(reset_lane) == reset_index) begin
         reset_left       = LINE_RESET_CYCLES;
         reset_words_left = WINDOW_DROPPED;
@@ -456,6 +476,7 @@ module lunette_dsk_events_tb;
   // read, not a new start.
   int         start_step    = 0;
   bit         reading       = 1'b0;
+  longint     delivered     = 0;
   int         starts        = 0;
   longint     checked_words = 0;
   longint     start_checked = 0;
@@ -584,6 +605,7 @@ module lunette_dsk_events_tb;
       end
       lock_seen = host_lock;
       if (host_valid) begin
+        delivered++;
         check_word(host_data);
       end
     end
@@ -1026,6 +1048,99 @@ module lunette_dsk_events_tb;
     end
   endtask
 
+  // late_load: two groups of lanes 96 words apart, at the burst limit. Four
+  //   words after a common word of the earliest lanes, ring_rst_n falls for
+  //   LATE_RING_CYCLES ring cycles, and a host reset comes and goes inside
+  //   it, so the host configuration is loaded only after the ring reset. The
+  //   line stops when the earliest lanes hold LATE_FILL words from the next
+  //   common word, and sends at the burst limit again from the first word
+  //   delivered after the ring reset, or LATE_RESUME_NS after it. Interface
+  //   section 2.3: once the host configuration has been loaded no FIFO may
+  //   overflow, so SNAP_OVERFLOW must stay 0, no restart may be counted, and
+  //   one start must read for three marker periods.
+  task automatic run_late_load();
+    logic [31:0] overflow;
+    logic [31:0] events;
+    longint      common;
+    longint      resume_index;
+    longint      delivered_before;
+    realtime     release_time;
+    int          early;
+    int          late;
+    int          fill_words;
+    int          starts_before;
+
+    skew       = '{0, 96, 0, 96, 96, 0, 96, 0};
+    offset     = '{5, 17, 30, 44, 50, 63, 0, 26};
+    early      = earliest_lane();
+    late       = latest_lane();
+    fill_words = LATE_FILL;
+    void'($value$plusargs("fill=%d", fill_words));
+
+    // The reset values, so that the ring's reset changes no configuration
+    reset_block();
+    configure(LATE_PERIOD, RESET_THRESHOLDS, 32'h0);
+    greedy    = 1'b1;
+    streaming = 1'b1;
+    wait_reading(1, 2 * LATE_PERIOD, stream_base + 16 * LATE_PERIOD, late);
+
+    // Ring reset, and a host reset inside it
+    common = (lane_index(early) / LATE_PERIOD + 1) * LATE_PERIOD;
+    wait_index(early, common + LATE_AFTER_COMMON);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    starts_before = starts;
+    hold_lane  = early;
+    hold_index = common + LATE_PERIOD + fill_words - 1;
+    fork
+      begin
+        repeat (LATE_RING_CYCLES) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join_none
+    repeat (LATE_HOST_DELAY) @(negedge ring_clk);
+    host_reset();
+    note($sformatf("ring reset at stream index %0d of lane %0d, host reset inside it", lane_index(early), early));
+
+    // Line stopped until the first word delivered after the ring reset
+    wait (ring_rst_n);
+    release_time = $realtime;
+    delivered_before = delivered;
+    if (!line_hold) begin
+      fail($sformatf("line still running at the end of the ring reset, at stream index %0d of lane %0d",
+                     lane_index(early), early));
+    end
+    while (delivered == delivered_before && $realtime - release_time < LATE_RESUME_NS) begin
+      @(negedge line_clk);
+    end
+    note($sformatf("line stopped after stream index %0d of lane %0d, sends again %0.1f ns after the ring reset with %0d words delivered",
+                   lane_index(early), early, $realtime - release_time, delivered - delivered_before));
+    line_hold    = 1'b0;
+    resume_index = lane_index(late);
+
+    // Three marker periods of reading
+    while (!(reading && expect_index >= resume_index + 3 * LATE_PERIOD) &&
+           lane_index(late) < resume_index + 8 * LATE_PERIOD) begin
+      @(negedge line_clk);
+    end
+    snapshot(overflow, events);
+    note($sformatf("SNAP_OVERFLOW %02h, %0d restarts, %0d starts after the host reset",
+                   overflow[7:0], events[15:0], starts - starts_before));
+    if (overflow[7:0] != 8'h00) begin
+      fail($sformatf("SNAP_OVERFLOW %02h after the host configuration was loaded, expected 00", overflow[7:0]));
+    end
+    if (events[15:0] != 16'd0) begin
+      fail($sformatf("%0d restarts in SNAP_EVENTS after the host reset, expected none", events[15:0]));
+    end
+    if (starts - starts_before != 1) begin
+      fail($sformatf("%0d starts after the host reset, expected one", starts - starts_before));
+    end
+    if (expect_index < resume_index + 3 * LATE_PERIOD) begin
+      fail($sformatf("words delivered up to stream index %0d, expected %0d", expect_index - 1,
+                     resume_index + 3 * LATE_PERIOD));
+    end
+  endtask
+
   initial begin : run
     if (!$value$plusargs("test=%s", test)) begin
       test = "read_stop";
@@ -1042,6 +1157,7 @@ module lunette_dsk_events_tb;
       "period_locked": run_period_locked();
       "period_search": run_period_search();
       "reset_partner": run_reset_partner();
+      "late_load":     run_late_load();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
