@@ -6,7 +6,7 @@ FORMAL         ?= build/formal
 FORMAL_THREADS ?= 2
 ARM_MUTANT     := $(FORMAL)/arm_mutant
 ARM_MUTANT_SOURCES := formal/arm_mutant.sby formal/arm_mutant.py formal/lunette_dsk_arm_miter.sv \
-                      rtl/lunette_dsk_pkg.sv rtl/lunette_dsk_arm.sv rtl/lunette_dsk_lock.sv
+                      rtl/lunette_dsk_pkg.sv rtl/lunette_dsk_sync.sv rtl/lunette_dsk_arm.sv rtl/lunette_dsk_lock.sv
 
 # The sign-off's mutant 11 (stop stuck at 0 in the start term of the arm)
 # must be proved equal, and a copy with stop stuck at 0 in the condition

@@ -25,8 +25,8 @@ timeout 300
 smtbmc yices
 
 [script]
-ports: read_slang lunette_dsk_pkg.sv lunette_dsk_arm.sv lunette_dsk_arm_mutant.sv lunette_dsk_arm_miter.sv --top lunette_dsk_arm_miter
-writing: read_slang lunette_dsk_pkg.sv lunette_dsk_arm.sv lunette_dsk_arm_mutant.sv lunette_dsk_arm_miter.sv --top lunette_dsk_arm_miter -G DOWN_CYCLES=130
+ports: read_slang lunette_dsk_pkg.sv lunette_dsk_sync.sv lunette_dsk_arm.sv lunette_dsk_arm_mutant.sv lunette_dsk_arm_miter.sv --top lunette_dsk_arm_miter
+writing: read_slang lunette_dsk_pkg.sv lunette_dsk_sync.sv lunette_dsk_arm.sv lunette_dsk_arm_mutant.sv lunette_dsk_arm_miter.sv --top lunette_dsk_arm_miter -G DOWN_CYCLES=130
 ports: prep -top lunette_dsk_arm_miter
 writing: prep -top lunette_dsk_arm_miter
 lock_facts: read_slang lunette_dsk_pkg.sv lunette_dsk_lock.sv lunette_dsk_arm_miter.sv --top lunette_dsk_lock_facts
@@ -35,7 +35,9 @@ lock_facts: prep -top lunette_dsk_lock_facts
 [files]
 rtl/lunette_dsk_pkg.sv
 formal/lunette_dsk_arm_miter.sv
+ports: rtl/lunette_dsk_sync.sv
 ports: rtl/lunette_dsk_arm.sv
+writing: rtl/lunette_dsk_sync.sv
 writing: rtl/lunette_dsk_arm.sv
 lock_facts: rtl/lunette_dsk_lock.sv
 equivalent: build/formal/arm_mutant/equivalent/lunette_dsk_arm_mutant.sv

@@ -16,7 +16,8 @@ module lunette_dsk_arm_miter
   input  logic [LANES-1:0]           marker_flag,
   input  logic [LANES-1:0]           shift_valid,
   input  logic [LANES-1:0]           lock_loss_pulse,
-  input  logic                       clear_busy
+  input  logic                       clear_busy,
+  input  logic                       host_reload_request
 );
 
   typedef struct packed {
@@ -30,7 +31,7 @@ module lunette_dsk_arm_miter
 
   lunette_dsk_arm u_arm (
     .clk, .rst_n, .cfg_map_override, .lane_locked, .marker_lane, .marker_flag,
-    .shift_valid, .lock_loss_pulse, .clear_busy,
+    .shift_valid, .lock_loss_pulse, .clear_busy, .host_reload_request,
     .write_enable  (arm.write_enable),
     .lane_number   (arm.lane_number),
     .restart_pulse (arm.restart_pulse)
@@ -38,7 +39,7 @@ module lunette_dsk_arm_miter
 
   lunette_dsk_arm_mutant u_mutant (
     .clk, .rst_n, .cfg_map_override, .lane_locked, .marker_lane, .marker_flag,
-    .shift_valid, .lock_loss_pulse, .clear_busy,
+    .shift_valid, .lock_loss_pulse, .clear_busy, .host_reload_request,
     .write_enable  (mutant.write_enable),
     .lane_number   (mutant.lane_number),
     .restart_pulse (mutant.restart_pulse)
@@ -71,6 +72,8 @@ module lunette_dsk_arm_miter
     if (cycle == 2'd0) begin
       same_start: assume (
           u_mutant.reset_n_q     == u_arm.reset_n_q &&
+          u_mutant.u_host_reload_sync.stage1_q == u_arm.u_host_reload_sync.stage1_q &&
+          u_mutant.u_host_reload_sync.stage2_q == u_arm.u_host_reload_sync.stage2_q &&
           u_mutant.map_ready_q   == u_arm.map_ready_q &&
           u_mutant.gap_q         == u_arm.gap_q &&
           u_mutant.armed_q       == u_arm.armed_q &&
@@ -91,6 +94,8 @@ module lunette_dsk_arm_miter
     if (started) begin
       same_registers: assert (
           u_mutant.reset_n_q     == u_arm.reset_n_q &&
+          u_mutant.u_host_reload_sync.stage1_q == u_arm.u_host_reload_sync.stage1_q &&
+          u_mutant.u_host_reload_sync.stage2_q == u_arm.u_host_reload_sync.stage2_q &&
           u_mutant.map_ready_q   == u_arm.map_ready_q &&
           u_mutant.gap_q         == u_arm.gap_q &&
           u_mutant.armed_q       == u_arm.armed_q &&

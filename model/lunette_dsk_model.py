@@ -794,6 +794,7 @@ class Block:
         self.line_request_sync  = Synchronizer()
         self.line_snapshot_ack  = 0
         self.line_snapshot_sync = Synchronizer()
+        self.host_reload_sync   = Synchronizer(reset_value=1)
 
     def _host_reset_state(self):
         self.host_configuration = Configuration()
@@ -939,6 +940,10 @@ class Block:
         read_seen = self.read_sync.stage2
         self.read_sync.clock(self.read_pointer)
 
+        # The arm waits for the host configuration, requested from a host reset until it is loaded
+        host_reload = self.host_reload_sync.stage2[0]
+        self.host_reload_sync.clock([0 if self.host_loaded else 1])
+
         request = self.line_request_sync.clock([self.ring.request["line"]])[0]
         if request and not self.line_ack:
             held = self.ring.held["line"]
@@ -1009,7 +1014,8 @@ class Block:
         if any(predicted):
             self.gap = 0
 
-        if not self.armed and any(predicted) and gap >= CLUSTER_GAP and not clearing and all(self.locked):
+        if (not self.armed and not host_reload and any(predicted) and gap >= CLUSTER_GAP and not clearing
+                and all(self.locked)):
             numbers = [tracker.lane_number for tracker in self.trackers]
             if is_permutation(numbers) or self.line_configuration.map_override:
                 self.armed = True

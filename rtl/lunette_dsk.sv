@@ -228,18 +228,19 @@ module lunette_dsk
   end
 
   lunette_dsk_arm u_arm (
-    .clk              (line_core_clk),
-    .rst_n            (line_rst_n),
-    .cfg_map_override (cfg_line_map_override),
-    .lane_locked      (lane_locked),
-    .marker_lane      (lane_marker_lane),
-    .marker_flag      (lane_marker_flag),
-    .shift_valid      (lane_shift_valid),
-    .lock_loss_pulse  (lock_loss_pulse),
-    .clear_busy       (clear_busy),
-    .write_enable     (lane_write_enable),
-    .lane_number      (lane_number),
-    .restart_pulse    (restart_pulse)
+    .clk                 (line_core_clk),
+    .rst_n               (line_rst_n),
+    .cfg_map_override    (cfg_line_map_override),
+    .lane_locked         (lane_locked),
+    .marker_lane         (lane_marker_lane),
+    .marker_flag         (lane_marker_flag),
+    .shift_valid         (lane_shift_valid),
+    .lock_loss_pulse     (lock_loss_pulse),
+    .clear_busy          (clear_busy),
+    .host_reload_request (ring_host_reload_request),
+    .write_enable        (lane_write_enable),
+    .lane_number         (lane_number),
+    .restart_pulse       (restart_pulse)
   );
 
   // ===========================================================================

@@ -16,6 +16,7 @@ module lunette_dsk_arm
   input  logic [LANES-1:0]             shift_valid,
   input  logic [LANES-1:0]             lock_loss_pulse,
   input  logic                         clear_busy,
+  input  logic                         host_reload_request,
 
   output logic [LANES-1:0]             write_enable,
   output logic [LANES*LANE_BITS-1:0]   lane_number,
@@ -82,6 +83,27 @@ module lunette_dsk_arm
   end
 
   // ---------------------------------------------------------------------------
+  // Host configuration
+  // ---------------------------------------------------------------------------
+
+  // The host port requests its configuration from a host reset until the ring
+  // has delivered it, and the common read waits for that load. The arm waits
+  // for it too, so no lane writes before the read may start, and a read starts
+  // only from an arm raised with the host configuration loaded. The host reset
+  // that raises the request also starts a clear, which drops the arm.
+  logic host_reload_sync;
+
+  lunette_dsk_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_host_reload_sync (
+    .clk   (clk),
+    .rst_n (reset_n_q),
+    .d     (host_reload_request),
+    .q     (host_reload_sync)
+  );
+
+  // ---------------------------------------------------------------------------
   // Arm
   // ---------------------------------------------------------------------------
 
@@ -94,7 +116,7 @@ module lunette_dsk_arm
 
   assign lock_lost = |lock_loss_pulse;
   assign stop      = clear_busy | lock_lost;
-  assign start     = ~armed_q & map_ready_q & any_flag & gap_open & ~stop;
+  assign start     = ~armed_q & ~host_reload_sync & map_ready_q & any_flag & gap_open & ~stop;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin

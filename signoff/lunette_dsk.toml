@@ -119,7 +119,7 @@ scheme = "synchroniser"
 from   = ["u_ring.line_config_request*", "u_ring.host_config_request*", "u_ring.snapshot_request*",
           "u_ring_line_port.config_acknowledge*", "u_ring_line_port.snapshot_acknowledge*", "u_ring_line_port.reload_request*",
           "u_ring_host_port.config_acknowledge*", "u_ring_host_port.snapshot_acknowledge*", "u_ring_host_port.reload_request*"]
-reason = "four-phase request and acknowledge levels between the ring node and its line and host ports"
+reason = "four-phase request and acknowledge levels between the ring node and its line and host ports; the host port's reload request is also synchronized alone into the arm, which waits for the host configuration"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -478,6 +478,23 @@ def test_host_reset_restarts_on_a_marker():
     assert block.result.clears[-1][1] == "host reset"
 
 
+def test_arm_waits_for_the_host_configuration():
+    # A host reset inside a ring reset of 800 ring cycles: the host configuration is loaded only after the
+    # ring reset, and no lane may be armed before then
+    block = reset_block(model.Configuration(thresholds=0x5204))
+    block.run(2600)
+    arms = len(block.result.arms)
+    start_ns = block.next_edge()[0] / model.UNITS_PER_NS
+    block.schedule_reset("ring", start_ns, 800)
+    block.schedule_reset("host", start_ns + 8)
+    block.run_ns(start_ns + 3150)
+    assert not block.host_loaded and all(block.lock_flags())
+    assert len(block.result.arms) == arms
+    block.run_ns(start_ns + 6000)
+    assert block.host_loaded and len(block.result.arms) == arms + 1
+    assert not block.result.overflows and not model.check_outputs(block)
+
+
 def test_line_reset_starts_the_window_afresh():
     # The reload arrives before the first valid word after the reset, whose window with the last word
     # before the reset would hold the first common word of every lane
