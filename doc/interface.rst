@@ -269,9 +269,8 @@ reference.
 2.3 Demapper rules
 ------------------
 
-The demapper must meet the rules below, under which no FIFO overflows once
-the host configuration has been loaded ("Lunette-DSK specification", section
-4.2).
+The demapper must meet the rules below, under which no FIFO overflows
+("Lunette-DSK specification", section 4.2).
 
 * All eight ``line_valid`` bits are equal in every cycle.
 * In every window of N consecutive ``line_clk`` cycles, each lane carries at
@@ -363,7 +362,8 @@ document. What each port shows during and after each reset is listed below.
    * - ``host_rst_n``
      - ``host_valid`` and ``host_lock`` are 0 from the first rising edge that
        samples ``host_rst_n`` low, and stay 0 for the rest of the reset.
-     - ``host_valid`` stays 0 until the common read starts again.
+     - ``host_valid`` stays 0 until the common read starts again, from the
+       first arm after the host configuration has been reloaded (section 6).
        ``host_lock`` shows the synchronized lock flags within four host cycles.
    * - ``ring_rst_n``
      - A flit in a cycle with ``ring_rst_n`` low is neither performed nor
@@ -551,9 +551,9 @@ cycles, and on locked lanes it can cause bad markers. The final combination is
 always loaded.
 
 After a reset of a fast domain, that domain uses the reset values until its
-reload has arrived. The lanes do not search, and the host does not start the
-common read, before then. After a ring reset both domains receive the reset
-configuration. A domain whose values do not change is not disturbed.
+reload has arrived. The lanes do not search, and after a host reset the arm
+does not rise and the host does not start the common read, before then. After
+a ring reset both domains receive the reset configuration. A domain whose values do not change is not disturbed.
 
 In the line domain a new pattern, threshold or count takes effect at the edge
 at which it is loaded, and a new marker period at the next predicted common
@@ -622,7 +622,8 @@ does not change. The fields are counted as below.
      - Restarts, that is FIFO clears started by an overflow, a lock loss or
        the skew check. A clear started by ``line_rst_n`` or ``host_rst_n`` is
        not counted, and a cause that joins a clear in progress is not counted
-       again.
+       again. A host configuration reloaded late after a host reset starts no
+       clear, because the arm waits for it, so nothing is counted.
      - 16 bits
      - saturates at 0xFFFF
      - host reset

@@ -164,7 +164,7 @@ listed below.
      - ring and each fast domain
      - four-phase levels with held registers (section 3.10)
    * - Configuration reload request
-     - each fast domain to ring
+     - each fast domain to ring, and the host's to line
      - level
    * - Snapshot request and acknowledge
      - ring and each fast domain
@@ -220,10 +220,10 @@ A reset of one domain alone has the effects below.
        locked, the arm drops and is raised again at the next marker cluster,
        and ``host_valid`` stays low until the common read starts again. The
        host counters are cleared. The host configuration returns to its reset
-       values and is reloaded from the ring, and the common read does not start
-       until that reload has arrived. The arm can rise before then, so while
-       the ring holds the reload back the earliest lanes can overflow, which
-       ``SNAP_OVERFLOW`` and the restart count show.
+       values and is reloaded from the ring. The arm does not rise and the
+       common read does not start until that reload has arrived, however long
+       the ring holds it back, so the read then starts from the first arm
+       raised after the reload (section 3.7).
    * - ``ring_rst_n``
      - Every ring register returns to its reset value and the snapshot
        registers read 0. The pending flags are set, so the fast domains receive
@@ -694,7 +694,11 @@ in LOCK. A lane that locks on the marker that found it (a ``LOCK_COUNT`` of 0 or
 arm could rise in the middle of that cluster. The arm rises at a predicted
 common word that arrives with the gap counter at 128, provided that every lane
 is in LOCK, that the lane numbers form a permutation of 0 to 7 or
-``MAP_OVERRIDE`` is set, and that no FIFO clear is in progress.
+``MAP_OVERRIDE`` is set, that no FIFO clear is in progress, and that the host
+configuration has been loaded. The last condition is the host port's reload
+request (section 3.10) through a two-flop synchronizer in the arm, so no lane
+writes its FIFO before the common read may start. The host reset that raises
+that request also starts a clear, which drops the arm.
 
 The marker period is at least 256 words and the skew at most 96 words, so the
 common words of one marker instance form a cluster in which every gap is at most
@@ -968,9 +972,12 @@ words or more.
 
 The common read starts when every lane holds at least one word, which is the
 common word of its first marker, and not before the host configuration has
-been loaded after a host reset. At that start the controller compares the eight
-synchronized write pointers, which count from zero after the clear and do not
-wrap before the start. If the largest minus the smallest exceeds
+been loaded after a host reset. The arm waits for that load too (section
+3.4), so a read after a late load starts from an arm raised after the load,
+and the earliest lanes then hold no more than the skew and the words of the
+start decision, as section 4.2 assumes; the late load causes no clear. At
+that start the controller compares the eight synchronized write pointers,
+which count from zero after the clear and do not wrap before the start. If the largest minus the smallest exceeds
 ``SKEW_CHECK_WORDS`` (100), it requests a clear. The limit is the skew limit of
 96 words plus the words that the synchronizers and the start decision let one
 lane write before another is seen. The comparison is pipelined (a register,
@@ -1027,6 +1034,7 @@ by a four-phase level handshake. The ring keeps one pending flag per fast domain
 It is set by every write to a register with a field of that domain and by a
 reload request from that domain. The reload request is raised by the domain's
 reset (reset value 1) and held until the domain has loaded a configuration.
+The host's request also holds the arm down (section 3.4).
 The line domain takes only ``MAP_OVERRIDE`` from ``CONTROL`` and nothing from
 ``LANE_MAP``, so a write to ``LANE_MAP`` sets only the host flag and a write to
 ``CONTROL`` sets both. A transfer runs as follows:
