@@ -209,13 +209,13 @@ $(ROUTED_PICTURE): $(STAMPS)/routed_picture.hash
 # -----------------------------------------------------------------------------
 
 # Views for the top, from the final database. The LEF and the two Liberty
-# views are small and are kept in views/2.1 as well, where sign-off compares
-# them with the ones built here. The views of releases 1.0 to 2.0 stay in
-# views/, views/1.1, views/1.2 and views/2.0.
+# views are small and are kept in views/2.2 as well, where sign-off compares
+# them with the ones built here. The views of releases 1.0 to 2.1 stay in
+# views/, views/1.1, views/1.2, views/2.0 and views/2.1.
 HANDOFF_DIR   ?= $(BUILD)/handoff
 HANDOFF_FINAL ?= $(FINAL)
-HANDOFF_VIEWS ?= views/2.1
-HANDOFF_TITLE ?= $(DESIGN) release 2.1
+HANDOFF_VIEWS ?= views/2.2
+HANDOFF_TITLE ?= $(DESIGN) release 2.2
 HANDOFF_MAKE  ?= make handoff
 MODE_SDC_PREFIX ?= constraints/$(DESIGN)_
 HANDOFF_MODES := func shift capture

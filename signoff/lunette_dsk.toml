@@ -195,18 +195,18 @@ plusargs = ["+test=read_stop", "+test=reset_window", "+test=period_locked", "+te
 # Hand-off views
 # -----------------------------------------------------------------------------
 
-# The abstract and the timing views of release 2.1 are kept in views/2.1 and
+# The abstract and the timing views of release 2.2 are kept in views/2.2 and
 # rebuilt by make handoff from the final database
 [[rebuilt]]
-committed = "views/2.1/lunette_dsk.lef"
+committed = "views/2.2/lunette_dsk.lef"
 built     = "build/flow/handoff/lunette_dsk.lef"
 
 [[rebuilt]]
-committed = "views/2.1/lunette_dsk_ss.lib"
+committed = "views/2.2/lunette_dsk_ss.lib"
 built     = "build/flow/handoff/lunette_dsk_ss.lib"
 
 [[rebuilt]]
-committed = "views/2.1/lunette_dsk_ff.lib"
+committed = "views/2.2/lunette_dsk_ff.lib"
 built     = "build/flow/handoff/lunette_dsk_ff.lib"
 
 # -----------------------------------------------------------------------------
