@@ -231,12 +231,25 @@ PHYSICAL_CELLS := (FILLER|FILLERxp5|TAPCELL|DECAPx[0-9]+)_ASAP7_75t_(R|L|SL)
 
 handoff: $(HANDOFF_FILES)
 
-# One session for each mode, because its case analysis decides which
-# registers each clock reaches, and so the mean arrival in its budgets
-$(HANDOFF_DIR)/$(DESIGN)_%_ss.sdc $(HANDOFF_DIR)/$(DESIGN)_%_ff.sdc &: $(HANDOFF_FINAL) flow/corners.tcl flow/handoff_sdc.tcl $(SDC_FILES)
+# One session for each mode and corner, because the mode's case analysis
+# decides which registers each clock reaches, and so the mean arrival in its
+# budgets, and the register nearest that mean depends on what the session
+# holds. Each session reads the routed netlist as a top does, with the timer
+# of the own SDC check (sdc_mode and sdc_corner are those of flow/handoff.mk).
+KIT_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+             asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+$(HANDOFF_DIR)/liberty_%.txt: flow/kit_libraries.py
 	mkdir -p $(HANDOFF_DIR)
-	FINAL_DB=$(HANDOFF_FINAL) SPEF_FILE=$(HANDOFF_FINAL:.odb=.spef) HANDOFF_DIR=$(HANDOFF_DIR) MODE=$* MODE_SDC=$(MODE_SDC_PREFIX)$*.sdc \
-	    $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/handoff_sdc_$*.log)
+	python3 flow/kit_libraries.py --platform $(PLATFORM_DIR) --corner $* --folder $(HANDOFF_DIR)/liberty_$* > $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF_SDC): $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_nofill.v $(HANDOFF_FINAL) \
+                $(HANDOFF_DIR)/liberty_ss.txt $(HANDOFF_DIR)/liberty_ff.txt flow/handoff_sdc.tcl $(SDC_FILES)
+	SPEF_FILE=$(HANDOFF_FINAL:.odb=.spef) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_NETLIST=$< \
+	    MODE=$(call sdc_mode,$*) CORNER=$(call sdc_corner,$*) MODE_SDC=$(MODE_SDC_PREFIX)$(call sdc_mode,$*).sdc \
+	    HANDOFF_LIBERTY="$$(cat $(HANDOFF_DIR)/liberty_$(call sdc_corner,$*).txt)" HANDOFF_LEF="$(KIT_LEF)" \
+	    openroad -no_init -no_splash -threads 1 -exit -log $(HANDOFF_DIR)/handoff_sdc_$*.log flow/handoff_sdc.tcl > /dev/null \
+	    || { tail -n 20 $(HANDOFF_DIR)/handoff_sdc_$*.log; exit 1; }
 
 # The timing views are written without the port drivers, which would count
 # the driving cell of each clock port into every arc

@@ -10,6 +10,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from kit_libraries import LibraryError, abstracts, kit_libraries
+
 KINDS = ["setup_rise", "setup_fall", "hold_rise", "hold_fall",
          "output_max_rise", "output_max_fall", "output_min_rise", "output_min_fall"]
 
@@ -42,50 +44,6 @@ class CheckError(Exception):
 # -----------------------------------------------------------------------------
 # Session inputs
 # -----------------------------------------------------------------------------
-
-def kit_libraries(platform, kit, folder):
-    """The corner's Liberty files, with the sequential ones mended in a run-time copy."""
-    library = Path(platform) / "lib" / "NLDM"
-    names = []
-    for vt in ("RVT", "LVT", "SLVT"):
-        names += [f"asap7sc7p5t_AO_{vt}_{kit}_nldm_211120.lib.gz", f"asap7sc7p5t_INVBUF_{vt}_{kit}_nldm_220122.lib.gz",
-                  f"asap7sc7p5t_OA_{vt}_{kit}_nldm_211120.lib.gz", f"asap7sc7p5t_SIMPLE_{vt}_{kit}_nldm_211120.lib.gz",
-                  f"asap7sc7p5t_SEQ_{vt}_{kit}_nldm_220123.lib"]
-    names.append("fakeregfile_128x64.lib")
-
-    # A clock gate held open by case analysis passes no rising edge in
-    # OpenSTA, because the condition of its falling-only arc disables the
-    # default arc. The copies drop that condition, so that the registers
-    # behind the clock controllers keep their clock.
-    folder.mkdir(parents=True, exist_ok=True)
-    paths = []
-    for name in names:
-        path = library / name
-        if not path.exists():
-            raise CheckError(f"missing kit library {path}")
-        if "_SEQ_" not in name:
-            paths.append(path)
-            continue
-        text = path.read_text()
-        text, count = re.subn(r'(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";', r"\1", text)
-        if count == 0:
-            raise CheckError(f"{path}: no clock gate arc to mend")
-        copy = folder / name
-        copy.write_text(text)
-        paths.append(copy)
-    return paths
-
-
-def abstracts(platform):
-    folder = Path(platform) / "lef"
-    paths = [folder / name for name in ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
-                                        "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-                                        "fakeregfile_128x64.lef")]
-    for path in paths:
-        if not path.exists():
-            raise CheckError(f"missing kit abstract {path}")
-    return paths
-
 
 def plain_constraints(sdc, output):
     """The constraints without port budgets and drivers, and the derates and load that the view takes."""
@@ -352,7 +310,7 @@ def main():
         read_report(out, args.step)
         print(f"check_views: {args.step} {args.corner} written to {out}")
         return 0
-    except (CheckError, OSError) as error:
+    except (CheckError, LibraryError, OSError) as error:
         print(f"check_views: FAIL {error}")
         return 1
 

@@ -36,7 +36,7 @@ views_check        = python3 flow/check_views.py $(1) --platform $(PLATFORM_DIR)
 # Each corner's flat figures are kept, since the view runs and the faulty
 # views below all compare against them
 $(VIEWS_CHECK_DIR)/flat_%.rpt: $(VIEWS_NETLIST) $(HANDOFF_DIR)/lunette_dsk_%.spef $(HANDOFF_DIR)/model_func_%.sdc \
-                               flow/check_views.py flow/check_views.tcl
+                               flow/check_views.py flow/kit_libraries.py flow/check_views.tcl
 	$(call views_check,flat) --corner $* --spef $(HANDOFF_DIR)/lunette_dsk_$*.spef \
 	    --sdc $(HANDOFF_DIR)/model_func_$*.sdc --out $@
 
@@ -136,11 +136,11 @@ sdc_budgets        = python3 flow/check_views.py budgets --platform $(PLATFORM_D
                      --sdc $(2) --out $(3)
 
 $(SDC_CHECK_DIR)/block_%.rpt: $(VIEWS_NETLIST) $(HANDOFF_DIR)/lunette_dsk_ss.spef $(HANDOFF_DIR)/lunette_dsk_ff.spef \
-                              $(wildcard constraints/*.sdc) flow/check_views.py flow/check_views.tcl
+                              $(wildcard constraints/*.sdc) flow/check_views.py flow/kit_libraries.py flow/check_views.tcl
 	$(call sdc_budgets,$*,$(MODE_SDC_PREFIX)$(call sdc_mode,$*).sdc,$@)
 
 $(SDC_CHECK_DIR)/sdc_%.rpt: $(HANDOFF_DIR)/lunette_dsk_%.sdc $(VIEWS_NETLIST) $(HANDOFF_DIR)/lunette_dsk_ss.spef \
-                            $(HANDOFF_DIR)/lunette_dsk_ff.spef flow/check_views.py flow/check_views.tcl
+                            $(HANDOFF_DIR)/lunette_dsk_ff.spef flow/check_views.py flow/kit_libraries.py flow/check_views.tcl
 	$(call sdc_budgets,$*,$<,$@)
 
 sdc-check: $(foreach case,$(SDC_CASES),$(SDC_CHECK_DIR)/block_$(case).rpt $(SDC_CHECK_DIR)/sdc_$(case).rpt)

@@ -1,73 +1,59 @@
 # =============================================================================
-# handoff_sdc.tcl : stand-alone constraints of one mode at each corner
+# handoff_sdc.tcl : stand-alone constraints of one mode at one corner
 # =============================================================================
 
-source flow/corners.tcl
+# The session reads what a top reads for one corner, in the order and with
+# the timer of the own SDC check: the routed netlist without fill, the cells'
+# abstracts, that corner's Liberty files alone, the extracted wires, and then
+# the block's constraints. Those count each port budget from the register
+# nearest the clock's mean arrival (-reference_pin), taken while they are
+# read. Registers within a fraction of a picosecond of the mean differ by
+# more than 1 ps in late arrival, so which one is taken depends on the timer,
+# on what the session holds and on the point of the call: on the layout of
+# release 2.2, the flow's timer with both corners loaded, the same with the
+# slow corner alone, and OpenROAD with the netlist at SS took registers
+# 266.1, 266.8 and 267.2 ps late at SS.
+set mode   $::env(MODE)
+set corner $::env(CORNER)
+set out    $::env(HANDOFF_DIR)
+set sdc    $::env(MODE_SDC)
 
-set mode $::env(MODE)
-set out  $::env(HANDOFF_DIR)
-set sdc  $::env(MODE_SDC)
-
-# Constraints first, so that the parasitics read after them time the port loads
-read_db  $::env(FINAL_DB)
+foreach library $::env(HANDOFF_LIBERTY) {
+    read_liberty $library
+}
+foreach lef $::env(HANDOFF_LEF) {
+    read_lef $lef
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design  $::env(DESIGN)
+read_spef    $::env(SPEF_FILE)
 set ::clock_tree_built 1
-read_sdc $sdc
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF_FILE)
+read_sdc     $sdc
+
+# =============================================================================
+# Reference register
+# =============================================================================
+
+# The arrival report of one pin as text
+proc arrival_text {pin} {
+    sta::redirect_string_begin
+    report_arrival -digits 6 $pin
+    return [sta::redirect_string_end]
 }
 
-# =============================================================================
-# Mean clock arrival
-# =============================================================================
-
-# The registers of mean_clock_arrival: rising edge, no macros, no clock gates
-# or dividers. Their midpoint must equal the sign-off's own mean, or the
-# register set has drifted from it. The block's constraints count from the
-# register nearest that mean (-reference_pin), whose late arrival OpenSTA
-# takes for -max and its early arrival for -min, so those two are kept: the
-# mean itself lay up to 1.02 ps from them.
-proc mean_arrival {clock corner} {
-    set early 0.0
-    set late  0.0
-    set count 0
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [$pin instance]
-        if {[get_property $cell is_macro]} {
-            continue
-        }
-        set drives_clock 0
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-            if {[sta::is_clock $output]} {
-                set drives_clock 1
-            }
-        }
-        if {$drives_clock} {
-            continue
-        }
-        with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-        if {[regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> min max] && [string is double -strict $min]
-            && [string is double -strict $max]} {
-            set early [expr {$early + $min}]
-            set late  [expr {$late + $max}]
-            incr count
-        }
+# The register that the constraints' own call took while they were read, kept
+# in their variable (a later call, with every constraint in place, can take
+# another), and its early and late arrival, which OpenSTA takes for -min and
+# -max of a budget with -reference_pin
+proc reference_arrival {clock name} {
+    if {![info exists ::$name] || ![dict exists [set ::$name] -reference_pin]} {
+        error "$clock at $::corner: no reference register in the constraints' variable $name"
     }
-    if {$count == 0} {
-        error "$clock reaches no register at $corner in $::mode"
-    }
-    set early [expr {$early / $count}]
-    set late  [expr {$late / $count}]
-    set mean  [mean_clock_arrival $clock $corner]
-    if {abs(($early + $late) / 2 - $mean) > 0.05} {
-        error "$clock at $corner: midpoint [expr {($early + $late) / 2}] of $count registers against the mean $mean"
-    }
-
-    # Reference register
-    set reference [dict get [at_mean_arrival $clock] -reference_pin]
-    with_output_to_variable text {report_arrival -scene $corner -digits 6 $reference}
+    set reference [dict get [set ::$name] -reference_pin]
+    set text [arrival_text $reference]
     if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+)" $text -> min max] || ![string is double -strict $min]
         || ![string is double -strict $max]} {
-        error "$clock at $corner: no arrival at the reference register [get_full_name $reference]"
+        error "$clock at $::corner: no arrival at the reference register [get_full_name $reference]"
     }
     return [list $min $max [get_full_name $reference]]
 }
@@ -85,10 +71,10 @@ proc emit {output line} {
 }
 
 # Each source is written in place and each Tcl variable by its value. A port
-# budget against a clock's mean arrival becomes one against the clock at the
-# port: an input delay gains the mean arrival, and an output delay, which
-# counts back from the capturing edge, loses it.
-proc expand {file_name output corner} {
+# budget against a clock's reference register becomes one against the clock
+# at the port: an input delay gains that register's arrival, and an output
+# delay, which counts back from the capturing edge, loses it.
+proc expand {file_name output} {
     upvar #0 values values arrivals arrivals
     set file [open $file_name]
     set lines [split [string trimright [read $file] \n] \n]
@@ -103,7 +89,7 @@ proc expand {file_name output corner} {
 
         # Files and the sign-off procedure
         if {[regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name]} {
-            expand [file join [file dirname $file_name] $name] $output $corner
+            expand [file join [file dirname $file_name] $name] $output
             continue
         }
         if {[regexp {^source /} $line] || $line eq "# Port budgets from the mean clock arrival"} {
@@ -117,7 +103,7 @@ proc expand {file_name output corner} {
 
         # Variables
         if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
-            lassign [mean_arrival $clock $corner] early late reference
+            lassign [reference_arrival $clock $name] early late reference
             dict set arrivals $name [list $clock $early $late]
             emit $output [format "# %s arrival at %s, the register nearest the mean: %.1f ps early (-min), %.1f ps late (-max)" \
                 $clock $reference $early $late]
@@ -154,17 +140,17 @@ proc expand {file_name output corner} {
     }
 }
 
-foreach {corner name kit} {slow ss SS fast ff FF} {
-    set values   {}
-    set arrivals {}
-    set previous {}
-    set text [open $out/lunette_dsk_${mode}_$name.sdc.tmp w]
-    puts $text "# lunette_dsk_${mode}_$name.sdc : $mode mode constraints of the routed block at $kit"
-    puts $text "# Written by flow/handoff_sdc.tcl (make handoff) from $sdc."
-    puts $text "# Times in ps, loads in fF. The port budgets count from the clock at the port"
-    puts $text "# and hold the block's mean clock arrival at $kit, so they serve this corner only."
-    puts $text ""
-    expand $sdc $text $corner
-    close $text
-    file rename -force $out/lunette_dsk_${mode}_$name.sdc.tmp $out/lunette_dsk_${mode}_$name.sdc
-}
+set kit      [string toupper $corner]
+set values   {}
+set arrivals {}
+set previous {}
+set text [open $out/lunette_dsk_${mode}_$corner.sdc.tmp w]
+puts $text "# lunette_dsk_${mode}_$corner.sdc : $mode mode constraints of the routed block at $kit"
+puts $text "# Written by flow/handoff_sdc.tcl (make handoff) from $sdc."
+puts $text "# Times in ps, loads in fF. The port budgets count from the clock at the port"
+puts $text "# and hold the arrival at $kit of the register that the block's constraints count"
+puts $text "# from, so they serve this corner only."
+puts $text ""
+expand $sdc $text
+close $text
+file rename -force $out/lunette_dsk_${mode}_$corner.sdc.tmp $out/lunette_dsk_${mode}_$corner.sdc
