@@ -382,6 +382,16 @@ measures them has run.
      -
      - 0
      - 9,100
+   * - record-2.2
+     - fbacc75
+     - main flow, whole sign-off (PASS)
+     - 12
+     - +29.9
+     - 0
+     - +11.6
+     -
+     - 0
+     - 9,154
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -483,3 +493,7 @@ Release-2.1 is the same layout and views rebuilt on a clean checkout of
 29a239b, which carries those figures, then ``signoff run --release`` with the
 own checks beside it; it passed, with every own check, and release 2.1 rests
 on it (see its record).
+Record-2.2 is the layout and views built by ``make layout handoff`` on a
+clean checkout of fbacc75 with an empty build folder, then ``signoff run
+--record`` with the own checks and the skew sweep beside it; it passed, and
+every own check but the SDC check passed (see its record).

@@ -3,20 +3,20 @@ lunette_dsk,bench_latency_host_cycles,11
 lunette_dsk,bench_steady_from_ns,3084
 lunette_dsk,bench_steady_to_ns,5684
 lunette_dsk,bench_throughput_gbps,503.9
-lunette_dsk,cell_area_um2,9100.31
+lunette_dsk,cell_area_um2,9153.67
 lunette_dsk,core_area_um2,19297.6
 lunette_dsk,die_area_um2,19918.9
-lunette_dsk,excepted_endpoints,1560
+lunette_dsk,excepted_endpoints,1564
 lunette_dsk,exceptions,29
-lunette_dsk,hold_slack_ns,0.014106
-lunette_dsk,logic_power_mw,19.6373
+lunette_dsk,hold_slack_ns,0.011605
+lunette_dsk,logic_power_mw,19.7592
 lunette_dsk,max_delays_ns,0.8889
 lunette_dsk,period_ns,0.8889
-lunette_dsk,power_mw,114.99
-lunette_dsk,setup_slack_ns,0.026061
-lunette_dsk,synth_cells,49946
-lunette_dsk,timed_endpoints,63979
-lunette_dsk,wire_length_um,403475
+lunette_dsk,power_mw,115.099
+lunette_dsk,setup_slack_ns,0.029927
+lunette_dsk,synth_cells,49941
+lunette_dsk,timed_endpoints,63991
+lunette_dsk,wire_length_um,404472
 lunette_dsk_eco1,bench_latency_host_cycles,11
 lunette_dsk_eco1,bench_steady_from_ns,3084
 lunette_dsk_eco1,bench_steady_to_ns,5684
