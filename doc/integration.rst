@@ -538,7 +538,11 @@ listed below.
 
 The lanes start to search only after the ring has delivered the line
 configuration, so ``ring_rst_n`` must have been released for the block to
-start. After test mode all three resets must be applied (section 7).
+start. After a host reset the lanes stay locked, but no lane writes its FIFO
+and the read does not start until the ring has delivered the host
+configuration, so a ring reset that outlasts a host reset holds the read back
+without overflow or restart. After test mode all three resets must be applied
+(section 7).
 
 A reset of either port resets both halves of the FIFO clear. Each half
 catches ``line_rst_n`` AND ``host_rst_n`` in two flops with an asynchronous
@@ -777,7 +781,7 @@ last, and ``scan_en`` changes only while ``scan_clk`` is low.
    * - 2
      - At least one ``scan_clk`` period (10 ns) later, raise ``scan_en`` and
        shift for as many rising ``scan_clk`` edges as the longest chain
-       holds (659 in release 2.1, section 13). The unload of the previous
+       holds (659 in release 2.2, section 14). The unload of the previous
        pattern comes out on ``scan_out`` at the same time. ``line_rst_n`` and ``host_rst_n``
        must be high through the shift, because they clear the catch flops of
        the FIFO clear.
@@ -987,23 +991,28 @@ against ``line_clk``, which comes from a removal check.
 8.2 Stand-alone constraints
 ---------------------------
 
-The block's constraints count each port budget from the mean arrival of its
-clock at the block's registers, through a procedure of the block's sign-off.
-A top that places the Liberty view has no such registers, so ``make handoff``
-writes one file for each mode and corner. In it each budget is given against
-the clock at the port and includes the mean clock arrival at that corner.
-Every other constraint of the mode is kept as it stands. The files source no
-other file, read in a plain SDC reader and hold only for the layout that they
-were written from.
+The block's constraints count each port budget from the register nearest the
+mean arrival of its clock at the block's registers (``-reference_pin``),
+which a procedure of the block's sign-off picks while the constraints are
+read. A top that places the Liberty view has no such registers, so ``make
+handoff`` writes one file for each mode and corner, each in an OpenROAD
+session of its own that reads the routed netlist without fill, that corner's
+Liberty files and the extracted wires and then the block's constraints, as a
+top would. In it each budget is given against the clock at the port and
+includes the arrival of the register that the constraints took in that
+session. Every other constraint of the mode is kept as it stands. The files
+source no other file, read in a plain SDC reader and hold only for the layout
+that they were written from.
 
-An input budget gains the mean arrival and an output budget loses it, because
-an output budget counts back from the edge that captures the data. The
-``-max`` value takes the mean of the late arrivals and the ``-min`` value the
-mean of the early ones, as the block's own timing does. The 400 ps input
-budget of ``line_data`` in ``func`` at SS is therefore written as 631.4 ps
-for ``-max`` and 196.0 ps for ``-min``. Each file gives its arrivals in a
-comment above the budgets. The arrivals of run full-4 are listed
-below, early and late, in ps.
+An input budget gains the register's arrival and an output budget loses it,
+because an output budget counts back from the edge that captures the data.
+The ``-max`` value takes the late arrival and the ``-min`` value the early
+one, as the block's own timing does. The 400 ps input budget of
+``line_data`` in ``func`` at SS is therefore written as 667.2 ps for
+``-max`` and 223.4 ps for ``-min``. Each file names its registers and gives
+their arrivals in a comment above the budgets. Those of the release 2.2
+layout (run record-2.2, files written at commit 450cac3) are listed below,
+early and late, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1015,59 +1024,49 @@ below, early and late, in ps.
      - FF
    * - ``line_clk``
      - ``func``, ``capture``
-     - 196.0, 231.4
-     - 130.0, 151.9
+     - 223.4, 267.2
+     - 147.4, 174.3
    * - ``host_clk``
      - ``func``, ``capture``
-     - 202.6, 238.2
-     - 136.7, 159.3
+     - 204.8, 241.8
+     - 136.7, 159.5
    * - ``ring_clk``
      - ``func``
-     - 108.9, 129.8
-     - 69.1, 81.5
+     - 101.5, 122.0
+     - 65.4, 77.6
    * - ``scan_clk``
      - ``func``
-     - 267.4, 301.3
-     - 176.6, 198.2
+     - 279.4, 315.4
+     - 183.6, 206.6
    * - ``scan_clk``
      - ``shift``
-     - 250.1, 290.4
-     - 169.5, 195.0
+     - 269.7, 316.4
+     - 181.7, 212.3
    * - ``scan_clk``
      - ``capture``
-     - 254.8, 292.5
-     - 166.4, 189.7
+     - 264.9, 304.8
+     - 173.1, 198.0
+
+Many registers lie within a fraction of a picosecond of the mean, and their
+late arrivals differ by more than 1 ps, so the register that the procedure
+takes depends on the timer and on what the session holds. On the release 2.2
+layout, the flow's timer with both corners loaded, the same timer with the
+slow corner alone, and OpenROAD with the netlist at SS took ``line_clk``
+registers 266.1, 266.8 and 267.2 ps late at SS. A top that times the block
+with the block's own constraints in another timer can therefore see its port
+budgets about 1 ps from the stand-alone files.
 
 ``make sdc-check`` times the routed block in each mode and at each corner
-twice, with the block's own constraints and with the stand-alone file, and
-compares the worst setup and hold slack of every timed port. The two may
-differ by at most 1 ps. The largest differences of run full-4 are
-listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Mode
-     - Port slacks compared
-     - SS
-     - FF
-   * - ``func``
-     - 2292
-     - 0.42 ps
-     - 0.20 ps
-   * - ``shift``
-     - 2356
-     - 0.57 ps
-     - 0.22 ps
-   * - ``capture``
-     - 2292
-     - 0.42 ps
-     - 0.22 ps
+twice, in OpenROAD, with the block's own constraints and with the stand-alone
+file, and compares the worst setup and hold slack of every timed port. The
+two may differ by at most 1 ps. On the release 2.2 layout (commit 450cac3)
+every port slack of every mode and corner was within 0.05 ps, the rounding
+of the files to 0.1 ps, over 2,292 ports in ``func`` and ``capture`` and
+2,352 in ``shift``.
 
 The check was seen to fail on a file with the host output budget 2 ps
 tighter, on a file that leaves the clocks ideal and on a file that still
-calls the procedure of the sign-off.
+calls the procedure of the sign-off (``make sdc-fault``, commit 450cac3).
 
 9 SRAM macros
 =============
@@ -1341,3 +1340,52 @@ the views of ``views/2.1``. The changes that the top sees are listed below.
        115.0 mW for the block with 19.6 mW of logic power on the line-rate
        workload (run record-2.1b, whose figures run release-2.1, which
        signs release 2.1 off, found again).
+
+14 Release 2.2
+==============
+
+Release 2.2 repairs one fault of the release 2.1 RTL and is laid out again by
+the main flow from synthesis on the same floorplan. The pins, outline, port
+budgets and LEF of release 2.1 are kept, so the top takes it as a drop-in
+with the views of ``views/2.2``. The changes that the top sees are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Release 2.2
+   * - Host reset
+     - After a host reset no lane writes its FIFO and the read does not start
+       until the ring has delivered the host configuration (section 4). A
+       ring reset that outlasts a host reset therefore holds the read back
+       without overflow or restart, and the read starts from the first arm
+       after the reload, with the FIFO occupancy of "Lunette-DSK
+       specification", section 4.2. The demapper's rules are unchanged and
+       now hold without the former exception for that time.
+   * - Scan chains
+     - 16 chains: 12 on ``line_clk`` of 628 or 629 flops (7,540 flops), 3 on
+       ``host_clk`` of 659 (1,977) and 1 on ``ring_clk`` of 334. The two new
+       flops are the arm's synchronizer of the host's reload request.
+   * - Clock arrivals at the port registers
+     - The mean late arrival at SS is 235.7 ps at the line input registers
+       and 244.0 ps at the host output registers, against 233.1 and 241.6 ps
+       in release 1.2, in ``func`` and ``capture`` (``make clock-report`` on
+       the sign-off's extraction, run record-2.2). The line input registers
+       lie within 32.6 ps of the mean arrival over all ``line_clk``
+       registers at SS. Insertion delay is at most 289.6 ps and skew at
+       most 59.3 ps at SS.
+   * - Hand-off views
+     - ``make handoff`` writes the release 2.2 views, and the LEF and Liberty
+       views are kept in ``views/2.2``; the LEF equals that of release 2.1
+       but for its title. Against flat timing of the routed block the views
+       are at most 0.48 ps optimistic at SS and 0.23 ps at FF over 4,588
+       arcs (run record-2.2). Each stand-alone SDC is written in a session of
+       its own mode and corner on the routed netlist (section 8.2), and its
+       port slacks are within 0.05 ps of the block's.
+   * - Figures
+     - Setup +29.9 ps and hold +11.6 ps worst over the modes, static drop
+       0.52%, 59,499 placed instances without taps and fill, 9.22% SLVT, and
+       115.1 mW for the block with 19.8 mW of logic power on the line-rate
+       workload (run record-2.2).
