@@ -92,6 +92,54 @@ foreach inst $lane_gates {
 }
 puts "correlator gates moved to their registers: $moved"
 detailed_placement
+
+# Where the rows next to its registers are full, legalization can put a gate
+# that sits near a band's edge outside its lane's band. Such a gate is held in
+# the nearest row wholly inside its band, at the nearest site to where it
+# was, and the cells around it are legalized again.
+set core   [$block getCoreArea]
+set band_h [expr {double([$core yMax] - [$core yMin]) / 8}]
+set held   {}
+foreach inst $lane_gates {
+    regexp {^u_lane\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> lane
+    set low  [expr {[$core yMin] + $lane * $band_h}]
+    set high [expr {$low + $band_h}]
+    set box  [$inst getBBox]
+    if {[$box yMin] >= $low && [$box yMax] <= $high} {
+        continue
+    }
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set x      [$box xMin]
+    set best   ""
+    foreach row [$block getRows] {
+        set bounds [$row getBBox]
+        set y      [$bounds yMin]
+        if {$y < $low || $y + $height > $high || $x < [$bounds xMin] || $x + [$box getDX] > [$bounds xMax]} {
+            continue
+        }
+        set distance [expr {abs($y - [$box yMin])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $row]
+        }
+    }
+    if {$best eq ""} {
+        error "no row inside lane $lane's band for [$inst getName]"
+    }
+    set row    [lindex $best 1]
+    set site   [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    $inst setOrient [$row getOrient]
+    $inst setLocation [expr {$origin + round(double($x - $origin) / $site) * $site}] [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+}
+puts "lane gates held inside their bands: [llength $held]"
+if {[llength $held] > 0} {
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}
 check_placement
 
 # =============================================================================
