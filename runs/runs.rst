@@ -392,6 +392,16 @@ measures them has run.
      -
      - 0
      - 9,154
+   * - release-2.2
+     - 5c28bc9
+     - main flow, release bars (PASS)
+     - 12
+     - +29.0
+     - 0
+     - +12.2
+     -
+     - 0
+     - 9,091
 
 The sizing runs used the flow constraints of their time, before the test
 inputs were timed from ``scan_clk``. Cell area is the synthesized area,
@@ -497,3 +507,8 @@ Record-2.2 is the layout and views built by ``make layout handoff`` on a
 clean checkout of fbacc75 with an empty build folder, then ``signoff run
 --record`` with the own checks and the skew sweep beside it; it passed, and
 every own check but the SDC check passed (see its record).
+Release-2.2 is the layout and views built on a clean checkout of 5c28bc9,
+whose placement holds the lane clock gates inside their bands, then
+``signoff run --release`` with the own checks beside it; it passed, with
+every own check and its figures within 2% of record-2.2's, and release 2.2
+rests on it (see its record).
