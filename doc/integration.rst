@@ -1008,11 +1008,10 @@ An input budget gains the register's arrival and an output budget loses it,
 because an output budget counts back from the edge that captures the data.
 The ``-max`` value takes the late arrival and the ``-min`` value the early
 one, as the block's own timing does. The 400 ps input budget of
-``line_data`` in ``func`` at SS is therefore written as 667.2 ps for
-``-max`` and 223.4 ps for ``-min``. Each file names its registers and gives
-their arrivals in a comment above the budgets. Those of the release 2.2
-layout (run record-2.2, files written at commit 450cac3) are listed below,
-early and late, in ps.
+``line_data`` in ``func`` at SS is therefore written as 651.4 ps for
+``-max`` and 209.5 ps for ``-min``. Each file names its registers and gives
+their arrivals in a comment above the budgets. Those of run release-2.2 are
+listed below, early and late, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1024,49 +1023,48 @@ early and late, in ps.
      - FF
    * - ``line_clk``
      - ``func``, ``capture``
-     - 223.4, 267.2
-     - 147.4, 174.3
+     - 209.5, 251.4
+     - 137.1, 162.9
    * - ``host_clk``
      - ``func``, ``capture``
-     - 204.8, 241.8
-     - 136.7, 159.5
+     - 204.3, 240.9
+     - 136.0, 159.0
    * - ``ring_clk``
      - ``func``
-     - 101.5, 122.0
-     - 65.4, 77.6
+     - 101.3, 122.2
+     - 65.3, 77.6
    * - ``scan_clk``
      - ``func``
-     - 279.4, 315.4
-     - 183.6, 206.6
+     - 287.6, 325.2
+     - 189.5, 213.5
    * - ``scan_clk``
      - ``shift``
-     - 269.7, 316.4
-     - 181.7, 212.3
+     - 267.0, 316.6
+     - 180.4, 211.4
    * - ``scan_clk``
      - ``capture``
-     - 264.9, 304.8
-     - 173.1, 198.0
+     - 272.7, 314.2
+     - 177.8, 203.5
 
 Many registers lie within a fraction of a picosecond of the mean, and their
 late arrivals differ by more than 1 ps, so the register that the procedure
-takes depends on the timer and on what the session holds. On the release 2.2
-layout, the flow's timer with both corners loaded, the same timer with the
-slow corner alone, and OpenROAD with the netlist at SS took ``line_clk``
-registers 266.1, 266.8 and 267.2 ps late at SS. A top that times the block
+takes depends on the timer and on what the session holds. On the layout of
+run record-2.2, the flow's timer with both corners loaded, the same timer
+with the slow corner alone, and OpenROAD with the netlist at SS took
+``line_clk`` registers 266.1, 266.8 and 267.2 ps late at SS. A top that times the block
 with the block's own constraints in another timer can therefore see its port
 budgets about 1 ps from the stand-alone files.
 
 ``make sdc-check`` times the routed block in each mode and at each corner
 twice, in OpenROAD, with the block's own constraints and with the stand-alone
 file, and compares the worst setup and hold slack of every timed port. The
-two may differ by at most 1 ps. On the release 2.2 layout (commit 450cac3)
-every port slack of every mode and corner was within 0.05 ps, the rounding
-of the files to 0.1 ps, over 2,292 ports in ``func`` and ``capture`` and
-2,352 in ``shift``.
+two may differ by at most 1 ps. In run release-2.2 every port slack of every
+mode and corner was within 0.05 ps, the rounding of the files to 0.1 ps,
+over 2,292 ports in ``func`` and ``capture`` and 2,352 in ``shift``.
 
 The check was seen to fail on a file with the host output budget 2 ps
 tighter, on a file that leaves the clocks ideal and on a file that still
-calls the procedure of the sign-off (``make sdc-fault``, commit 450cac3).
+calls the procedure of the sign-off (``make sdc-fault``, run release-2.2).
 
 9 SRAM macros
 =============
@@ -1369,23 +1367,23 @@ below.
        ``host_clk`` of 659 (1,977) and 1 on ``ring_clk`` of 334. The two new
        flops are the arm's synchronizer of the host's reload request.
    * - Clock arrivals at the port registers
-     - The mean late arrival at SS is 235.7 ps at the line input registers
-       and 244.0 ps at the host output registers, against 233.1 and 241.6 ps
+     - The mean late arrival at SS is 238.7 ps at the line input registers
+       and 242.1 ps at the host output registers, against 233.1 and 241.6 ps
        in release 1.2, in ``func`` and ``capture`` (``make clock-report`` on
-       the sign-off's extraction, run record-2.2). The line input registers
-       lie within 32.6 ps of the mean arrival over all ``line_clk``
-       registers at SS. Insertion delay is at most 289.6 ps and skew at
-       most 59.3 ps at SS.
+       the sign-off's extraction, run release-2.2). The line input registers
+       lie within 14.9 ps of the mean arrival over all ``line_clk``
+       registers at SS. Insertion delay is at most 278.1 ps and skew at
+       most 42.3 ps at SS.
    * - Hand-off views
      - ``make handoff`` writes the release 2.2 views, and the LEF and Liberty
        views are kept in ``views/2.2``; the LEF equals that of release 2.1
        but for its title. Against flat timing of the routed block the views
-       are at most 0.48 ps optimistic at SS and 0.23 ps at FF over 4,588
-       arcs (run record-2.2). Each stand-alone SDC is written in a session of
+       are at most 0.62 ps optimistic at SS and 0.28 ps at FF over 4,588
+       arcs (run release-2.2). Each stand-alone SDC is written in a session of
        its own mode and corner on the routed netlist (section 8.2), and its
        port slacks are within 0.05 ps of the block's.
    * - Figures
-     - Setup +29.9 ps and hold +11.6 ps worst over the modes, static drop
-       0.52%, 59,499 placed instances without taps and fill, 9.22% SLVT, and
+     - Setup +29.0 ps and hold +12.2 ps worst over the modes, static drop
+       0.45%, 58,669 placed instances without taps and fill, 7.98% SLVT, and
        115.1 mW for the block with 19.8 mW of logic power on the line-rate
-       workload (run record-2.2).
+       workload (run release-2.2).

@@ -10,8 +10,8 @@
 # read. Registers within a fraction of a picosecond of the mean differ by
 # more than 1 ps in late arrival, so which one is taken depends on the timer,
 # on what the session holds and on the point of the call: on the layout of
-# release 2.2, the flow's timer with both corners loaded, the same with the
-# slow corner alone, and OpenROAD with the netlist at SS took registers
+# run record-2.2, the flow's timer with both corners loaded, the same with
+# the slow corner alone, and OpenROAD with the netlist at SS took registers
 # 266.1, 266.8 and 267.2 ps late at SS.
 set mode   $::env(MODE)
 set corner $::env(CORNER)

@@ -13,7 +13,7 @@ fast domain for scan test.
 
 The picture shows the routed block of release 2.2 (lane bands west, SRAM
 rows north and south with the FIFO logic and deskew controller between them,
-crossbar east), drawn by the flow's routed picture stage of run record-2.2
+crossbar east), drawn by the flow's routed picture stage of run release-2.2
 and reduced to 16 colours as `make readme-picture` does. The floorplan is
 that of release 1.0, whose picture is `doc/images/lunette_dsk_1.0_routed.png`;
 release 2.0's is `doc/images/lunette_dsk_2.0_routed.png` and release 2.1's
@@ -68,32 +68,38 @@ empty build folder, then `signoff run signoff/lunette_dsk.toml -j 4
 It ended in `SIGNOFF PASS lunette_dsk: 30 passed; not applicable: frozen,
 antenna, levels, record`, and every own check passed except the SDC check,
 which the stand-alone SDC of commit 450cac3 passes on the same layout
-(`runs/2026-12-26-record-2.2.rst`). `signoff/pending` is empty.
+(`runs/2026-12-26-record-2.2.rst`). Run release-2.2 is the same build on a
+clean checkout of commit 5c28bc9, whose placement holds the lane clock gates
+inside their bands, then `signoff run signoff/lunette_dsk.toml -j 4
+--release` with every own check beside it. It ended in `SIGNOFF PASS
+lunette_dsk: 31 passed; not applicable: frozen, antenna, levels`, its record
+check found its 20 figures within 2% of record-2.2's, and every own check
+passed (`runs/2026-12-26-release-2.2.rst`). `signoff/pending` is empty.
 
-| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db | Release 2.0: run release-2.0, commit ae1d75c | Release 2.1: run release-2.1, commit 29a239b | Release 2.2: run record-2.2, commit fbacc75 |
+| Target | Limit | Release 1.0: run release-1, commit 8aaa348 | Release 1.1: run release-1.1, commit 1a6e98f | Release 1.2: run release-1.2, commit 8b020db | Release 2.0: run release-2.0, commit ae1d75c | Release 2.1: run release-2.1, commit 29a239b | Release 2.2: run release-2.2, commit 5c28bc9 |
 |---|---|---|---|---|---|---|---|
-| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst | +26.0 ps worst | +25.7 ps worst | +26.1 ps worst | +29.9 ps worst |
-| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst | +12.8 ps worst | +13.5 ps worst | +14.1 ps worst | +11.6 ps worst |
-| Port budgets, slew, capacitance, clock checks | the specification's | met | met | met | met | met (port skew of line_clk at SS 34.3 ps, limit 44.4 ps) | met (port skew of line_clk at SS 32.6 ps, limit 44.4 ps) |
-| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps | 296.5 ps and 273.1 ps, through the gates | 293.8 ps and 267.6 ps, through the gates | 289.6 ps and 272.4 ps, through the gates |
-| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps | 71.6 ps and 36.6 ps, over gated and ungated sinks | 63.0 ps and 31.5 ps, over gated and ungated sinks | 59.3 ps and 35.3 ps, over gated and ungated sinks |
-| SLVT share | 25% at most | 6.21% | 6.21% | 6.24% | 7.48% | 8.50% | 9.22% |
+| Setup, every mode, SS, 5% OCV, specification's uncertainty | 0 ps or better | +31.0 ps worst | +31.0 ps worst | +26.0 ps worst | +25.7 ps worst | +26.1 ps worst | +29.0 ps worst |
+| Hold, every mode, SS and FF | 0 ps (6 ps kept for the top) | +12.9 ps worst | +12.9 ps worst | +12.8 ps worst | +13.5 ps worst | +14.1 ps worst | +12.2 ps worst |
+| Port budgets, slew, capacitance, clock checks | the specification's | met | met | met | met | met (port skew of line_clk at SS 34.3 ps, limit 44.4 ps) | met (port skew of line_clk at SS 14.9 ps, limit 44.4 ps) |
+| Insertion delay, line_clk and host_clk, SS | 350 ps at most | 265.0 ps and 274.5 ps | 265.0 ps and 274.5 ps | 265.0 ps and 274.6 ps | 296.5 ps and 273.1 ps, through the gates | 293.8 ps and 267.6 ps, through the gates | 278.1 ps and 269.9 ps, through the gates |
+| Skew, line_clk and host_clk, SS | 80 ps at most | 38.5 ps and 38.0 ps | 38.5 ps and 39.4 ps | 38.5 ps and 39.4 ps | 71.6 ps and 36.6 ps, over gated and ungated sinks | 63.0 ps and 31.5 ps, over gated and ungated sinks | 42.3 ps and 34.7 ps, over gated and ungated sinks |
+| SLVT share | 25% at most | 6.21% | 6.21% | 6.24% | 7.48% | 8.50% | 7.98% |
 | Outline | die 177.768 x 112.050 um | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) | 177.768 x 112.050 um (19,919 um2) |
-| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) | 50,394 synthesized, 57,069 routed (taps and fill aside) | 49,779 synthesized, 58,579 routed (taps and fill aside) | 49,946 synthesized, 59,195 routed (taps and fill aside) | 49,941 synthesized, 59,499 routed (taps and fill aside) |
+| Placed instances | about 50,000 | 50,489 synthesized, 57,028 routed (taps and fill aside) | 50,359 synthesized, 57,024 routed (taps and fill aside) | 50,394 synthesized, 57,069 routed (taps and fill aside) | 49,779 synthesized, 58,579 routed (taps and fill aside) | 49,946 synthesized, 59,195 routed (taps and fill aside) | 49,941 synthesized, 58,669 routed (taps and fill aside) |
 | Throughput | 478.7 Gb/s at least | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s | 503.9 Gb/s |
 | Latency, most-delayed lane to east output | 14 host cycles at most | 11 host cycles | 11 host cycles | 11 host cycles | 11 host cycles | 11 host cycles | 11 host cycles |
-| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% | 0.58% | 0.42% | 0.42% | 0.52% |
+| Static IR drop per rail | 2.5% (block share 1.0%) | 0.58% | 0.58% | 0.58% | 0.42% | 0.42% | 0.45% |
 | Power, line-rate workload | estimate | 129.6 mW | 129.6 mW | 129.6 mW | 115.0 mW | 115.0 mW | 115.1 mW |
 | Logic power (`power_mw` less `macro_power_mw`), line-rate workload | 24.0 mW at most in release 2.0 (70% of release 1.2's 34.3 mW) | | | 34.3 mW (run power-1.2) | 19.6 mW | 19.6 mW | 19.8 mW |
-| Mean late clock arrival at the port registers, SS, func and capture | within 10 ps of release 1.2's | | | 233.1 ps line inputs, 241.6 ps host outputs | 233.0 ps and 244.6 ps | 237.1 ps and 243.6 ps | 235.7 ps and 244.0 ps |
+| Mean late clock arrival at the port registers, SS, func and capture | within 10 ps of release 1.2's | | | 233.1 ps line inputs, 241.6 ps host outputs | 233.0 ps and 244.6 ps | 237.1 ps and 243.6 ps | 238.7 ps and 242.1 ps |
 | Routing, DRC and LVS | no marker, stock classes only | clean | clean | clean | clean | clean | clean |
 | Equivalence, RTL match, crossings, gate simulation | pass | pass | pass | pass | pass (own equivalence through the clock gates too) | pass (own equivalence through the clock gates too) | pass (own equivalence through the clock gates too) |
-| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% | 99.7% and 98.6% | 99.7% and 98.6% (100.0% and 99.3% with the extra benches, record-2.1b) | 99.7% and 98.6% (100.0% and 99.3% with the extra benches) |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, record-1.2) | 29 of 30 and 15 of 20 by the design's own bench (30 of 30 and 17 of 20 with the second bench, record-2.0; survivors 92, 107 and 108 proved equal) | 28 of 30 and 16 of 20 by the design's own bench (30 of 30 and 17 of 20 with the extra benches, record-2.1b; survivors 92, 106 and 108 proved equal) | 28 of 30 and 16 of 20 by the design's own bench (30 of 30 and 17 of 20 with the extra benches; survivors 92, 106 and 108 proved equal) |
+| Line and branch coverage | 90% each | 99.4% and 98.2% | 100.0% and 98.9% | 100.0% and 98.9% | 99.7% and 98.6% | 99.7% and 98.6% (100.0% and 99.3% with the extra benches, record-2.1b) | 99.7% and 98.6% (100.0% and 99.3% with the extra benches, record-2.2) |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 by the design's own bench (19 of 20 with the skew runs, full-4) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, `--only` run after a8bdda9) | 29 of 30 and 17 of 20 by the design's own bench (30 of 30 and 19 of 20 with the second bench, record-1.2) | 29 of 30 and 15 of 20 by the design's own bench (30 of 30 and 17 of 20 with the second bench, record-2.0; survivors 92, 107 and 108 proved equal) | 28 of 30 and 16 of 20 by the design's own bench (30 of 30 and 17 of 20 with the extra benches, record-2.1b; survivors 92, 106 and 108 proved equal) | 28 of 30 and 16 of 20 by the design's own bench (30 of 30 and 17 of 20 with the extra benches, record-2.2; survivors 92, 106 and 108 proved equal) |
 | Planted faults | each caught | 5 of 5 | 8 of 8 | 8 of 8 | 8 of 8 | 10 of 10 | 10 of 10 |
 | FIFO clear proof | pass | pass at ratio cap 2 (caps 3 and 5 pass and 6 fails in runs clear-proof-2, -3 and -5, 4450d0c) | pass with the ratio free, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 33 tasks | pass with the ratio free and `test_mode` at 0, 41 tasks | pass with the ratio free and `test_mode` at 0, 41 tasks |
-| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.18 ps at FF | 0.62 ps at SS, 0.24 ps at FF | 0.71 ps at SS, 0.34 ps at FF | 0.48 ps at SS, 0.23 ps at FF |
-| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps | 0.92 ps | 0.81 ps | 0.05 ps with the SDC of 450cac3 (1.08 ps, failing, with that of fbacc75) |
+| Timing views against flat timing | 1 ps optimistic at most | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.22 ps at FF | 0.41 ps at SS, 0.18 ps at FF | 0.62 ps at SS, 0.24 ps at FF | 0.71 ps at SS, 0.34 ps at FF | 0.62 ps at SS, 0.28 ps at FF |
+| Stand-alone SDC against the block constraints | 1 ps at most | 0.57 ps | 0.59 ps | 0.47 ps | 0.92 ps | 0.81 ps | 0.05 ps |
 | Scan shift through every chain | 16 chains | 16 pass | 16 pass | 16 pass | 16 pass | 16 pass | 16 pass |
 | Clock controllers at gate level, routed netlist at SS and FF | 2 pulses, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch | 48 captures, 2 pulses each, no glitch |
 | Scan capture, routed netlist, 64 patterns | no unknown but the SRAM shadow | pass, shadow 1,024 (capture-1.0) | fails all 32 resets-high patterns (capture-1.1) | pass, shadow 1,024 | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) | pass, shadow 1,024, gates given their enable (fails as it must with the gates unknown) |
@@ -143,7 +149,9 @@ specification sections 2.3, 3.6, 3.12, 10 and 11, integration notes sections
 4 and 7). Release 2.2 (section below): the arm that waits for the host
 configuration after a host reset, the events bench run that fails on release
 2.1, the reference model's arm, the stand-alone SDC written per mode and
-corner, a new layout with its views and its record run record-2.2.
+corner, the placement stage that holds the lane clock gates inside their
+bands, a new layout with its views, its record run record-2.2 and its
+release run release-2.2, which signs it off.
 
 Open in release 1.0: the clear handshake fails its proof at a clock ratio of
 6 to 1 or more (`make clear-proof-free-ratio` fails, and the bench of the
@@ -229,7 +237,7 @@ and release runs drew its default windows only on the release 2.0 layout.
 
 Open in release 2.1: the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5), the test-mode bypass is gone and the line skew is 62.4 ps of the 80 ps allowed. At the release bars mutants 12, 13, 91, 92, 106 and 108 survive the design's own bench; the extra benches catch 12, 13 and 91, and 92, 106 and 108 are proved equal. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. The run `reset_partner` catches mutant 13 at 2 of its 24 stop points only, and no run stops `host_clk` around a line reset in the same way, so that a reset of one side alone counts no restart while the other clock is stopped rests on that run and on reasoning, not on a proof. `line_frees_after_read` and `no_overwrite` still pass on both faults that publish a pointer early, because the chain lemmas assumed at the first step exclude the states that the early pointer reaches; `published_after_read` and `published_after_write` fail on them, and bounded runs from power-up on the faults, which are not among the project's checks, showed `host_view_behind` failing too. The five properties that tie the handshake's synchronizers to their registers check the wiring, not the behaviour. Continuous integration runs only the pointer tasks of the clear's proof. The reference model takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew sweep (`make skew-sweep`, 65 runs) holds the row boundaries of specification section 11.1 at 100/101, 127/128 and 128/129, but saw the first overflow at 121 words, where the section's bound allows one from 118, and it cannot tell an overflow at every arm from one at some arm (122/123), because `SNAP_OVERFLOW` holds until a line reset and the locked bench reads it once. The evaluate mutant proof took 20 minutes with a job for each task. `.ci/run` passed in 13 min 27 s alone on a clean clone of a7da99d with an empty home folder (26 min 7 s for f30ecf6), with the sign-off's function checks beside the rest; their mutants check (802 s) is most of it.
 
-Open in release 2.2: the items of release 2.1 above stand, with the same surviving mutants (12, 13, 91, 92, 106 and 108 by the design's own bench; the draw took no mutant in the arm's new term). The block's constraints count each port budget from the register nearest the clock's mean arrival, which the sign-off's procedure picks while they are read; on the release 2.2 layout three sessions took `line_clk` registers 266.1, 266.8 and 267.2 ps late at SS, so a top that times the block with its own constraints in another timer can see the port budgets move by about 1 ps (integration notes, section 8.2). The stand-alone SDC is therefore written in the session of the own SDC check, and record-2.2's own SDC check, run with the earlier writer, failed at 1.08 ps. The run `late_load` holds the line idle from its stop until the host configuration is loaded, and no run keeps the line sending through the ring reset; the events bench runs at RTL only. The evaluate mutant proof took 25 minutes with a job for each task.
+Open in release 2.2: the items of release 2.1 above stand, with the same surviving mutants (12, 13, 91, 92, 106 and 108 by the design's own bench; the draw took no mutant in the arm's new term). The block's constraints count each port budget from the register nearest the clock's mean arrival, which the sign-off's procedure picks while they are read; on the layout of run record-2.2 three sessions took `line_clk` registers 266.1, 266.8 and 267.2 ps late at SS, so a top that times the block with its own constraints in another timer can see the port budgets move by about 1 ps (integration notes, section 8.2). The stand-alone SDC is therefore written in the session of the own SDC check, and record-2.2's own SDC check, run with the earlier writer, failed at 1.08 ps. The run `late_load` holds the line idle from its stop until the host configuration is loaded, and no run keeps the line sending through the ring reset; the events bench runs at RTL only. `runs/signoff.csv` holds the figures of record-2.2, whose layout predates the gate hold of commit 5c28bc9; those of release-2.2 lie within the sign-off's 2% of them and are not recorded. The release layout's DRC windows show a stock rule class that record-2.2's do not, LIG.LISD.S.7 (98 markers), all on shapes of the kit's `TIEHIx1_ASAP7_75t_L`; the sign-off does not judge it, and the cell alone was not run through the deck. The evaluate mutant proof took 17 to 25 minutes with a job for each task.
 
 ## Release
 
@@ -595,11 +603,26 @@ release 2.1; its views are in `views/2.2`. The stand-alone SDC of each mode
 and corner is now written in an OpenROAD session of its own on the routed
 netlist, with the register that the block's constraints took in that session
 (commit 450cac3, integration notes section 8.2), and every port slack under
-it is within 0.05 ps of the block's. Run record-2.2 (section above,
-`runs/2026-12-26-record-2.2.rst`) rebuilt the layout and views on a clean
-checkout of commit fbacc75 and ran `signoff run signoff/lunette_dsk.toml -j
-4 --record` (84 minutes), which passed with a port skew of 32.6 ps for
-`line_clk` at SS and wrote its figures to `runs/signoff.csv`.
+it is within 0.05 ps of the block's. The placement stage holds each lane
+clock gate in the nearest row wholly inside its lane's band where
+legalization after the correlator gates' move has put it outside (commit
+5c28bc9); the floorplan check allows one row beyond the band. Run record-2.2
+(section above, `runs/2026-12-26-record-2.2.rst`) rebuilt the layout and
+views on a clean checkout of commit fbacc75, before that change, and ran
+`signoff run signoff/lunette_dsk.toml -j 4 --record` (84 minutes), which
+passed and wrote its figures to `runs/signoff.csv`. Release 2.2 is commit
+5c28bc9 and rests on run release-2.2 (`runs/2026-12-26-release-2.2.rst`):
+the layout and views built on a clean checkout of that commit, then `signoff
+run signoff/lunette_dsk.toml -j 4 --release` (76 minutes), whose verdict
+line is
+
+    SIGNOFF PASS lunette_dsk: 31 passed; not applicable: frozen, antenna, levels
+
+with its record check finding its 20 figures within 2% of record-2.2's, its
+faults check passing all ten faults, and every own check of `make signoff`,
+the skew sweep and the SDC check's faults passing beside it. `.ci/run` passed
+in 14 min 14 s on a clean clone of commit 5c28bc9 with an empty home folder,
+beside the last 17 minutes of that sign-off.
 
 ## Building and testing
 
