@@ -183,13 +183,14 @@ plusargs = ["+test=candidate_drop", "+test=lock_loss"]
 
 # Events at the ports: a host clock stop after a read is loaded, a line reset
 # just after a common word, a shorter MARKER_PERIOD in LOCK and in SEARCH, a
-# host reset while line_clk is stopped in a clear, and a host reset inside a
-# ring reset that holds the host configuration back
+# host reset while line_clk is stopped in a clear, a host reset inside a ring
+# reset that holds the host configuration back, and a line reset inside a ring
+# reset that holds the line configuration back
 [[extra_bench]]
 top      = "lunette_dsk_events_tb"
 files    = ["tb/lunette_dsk_events_tb.sv"]
 plusargs = ["+test=read_stop", "+test=reset_window", "+test=period_locked", "+test=period_search",
-            "+test=reset_partner", "+test=late_load"]
+            "+test=reset_partner", "+test=late_load", "+test=line_load"]
 
 # -----------------------------------------------------------------------------
 # Hand-off views

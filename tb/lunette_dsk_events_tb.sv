@@ -1,5 +1,5 @@
 // =============================================================================
-// lunette_dsk_events_tb.sv : read stop, resets, marker period changes and a late host load
+// lunette_dsk_events_tb.sv : read stop, resets, marker period changes, a late host load and a line reset inside a ring reset
 // =============================================================================
 
 `timescale 1ns / 1ps
@@ -96,6 +96,12 @@ module lunette_dsk_events_tb;
   localparam int          LATE_HOST_DELAY    = 2;    // ring cycles from the ring reset to the host reset
   localparam int          LATE_FILL          = 120;  // earliest lanes' words from the next common word when the line stops
   localparam real         LATE_RESUME_NS     = 200.0;
+
+  // line_load
+  localparam int          LOAD_PERIOD        = 256;
+  localparam int          LOAD_RING_CYCLES   = 1200; // ring reset, 4.8 us, about three lock times of the line
+  localparam int          LOAD_LINE_DELAY    = 4;    // ring cycles from the ring reset to the line reset
+  localparam int          LOAD_SETTLE_CYCLES = 8;    // host cycles from the line reset's release to the first check
 
   // ===========================================================================
   // Device under test
@@ -1141,6 +1147,112 @@ module lunette_dsk_events_tb;
     end
   endtask
 
+  // line_load: lanes locked and reading at the reset configuration, so that
+  //   the ring's reset changes none. ring_rst_n falls for LOAD_RING_CYCLES ring
+  //   cycles, and a line reset comes and goes inside it while the line keeps
+  //   sending. Specification section 2.3: the line configuration is reloaded
+  //   from the ring after a line reset and the lanes do not search until that
+  //   reload has arrived, which the ring cannot deliver while it is in reset.
+  //   host_lock and host_valid must therefore stay 0 from LOAD_SETTLE_CYCLES
+  //   host cycles after the line reset to the end of the ring reset. After it
+  //   every lane must lock within the transfer and the lock time, and one
+  //   start must read for two marker periods.
+  bit     load_watch       = 1'b0;
+  longint load_lock_index  = -1;
+  longint load_valid_index = -1;
+  int     load_lock_lanes  = 0;
+
+  always @(negedge host_clk) begin
+    if (load_watch) begin
+      if (host_lock != 8'h00 && load_lock_index < 0) begin
+        load_lock_index = lane_index(0);
+        load_lock_lanes = $countones(host_lock);
+        fail($sformatf("host_lock %02h at stream index %0d of lane 0, after a line reset inside the ring reset",
+                       host_lock, load_lock_index));
+      end
+      if (host_valid && load_valid_index < 0) begin
+        load_valid_index = lane_index(0);
+        fail($sformatf("host_valid 1 at stream index %0d of lane 0, after a line reset inside the ring reset",
+                       load_valid_index));
+      end
+    end
+  end
+
+  task automatic run_line_load();
+    longint release_index;
+    longint lock_limit;
+    int     starts_before;
+    int     rises_before [LANES];
+    int     late;
+
+    skew   = '{3, 0, 7, 11, 5, 9, 1, 6};
+    offset = '{5, 17, 30, 44, 50, 63, 0, 26};
+    late   = latest_lane();
+
+    reset_block();
+    configure(LOAD_PERIOD, RESET_THRESHOLDS, 32'h0);
+    streaming = 1'b1;
+    wait_reading(1, 2 * LOAD_PERIOD, stream_base + 16 * LOAD_PERIOD, late);
+    if (lock_seen != 8'hFF) begin
+      fail($sformatf("host_lock %02h before the ring reset, expected every lane locked", lock_seen));
+    end
+
+    // Ring reset, and a line reset inside it
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        repeat (LOAD_RING_CYCLES) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+      end
+    join_none
+    repeat (LOAD_LINE_DELAY) @(negedge ring_clk);
+    reset_left = LINE_RESET_CYCLES;
+    wait (!line_rst_n);
+    wait (line_rst_n);
+    note($sformatf("line reset inside the ring reset, released at stream index %0d of lane %0d",
+                   lane_index(late), late));
+    repeat (LOAD_SETTLE_CYCLES) @(negedge host_clk);
+    if (!ring_rst_n) begin
+      load_watch = 1'b1;
+    end
+    else begin
+      fail("ring reset ended before the check window");
+    end
+    starts_before = starts;
+    for (int lane = 0; lane < LANES; lane++) begin
+      rises_before[lane] = rise_index[lane].size();
+    end
+
+    // No search while the ring is in reset
+    wait (ring_rst_n);
+    @(negedge host_clk);
+    load_watch    = 1'b0;
+    release_index = lane_index(late);
+    if (load_lock_index < 0 && load_valid_index < 0) begin
+      note($sformatf("host_lock and host_valid 0 until the end of the ring reset, at stream index %0d of lane %0d",
+                     release_index, late));
+    end
+
+    // Lock and read after the ring has delivered the line configuration
+    lock_limit = release_index + TRANSFER_WORDS + lock_time(LOAD_PERIOD, int'(RESET_THRESHOLDS[11:8])) +
+                 LOCK_SLACK_WORDS;
+    while (lock_seen != 8'hFF && lane_index(late) < lock_limit) begin
+      @(negedge line_clk);
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (rise_index[lane].size() == rises_before[lane]) begin
+        fail($sformatf("lane %0d not locked after the ring reset by stream index %0d of lane %0d",
+                       lane, lock_limit, late));
+      end
+    end
+    if (errors == 0) begin
+      note($sformatf("every lane locked by stream index %0d of lane %0d, %0d words after the ring reset, limit %0d",
+                     lane_index(late), late, lane_index(late) - release_index, lock_limit - release_index));
+    end
+    wait_reading(starts_before + 1, 2 * LOAD_PERIOD, lock_limit + 4 * LOAD_PERIOD, late);
+  endtask
+
   initial begin : run
     if (!$value$plusargs("test=%s", test)) begin
       test = "read_stop";
@@ -1158,6 +1270,7 @@ module lunette_dsk_events_tb;
       "period_search": run_period_search();
       "reset_partner": run_reset_partner();
       "late_load":     run_late_load();
+      "line_load":     run_line_load();
       default:         fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
