@@ -423,6 +423,7 @@ $(PICTURE): $(STAMPS)/picture.hash
 include tools/equivalence.mk
 include tools/gatesim.mk
 include tools/skew_sweep.mk
+include tools/events.mk
 include tools/scan.mk
 include flow/handoff.mk
 include formal/formal.mk

@@ -271,6 +271,14 @@ patch   = "tests/faults/fifo_write_pointer_published_early.patch"
 command = "make clear-proof-pointers CLEAR_POINTER_TASKS=pointer_published_after_write"
 says    = "lunette_dsk_clear_harness.published_after_write"
 
+# The line port loads its configuration without waiting for the ring's
+# request, so after a line reset inside a ring reset the lanes search on the
+# held registers and lock; the events bench's run line_load must fail on it
+[[fault]]
+patch   = "tests/faults/ring_line_load_without_request.patch"
+command = "make events-run EVENTS_TEST=line_load"
+says    = "errors in test line_load"
+
 # -----------------------------------------------------------------------------
 # Power
 # -----------------------------------------------------------------------------
