@@ -237,7 +237,9 @@ and release runs drew its default windows only on the release 2.0 layout.
 
 Open in release 2.1: the items of release 2.0 above stand, except that only the four catch flops of the FIFO clear keep an asynchronous reset (review table, W5), the test-mode bypass is gone and the line skew is 62.4 ps of the 80 ps allowed. At the release bars mutants 12, 13, 91, 92, 106 and 108 survive the design's own bench; the extra benches catch 12, 13 and 91, and 92, 106 and 108 are proved equal. The reset ports into the second catch flop of each half are crossing entries of the scheme that the sign-off takes on its reason alone, because that flop holds itself and the other half reads it. The run `reset_partner` catches mutant 13 at 2 of its 24 stop points only, and no run stops `host_clk` around a line reset in the same way, so that a reset of one side alone counts no restart while the other clock is stopped rests on that run and on reasoning, not on a proof. `line_frees_after_read` and `no_overwrite` still pass on both faults that publish a pointer early, because the chain lemmas assumed at the first step exclude the states that the early pointer reaches; `published_after_read` and `published_after_write` fail on them, and bounded runs from power-up on the faults, which are not among the project's checks, showed `host_view_behind` failing too. The five properties that tie the handshake's synchronizers to their registers check the wiring, not the behaviour. Continuous integration runs only the pointer tasks of the clear's proof. The reference model takes a candidate's period at the lane word's window rather than at that word's verdict three cycles later, so a period load inside those cycles is not modelled exactly. The skew sweep (`make skew-sweep`, 65 runs) holds the row boundaries of specification section 11.1 at 100/101, 127/128 and 128/129, but saw the first overflow at 121 words, where the section's bound allows one from 118, and it cannot tell an overflow at every arm from one at some arm (122/123), because `SNAP_OVERFLOW` holds until a line reset and the locked bench reads it once. The evaluate mutant proof took 20 minutes with a job for each task. `.ci/run` passed in 13 min 27 s alone on a clean clone of a7da99d with an empty home folder (26 min 7 s for f30ecf6), with the sign-off's function checks beside the rest; their mutants check (802 s) is most of it.
 
-Open in release 2.2: the items of release 2.1 above stand, with the same surviving mutants (12, 13, 91, 92, 106 and 108 by the design's own bench; the draw took no mutant in the arm's new term). The block's constraints count each port budget from the register nearest the clock's mean arrival, which the sign-off's procedure picks while they are read; on the layout of run record-2.2 three sessions took `line_clk` registers 266.1, 266.8 and 267.2 ps late at SS, so a top that times the block with its own constraints in another timer can see the port budgets move by about 1 ps (integration notes, section 8.2). The stand-alone SDC is therefore written in the session of the own SDC check, and record-2.2's own SDC check, run with the earlier writer, failed at 1.08 ps. The run `late_load` holds the line idle from its stop until the host configuration is loaded, and no run keeps the line sending through the ring reset; the events bench runs at RTL only. `runs/signoff.csv` holds the figures of record-2.2, whose layout predates the gate hold of commit 5c28bc9; those of release-2.2 lie within the sign-off's 2% of them and are not recorded. The release layout's DRC windows show a stock rule class that record-2.2's do not, LIG.LISD.S.7 (98 markers), all on shapes of the kit's `TIEHIx1_ASAP7_75t_L`; the sign-off does not judge it, and the cell alone was not run through the deck. The evaluate mutant proof took 17 to 25 minutes with a job for each task.
+Open in release 2.2: the items of release 2.1 above stand, with the same surviving mutants (12, 13, 91, 92, 106 and 108 by the design's own bench; the draw took no mutant in the arm's new term). The block's constraints count each port budget from the register nearest the clock's mean arrival, which the sign-off's procedure picks while they are read; on the layout of run record-2.2 three sessions took `line_clk` registers 266.1, 266.8 and 267.2 ps late at SS, so a top that times the block with its own constraints in another timer can see the port budgets move by about 1 ps (integration notes, section 8.2). The stand-alone SDC is therefore written in the session of the own SDC check, and record-2.2's own SDC check, run with the earlier writer, failed at 1.08 ps. The run `late_load` holds the line idle from its stop until the host configuration is loaded, and no run keeps the line sending through a ring reset with a host reset inside it (the run `line_load` below sends through one with a line reset inside it); the events bench runs at RTL only. `runs/signoff.csv` holds the figures of record-2.2, whose layout predates the gate hold of commit 5c28bc9; those of release-2.2 lie within the sign-off's 2% of them and are not recorded. The release layout's DRC windows show a stock rule class that record-2.2's do not, LIG.LISD.S.7 (98 markers), all on shapes of the kit's `TIEHIx1_ASAP7_75t_L`; the sign-off does not judge it, and the cell alone was not run through the deck. The evaluate mutant proof took 17 to 25 minutes with a job for each task.
+
+After release 2.2, tests only (commits 9d5c71f to 07add75; no change to the RTL, constraints or layout, so release 2.2's figures and sign-off stand): the events bench's run `line_load` holds the ring in reset across a line reset. With every lane locked at the reset configuration it holds `ring_rst_n` low for 1,200 ring cycles with a line reset inside it while the line keeps sending, and requires `host_lock` and `host_valid` to stay 0 from eight host cycles after the line reset to the end of the ring reset, because the lanes do not search until the ring has delivered the line configuration (specification section 2.3), then every lane to lock within the transfer and the lock time and one start to read for two marker periods. It catches a line port whose configuration load is `config_request_sync | ~config_acknowledge` instead of `config_request_sync & ~config_acknowledge`. It passes on the design; on the fault `host_lock` of lane 6 rises 736 words (on lane 0) after the line reset's release and `host_valid` 2,286 words after it, both inside the ring reset. The fault is planted by the sign-off's faults check (`tests/faults/ring_line_load_without_request.patch`, with `make events-run EVENTS_TEST=line_load`), and `signoff run --only faults` on the working tree of commit 07add75 passed 11 of 11 faults in 147 s. With the fault planted in a clean clone of 07add75, `signoff run --only coverage` ended in `SIGNOFF FAIL` on run `line_load` (382 s), while the other 28 runs of the four benches passed on it, so the function checks of continuous integration now fail on it through that run alone. `.ci/run` passed in 680 s on a clean clone of 07add75 with an empty home folder, beside those runs, with lines 100.0% and branches 99.3% and mutants 30 of 30 and 17 of 20 with the extra benches. What the run does not show of that fault: it also loads a configuration written while the block runs about six line cycles earlier than the handshake does (the ring cycle before the request rises and the request's two synchronizer stages), which no port can be checked for against the documents, since they bound a write's arrival in the line domain without fixing its cycle; it samples the ring's held registers in the ring cycle in which they change, a hazard of the clock-domain crossing that a zero-delay RTL simulation cannot show, and the sign-off's crossing check was not run on the fault; and it reloads the lanes' copies of the configuration in every cycle, which changes power and no output.
 
 ## Release
 
