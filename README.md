@@ -239,7 +239,7 @@ Open in release 2.1: the items of release 2.0 above stand, except that only the 
 
 Open in release 2.2: the items of release 2.1 above stand, with the same surviving mutants (12, 13, 91, 92, 106 and 108 by the design's own bench; the draw took no mutant in the arm's new term). The block's constraints count each port budget from the register nearest the clock's mean arrival, which the sign-off's procedure picks while they are read; on the layout of run record-2.2 three sessions took `line_clk` registers 266.1, 266.8 and 267.2 ps late at SS, so a top that times the block with its own constraints in another timer can see the port budgets move by about 1 ps (integration notes, section 8.2). The stand-alone SDC is therefore written in the session of the own SDC check, and record-2.2's own SDC check, run with the earlier writer, failed at 1.08 ps. The run `late_load` holds the line idle from its stop until the host configuration is loaded, and no run keeps the line sending through a ring reset with a host reset inside it (the run `line_load` below sends through one with a line reset inside it); the events bench runs at RTL only. `runs/signoff.csv` holds the figures of record-2.2, whose layout predates the gate hold of commit 5c28bc9; those of release-2.2 lie within the sign-off's 2% of them and are not recorded. The release layout's DRC windows show a stock rule class that record-2.2's do not, LIG.LISD.S.7 (98 markers), all on shapes of the kit's `TIEHIx1_ASAP7_75t_L`; the sign-off does not judge it, and the cell alone was not run through the deck. The evaluate mutant proof took 17 to 25 minutes with a job for each task.
 
-After release 2.2, tests only (commits 9d5c71f to 07add75; no change to the RTL, constraints or layout, so release 2.2's figures and sign-off stand): the events bench's run `line_load` holds the ring in reset across a line reset. With every lane locked at the reset configuration it holds `ring_rst_n` low for 1,200 ring cycles with a line reset inside it while the line keeps sending, and requires `host_lock` and `host_valid` to stay 0 from eight host cycles after the line reset to the end of the ring reset, because the lanes do not search until the ring has delivered the line configuration (specification section 2.3), then every lane to lock within the transfer and the lock time and one start to read for two marker periods. It catches a line port whose configuration load is `config_request_sync | ~config_acknowledge` instead of `config_request_sync & ~config_acknowledge`. It passes on the design; on the fault `host_lock` of lane 6 rises 736 words (on lane 0) after the line reset's release and `host_valid` 2,286 words after it, both inside the ring reset. The fault is planted by the sign-off's faults check (`tests/faults/ring_line_load_without_request.patch`, with `make events-run EVENTS_TEST=line_load`), and `signoff run --only faults` on the working tree of commit 07add75 passed 11 of 11 faults in 147 s. With the fault planted in a clean clone of 07add75, `signoff run --only coverage` ended in `SIGNOFF FAIL` on run `line_load` (382 s), while the other 28 runs of the four benches passed on it, so the function checks of continuous integration now fail on it through that run alone. `.ci/run` passed in 680 s on a clean clone of 07add75 with an empty home folder, beside those runs, with lines 100.0% and branches 99.3% and mutants 30 of 30 and 17 of 20 with the extra benches. What the run does not show of that fault: it also loads a configuration written while the block runs about six line cycles earlier than the handshake does (the ring cycle before the request rises and the request's two synchronizer stages), which no port can be checked for against the documents, since they bound a write's arrival in the line domain without fixing its cycle; it samples the ring's held registers in the ring cycle in which they change, a hazard of the clock-domain crossing that a zero-delay RTL simulation cannot show, and the sign-off's crossing check was not run on the fault; and it reloads the lanes' copies of the configuration in every cycle, which changes power and no output.
+After release 2.2, tests only (commits 9d5c71f to 07add75; no change to the RTL, constraints or layout, so release 2.2's figures and sign-off stand): the events bench's run `line_load` holds the ring in reset across a line reset. With every lane locked at the reset configuration it holds `ring_rst_n` low for 1,200 ring cycles with a line reset inside it while the line keeps sending, and requires `host_lock` and `host_valid` to stay 0 from eight host cycles after the line reset to the end of the ring reset, because the lanes do not search until the ring has delivered the line configuration (specification section 2.3), then every lane to lock within the transfer and the lock time and one start to read for two marker periods. It catches a line port whose configuration load is `config_request_sync | ~config_acknowledge` instead of `config_request_sync & ~config_acknowledge`. It passes on the design; on the fault `host_lock` of lane 6 rises 736 words (on lane 0) after the line reset's release and `host_valid` 2,286 words after it, both inside the ring reset. The fault is planted by the sign-off's faults check (`tests/faults/ring_line_load_without_request.patch`, with `make events-run EVENTS_TEST=line_load`), and run line-load-faults (`signoff run --only faults` on the working tree of commit 07add75) passed 11 of 11 faults in 147 s. In run line-load-coverage-fault, with the fault planted in a clean clone of 07add75, `signoff run --only coverage` ended in `SIGNOFF FAIL` on run `line_load` (382 s), while the other 28 runs of the four benches passed on it, so the function checks of continuous integration now fail on it through that run alone. In run line-load-ci `.ci/run` passed in 680 s on a clean clone of 07add75 with an empty home folder, beside those runs, with lines 100.0% and branches 99.3% and mutants 30 of 30 and 17 of 20 with the extra benches (`runs/2026-12-27-line-load.rst`). What the run does not show of that fault: it also loads a configuration written while the block runs about six line cycles earlier than the handshake does (the ring cycle before the request rises and the request's two synchronizer stages), which no port can be checked for against the documents, since they bound a write's arrival in the line domain without fixing its cycle; it samples the ring's held registers in the ring cycle in which they change, a hazard of the clock-domain crossing that a zero-delay RTL simulation cannot show, and the sign-off's crossing check was not run on the fault; and it reloads the lanes' copies of the configuration in every cycle, which changes power and no output.
 
 ## Release
 
